@@ -1,0 +1,136 @@
+.. ============================================================================
+.. design_review.rst : review findings and the tests that cover them
+.. ============================================================================
+
+=====================
+Design Review Results
+=====================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding that held is listed below with its
+failing case, its severity, the fix that the specification now carries and
+the test or run that covers it. Findings DR-1 to DR-8 come from the first
+review and R2-1 to R2-3 from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A syndrome check on the tiles' own decisions can never fail, because
+       each tile's decisions form its best local codeword. The output bit of
+       a variable comes from its decision edge only, and its other
+       constraint may have decided the opposite, so a broken output word
+       would be reported as a codeword.
+     - high
+     - The syndrome check reads the decision store in section order after
+       the final iteration and counts the constraints that the output word
+       breaks (specification, section 4.3).
+     - Top testbench, frames 4 (LAST_FAILS above 0) and 5 (clean), both
+       checked against the model.
+   * - DR-2
+     - Counting the input register, the tile's latency was 21 to 22 cycles
+       against the limit of 20.
+     - high
+     - The timeline is counted at the pins, section 11 bypasses the message
+       file into the backward branch-metric register, and the extrinsic
+       pipeline has at most 7 stages (specification, section 3.2).
+     - Tile testbench, FIGURE tile_latency, held to at most 20 by the
+       sign-off goal bench_tile_latency.
+   * - DR-3
+     - With the framer's valid behind its own clock gate, a single beat
+       leaves valid high in stage 1 and stage 2 repeats the beat every
+       cycle.
+     - high
+     - Valid flip-flops are clocked every cycle and only the 512 data bits
+       of each stage are gated, by the valid that the stage captures.
+     - Top testbench, framer run: single, spaced and back-to-back beats,
+       each out exactly once two cycles later, also during a core reset;
+       FIGURE framer_latency held to exactly 2.
+   * - DR-4
+     - A two-flop synchronizer on ``hresetn`` lets an AHB write in the first
+       cycle after reset be lost with an OKAY response, and ``llr_ready``
+       stays high for two cycles after the core entered reset.
+     - high
+     - ``hresetn`` is the fabric domain's synchronous reset, deasserted on
+       hclk. ``llr_ready`` and ``dec_valid`` are gated by the synchronized
+       core reset, and a clock gate in front of flops that must reset has
+       the reset in its enable (interface, section 2.3).
+     - Top testbench, core and fabric reset runs with an access in the
+       first cycle after each reset; the four-state reset simulation.
+   * - DR-5
+     - Alternating VDD and VSS on one 50 um bump grid gives each rail half
+       the feed density, and the drop at the top exceeds its share next to
+       the LLR memories (12 mW in about 50 x 42 um).
+     - high
+     - Each rail has its own 50 um grid of sites fed over a 16 um pad area,
+       M8 and M9 are widened over the memory columns, and the limit is
+       shared as 0.4% in the tile and 1.6% at the top.
+     - Sign-off ir check at both levels with the bump sources (first full
+       pass).
+   * - DR-6
+     - A tile outline sized at exactly 52% for the estimated cells leaves no
+       room for the 8 to 24% growth from scan netlist to routing, and one
+       message-file slot (about 250 cells) cannot correct it.
+     - medium
+     - The tile core is derived from the first scan netlist's area plus 15%
+       growth, and the specification corrects the planned size if the tile
+       stays far from its estimate.
+     - Synthesis cell count in the run table; utilization in the floorplan
+       check on the placed and routed tile.
+   * - DR-7
+     - A constraint group yields six decision bytes, which do not fill a
+       64-bit word, and the decision memory has no write mask.
+     - low
+     - The packer collects eight bytes and writes whole words, 48 a frame.
+     - Top testbench, every decision of every frame compared with the
+       model.
+   * - DR-8
+     - Section 11 of group g and section 0 of group g + 5 are 49 cycles
+       apart; the question was whether a partner read can meet a pending
+       write.
+     - none
+     - No fault: a group's writes end at most 11 + FEED_CYCLES + 20 +
+       WRITE_CYCLES cycles after its first schedule cycle, and rule 1
+       starts the partner's group at least 60 cycles earlier.
+     - Table check against the RTL's pipeline constants; RTL assertion
+       that no half-word is read while its write is pending.
+   * - R2-1
+     - With a plain beat count, a core reset after 200 beats of a frame
+       makes the writer take the remaining 184 beats and 200 of the next
+       frame as one frame, and every later frame stays misaligned.
+     - high
+     - Every ``llr_last`` returns the count to 0, a buffer is handed over
+       only when ``llr_last`` comes with the 384th beat, and short and
+       overlong frames are discarded and counted (interface, section 3.1).
+     - Top testbench, core reset run with a sender that continues the
+       frame, and the framing run.
+   * - R2-2
+     - A fabric reset that returns the crossing's data register to its
+       reset value while the core samples it can give the core an
+       iteration count outside 1 to 8.
+     - high
+     - The crossing's data registers have no reset and change only while no
+       request is outstanding; the request and acknowledge recover on
+       their own, and the count is sent again after either reset
+       (specification, section 4.5).
+     - Top testbench, fabric reset swept over every cycle of a crossing
+       transfer.
+   * - R2-3
+     - An illegal-state boundary metric of -24 lets a forward and a backward
+       metric sum span 48, which wraps the 6-bit modulo compare; twelve
+       messages of +7 then give an extrinsic of -7 in place of +7.
+     - high
+     - The boundary is 0 for state 0 and -15 for the others, so every
+       compared sum lies within a window of 30 (specification, section
+       3.1).
+     - Model tests against exhaustive decoding over the 256 codewords and
+       on the -24 counterexample; tile testbench vectors.

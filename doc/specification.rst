@@ -1,0 +1,428 @@
+.. ============================================================================
+.. specification.rst : Cranefly-FEC decoder slice specification
+.. ============================================================================
+
+===============================
+Cranefly-FEC Specification
+===============================
+
+1 Design
+========
+
+Cranefly-FEC is one slice of a soft-decision GLDPC decoder for optical
+transport, built as a hard macro on ASAP7 and closed at 1.0 GHz. The chip
+carries 64 slices. A slice decodes frames of 3,072 code bits. Each bit takes
+part in exactly two constraints, and each of the 512 constraints is a
+shortened (12,8) Hamming code, decoded max-log-MAP on its 16-state syndrome
+trellis. Eight check tiles decode eight constraints side by side in lockstep.
+The top level holds the frame memories, the feeders that send a priori
+messages to the tiles, the write-back of extrinsic messages, the syndrome
+check of the output word, the LLR and decision streams and the AHB-Lite
+registers. A 512-bit framer bus crosses the slice on the core clock and is not
+part of the decoder.
+
+The ports, registers and reset behaviour are given in the interface document.
+The limits of section 8 are the specification's and are not relaxed.
+
+2 Code structure and schedule
+=============================
+
+2.1 Frame and constraints
+-------------------------
+
+The 3,072 bits form 384 variable groups of 8 lanes. The 512 constraints form
+64 constraint groups of 8, and tile t decodes constraint 8g + t of group g.
+Group g has 12 sections. Section (g, s) joins group g to variable group
+v(g, s) with cyclic shift r(g, s), so that constraint 8g + t takes lane
+(t + r) mod 8 of v as its bit s. Every variable group appears in exactly two
+of the 768 sections.
+
+The constraint code has the parity-check column h_s = s + 1 (4 bits) for
+section s. A 12-bit word b is a codeword when the XOR of h_s over all s with
+b_s = 1 is 0. The code has 256 codewords and minimum distance 3.
+
+2.2 Section table
+-----------------
+
+The section table is a constant of the RTL (``section_rom``), generated with
+a fixed seed by the model's section generator. Write pair j (0 to 5) of a
+group is the pair of sections 6 + j and 5 - j, which a tile finishes in the
+same cycle. The generator enforces the rules below, and the table check
+verifies them.
+
+======  ==========================================================================================
+Rule    Statement
+======  ==========================================================================================
+1       The two groups of a variable group lie at a cyclic distance of at least 5 (either way round the 64 groups)
+2       Variable group v has its decision edge in group v div 6, in write pair j = v mod 6, and the other section of that pair is not a decision edge
+3       The two sections of each write pair map to different extrinsic banks (bank v mod 3)
+4       No two constraints share two code bits (no 4-cycles), where the seed allows
+======  ==========================================================================================
+
+Each entry holds the fields below.
+
+===========  ======  ====================================================================
+Field        Bits    Meaning
+===========  ======  ====================================================================
+variable     8:0     Variable group v
+rotation     11:9    Cyclic shift r
+half         12      Half of the extrinsic word that the section writes (0 on the decision edge)
+zero_first   13      The partner section lies in a later group
+decision     14      The section is the decision edge of v
+bank         16:15   v mod 3
+word         23:17   v div 3
+===========  ======  ====================================================================
+
+2.3 Messages
+------------
+
+Messages and LLRs are 4-bit two's complement, where positive means that a 0 is
+more likely. They are saturated to the range -7 to +7 wherever they are
+formed, so that an input of -8 becomes -7. State metrics are 6-bit modulo
+values.
+
+2.4 Schedule
+------------
+
+An iteration visits constraint groups 0 to 63 in order, one section per
+cycle, so it takes 768 cycles. The a priori message of section (g, s) for
+tile t is
+
+    a = sat7(LLR[v][l] + P[v][1 - half][l]),  with l = (t + r) mod 8,
+
+where P is the extrinsic store and the partner term is 0 in the first
+iteration of a frame when zero_first is set. The tile's extrinsic for the
+section is written to P[v][half][l]. In the final iteration the tile's
+decision on the decision edge of v becomes bit l of the output word's
+variable group v.
+
+Every read of the extrinsic store returns the latest value written before
+it. Rule 1 and the margin of section 5.1 make this equal to processing the
+groups strictly one after another, which is what the reference model does.
+Iterations and frames follow each other with no drain, and the zero_first
+flag keeps the values of the previous frame from being read.
+
+The iteration count N (1 to 8, default 4) is taken when a frame starts. A
+frame of four iterations takes 3,072 cycles of decoding, which is the
+sustained rate with both streams running. The specification's limit is 3,200.
+
+3 Check tile
+============
+
+3.1 Function
+------------
+
+Let L_s be the a priori message of section s, sign-extended to 6 bits. All
+metric arithmetic is modulo 64. The modulo compare takes a to be at least b
+when bit 5 of (a - b) is 0, and max(a, b) is a in that case and b otherwise.
+
+* The boundary metric is 0 for state 0 and -15 for the other 15 states, at
+  both ends of the trellis.
+* Forward: alpha_0 is the boundary, and alpha_{s+1}(S) =
+  max(alpha_s(S), alpha_s(S xor h_s) - L_s) for s = 0 to 11.
+* Backward: beta_12 is the boundary, and beta_s(S) =
+  max(beta_{s+1}(S), beta_{s+1}(S xor h_s) - L_s) for s = 11 to 0.
+* For section s, m0 is the modulo maximum over S of
+  alpha_s(S) + beta_{s+1}(S), and m1 that of alpha_s(S) + beta_{s+1}(S xor h_s).
+  The unscaled extrinsic E is m0 - m1, read as a signed 6-bit value.
+* The decision is d_s = 1 when L_s + E is negative, and 0 otherwise. It is the
+  sign of the a posteriori value before scaling.
+* The extrinsic output is X_s = sign(E) floor(3|E|/4), saturated to -7 to +7.
+
+The boundary value -15 is chosen for the modulo arithmetic. From any start
+state, the best path to a state S differs from the unconstrained best path by
+at most 15, so every metric vector spans at most 15, every sum of a forward
+and a backward metric lies within a window of 30, and the modulo maximum is
+exact and independent of the order of the tree. A path from an illegal start
+state loses at least 15, while the best codeword with a given bit needs at
+most two flips against the hard decision (at most 14, because every nonzero
+syndrome is a column or a sum of two other columns). Illegal paths therefore
+never win, and the result equals exact max-log-MAP over the 256 codewords,
+with |E| at most 14. A boundary of -24 would let sums span 48 and wrap: with
+twelve messages of +7 it turns an extrinsic of +7 into -7. The reference
+model tests both facts.
+
+3.2 Timeline
+------------
+
+A tile takes one a priori message per cycle and finishes one constraint every
+12 cycles. The timing of one constraint is given below, counted at the tile
+pins, with cycle 0 as section 0 at the input pins.
+
+=============  ==========================================================================================
+Cycles         Activity
+=============  ==========================================================================================
+0 to 11        Sections 0 to 11 at the input pins
+1 to 12        Sections in the input register, written into message-file slot k mod D
+13 to 18       Forward recursion over sections 0 to 5 and backward over 11 to 6, metrics stored
+19 to 24       Recursions go on; unit A takes sections 6 to 11 (running alpha, stored beta), unit B sections 5 to 0 (stored alpha, running beta), one pair a cycle
+25 to 31       Extrinsic pipeline, 7 stages including the output register; pair j at the output pins in cycle 26 + j
+=============  ==========================================================================================
+
+Section 11 reaches the backward branch-metric register straight from the input
+register, because it is written into the message file only in cycle 12. The
+last extrinsic is at the output pins 20 cycles after section 11 arrives, which
+is the specification's limit, so the extrinsic pipeline has no stage to
+spare. The next constraint loads during cycles 12 to 23, so the recursions
+never wait.
+
+3.3 Units
+---------
+
+The units of the tile are listed below in the order in which data passes
+through them.
+
+======================  ==================================================================================
+Unit                    Function
+======================  ==================================================================================
+Input stage             Registers message, valid and first flag at the boundary
+Message file            A priori messages of D constraints (MESSAGE_DEPTH), 1 write and 4 read ports
+Recursions              16 add-compare-select loops forward and 16 backward, one section per cycle
+Metric file             Stored half-trellis, 2 write and 2 read ports of 96 bits
+Extrinsic units A, B    Sums, two 16-input modulo max trees, difference, decision, 3/4 scaling, saturation
+Output stage            Registers both extrinsics, both decisions, valid and first at the boundary
+Control                 Slot and section counters and phases
+======================  ==================================================================================
+
+The state-metric update is one cycle: add, modulo compare and select back into
+the state register. Branch metrics are read from the message file one cycle
+ahead into a register, so the loop holds no read multiplexer. Metric-file
+reads are registered before the max trees. The message file and the metric
+file are flip-flops and multiplexers, written row by row through clock gates.
+Together they must take at most 40% of the tile's cell area, which a project
+script reports with their worst slack per read and write port at the slow
+corner.
+
+The four read ports of the message file serve the forward branch metric, the
+backward branch metric and the a priori inputs of the two decisions.
+MESSAGE_DEPTH is set at the first synthesis within 2 to 4 (section 9).
+
+4 Top level
+===========
+
+4.1 Units
+---------
+
+The units of the top level are listed below.
+
+=====================  =========================================================================================
+Unit                   Function
+=====================  =========================================================================================
+Reset synchronizer     Two flops on ``rst_n``, the synchronous reset of the core domain
+LLR writer             Takes the input stream into the free frame buffer and finds frame boundaries
+Frame control          Buffer and decision-slot ownership, iteration count, frame start
+Schedule               Iteration, group and section counters and the section table
+Feeders                Read LLR[v] and the extrinsic word of v with one address each, rotate both by r with one eight-lane shifter each, add the partner half, saturate, broadcast lane t to tile t
+Write-back             Rotates each tile output pair back by r and writes both halves with masks
+Decision packer        Collects eight decision bytes and writes whole words in the final iteration
+Syndrome check         Reads the decision store in section order and counts the constraints that the output word breaks
+Output streamer        Reads the decision store and sends 96 beats a frame
+AHB-Lite registers     Control and status on hclk, crossings by handshake
+Framer pipeline        Two register stages of 513 bits, the data bits of each stage gated by the valid that it captures
+=====================  =========================================================================================
+
+4.2 Memories
+------------
+
+The memories and their word layouts are listed below. Every memory is behind
+a wrapper, and the project has its own simulation model of each macro.
+
+==================  =====================  =====  ==================================================  ==========================================
+Memory              Macro                  Count  Word                                                Address
+==================  =====================  =====  ==================================================  ==========================================
+LLR frame buffers   fakeram7_256x32        4      8 LLRs of variable group v, lane order              v below 256 in the first of a pair, v - 256 in the second
+Extrinsic store     fakeregfile_128x64     3      Half 0 in bits 31:0, half 1 in bits 63:32, lane l in 4 bits each   bank v mod 3, word v div 3
+Decision store      fakeram7_128x64        1      Decisions of variable groups 8w to 8w+7, group 8w+i in bits 8i+7 to 8i     word w in slot 0, 64 + w in slot 1
+==================  =====================  =====  ==================================================  ==========================================
+
+The feeder reads one LLR word and one extrinsic word per cycle. The write-back
+writes two half-words per cycle, in bursts of six cycles out of twelve, to
+two different banks (rule 3). The decision store has no write mask, so the
+packer writes whole words, 48 per frame. Its single port serves the packer
+first, then the syndrome check, then the output streamer: 48 + 768 + 48 = 864
+accesses in a frame time of 3,072 cycles.
+
+4.3 Syndrome check
+------------------
+
+A tile's own decisions always form a codeword of its constraint, because the
+max-log-MAP decisions of one constraint are the bits of its best local
+codeword. The output bit of a variable comes from its decision edge only, and
+its other constraint may have decided the opposite, so the check works on the
+output word. After the final iteration it reads the frame's decision store in
+section order (768 reads of one byte), rotates each byte by r and accumulates
+eight 4-bit syndromes per constraint group. The number of nonzero syndromes
+goes to the status registers when the check ends.
+
+4.4 Frame control
+-----------------
+
+A frame starts when its LLR buffer is full, the decoder has issued the last
+section of the previous frame (or is idle) and a decision slot is free. It
+then takes ITERATIONS from the core copy of CONTROL. A buffer is freed after
+the last LLR read of the frame's final iteration, and a decision slot after
+the frame's last output beat and the end of its syndrome check.
+
+4.5 Crossings
+-------------
+
+ITERATIONS crosses from hclk to clk, and the status snapshot (LAST_FAILS,
+VALID, CLEAN, FRAME_COUNT, FAIL_COUNT and LLR_ERRORS) from clk to hclk. Both
+use a continuous toggle handshake with two-flop synchronizers, whose data
+register has no reset and changes only while no request is outstanding
+(interface document, section 5.3). A request and its acknowledge are each
+reset by their own domain, and neither synchronizer stage is reset. A
+fabric reset in the middle of a transfer then leaves the core to take the
+stable old data, and the fabric side waits for the acknowledge before it
+loads new data. A core reset restarts the transfers from the fabric side's
+value, so the core never keeps a stale count.
+
+4.6 Framer pipeline
+-------------------
+
+Each stage has a valid flip-flop that is clocked every cycle, and 512 data
+flip-flops behind a clock gate whose enable is the valid that the stage
+captures. The valid flops have no reset, because the bus has no ready with
+which to refuse beats during a reset, and they flush within two cycles.
+
+5 Hazards
+=========
+
+5.1 Partner read against a pending write
+----------------------------------------
+
+A partner read and the write of the same half-word can meet only if the
+partner's group lies within the feed-to-write span of the reading group. The
+span from a group's first schedule cycle to its last write is
+11 + FEED_CYCLES + 20 + WRITE_CYCLES, where FEED_CYCLES and WRITE_CYCLES are
+the top level's pipeline depths (package ``cranefly_pkg``). Rule 1 starts the
+partner's group at least 60 cycles earlier, across iterations and frames
+too. The table check compares the two figures from the RTL's constants. An
+assertion in the RTL checks in simulation that no half-word is read while a
+write to it is pending.
+
+5.2 Extrinsic word read and written in one cycle
+------------------------------------------------
+
+The feeder reads the word of group g's section while the write-back writes
+words of groups g - 1 to g - 3. A word read and written in one cycle would
+need its variable group in two groups less than 5 apart, which rule 1
+excludes. An assertion in the extrinsic store wrapper checks it in
+simulation.
+
+5.3 Decision store port
+-----------------------
+
+The store's single port serves, in this order, a packer write, a check read
+and a streamer read. Each requester waits while a higher one is served, and
+none can starve, because the packer writes at most 6 words in 72 cycles.
+
+6 Clocks, resets, modes and test
+================================
+
+The clocks and modes are listed below.
+
+=====  ======================================================================================
+Name   Function
+=====  ======================================================================================
+clk    Core clock, 1.0 GHz at SS 0.63 V 100 C, uncertainty 30 ps setup and 8 ps hold
+hclk   Fabric clock, 250 MHz, asynchronous to clk, uncertainty 120 ps setup and 8 ps hold
+func   Functional mode, scan_en held at 0
+shift  Scan mode, clk and hclk at 100 MHz, scan_en free so that shift and capture are both timed
+=====  ======================================================================================
+
+Every flip-flop uses a synchronous reset where it has one, because no ASAP7
+scan flip-flop has an asynchronous one. The core reset and the fabric reset,
+their minimum lengths and what they clear are given in the interface
+document, section 2. Clock gates are ICG cells behind a wrapper with their
+test enable on ``scan_en``, and a gate in front of flops that must reset
+includes the reset in its enable.
+
+Scan is full, with 8 chains per tile and 8 at the top: 72 chains in all, as the
+interface document numbers them. No chain mixes clocks or ends on a
+synchronizer's first stage.
+
+7 Floorplan and power
+=====================
+
+The tile is hardened once and placed eight times, in two rows of four on
+either side of a spine that holds the memories and the feeders. The north row
+is placed in R0 and the south row in MX, so that every tile's pins face the
+spine. The outline is about twice as wide as it is tall.
+
+The spine holds, from west to east, the framer's first stage and the LLR
+writer, the four LLR memories with their pins facing east, the schedule,
+feeders, write-back and syndrome check in the centre, the three extrinsic
+memories with their pins facing west, the decision memory and the output
+streamer, and the framer's second stage. The AHB registers sit on the north
+side of the centre.
+
+Pins are placed as follows: the LLR stream and the framer input on the west
+edge within the spine's height, decisions and the framer output on the east
+edge, AHB-Lite with hclk and hresetn on the north edge at the centre, and
+clk, rst_n and scan on the south edge.
+
+The tile routes on M1 to M5 with its supply pins on M5. The top routes
+signals on M1 to M7, over the tiles on M6 and M7, and uses M8 and M9 for
+power. The top's grid has M1 and M2 rails in its own rows, M5 straps over its
+rows and memories, M6 straps that reach the tiles' M5 pins, and an M7, M8, M9
+mesh with its supply pins on M9. IR drop is judged from feed points at bump
+sites: each rail has its own 50 um grid of sites (VSS offset by 25 um in both
+directions), fed over the area of a 16 um pad on the M9 straps. The limit of
+2% per rail is shared as 0.4% in the tile and 1.6% at the top, and each
+memory counts 3 mW at 1 GHz.
+
+The tile's core is sized from its scan netlist's cell area with 15% growth to
+routing, so that the routed tile stands at 52% utilization. The channels
+between tiles are at most 12 um.
+
+8 Limits and budgets
+====================
+
+The limits are listed below.
+
+=========================================  ============================================
+Item                                       Limit
+=========================================  ============================================
+Core clock                                 1.0 GHz at SS 0.63 V 100 C, hold at FF too
+Fabric clock                               250 MHz
+LLR stream                                 450 ps in, 450 ps out (``llr_ready``)
+Decision stream                            400 ps out, 400 ps in (``dec_ready``)
+Framer bus                                 550 ps in, 500 ps out, exactly two cycles
+AHB-Lite, ``hresetn`` too                  1.6 ns both ways on hclk
+Scan ports in shift mode                   4 ns each way
+Port driver and load                       BUFx4_ASAP7_75t_L, 5 fF
+Tile ports                                 65% of the period outside on each side
+Tile latency                               at most 20 cycles, last a priori in to last extrinsic out
+Frame rate                                 at most 3,200 cycles a four-iteration frame
+SLVT share                                 at most 35% of cells at each level
+Tile utilization                           52%
+Channels between tiles                     at most 12 um
+Register files                             at most 40% of tile cell area
+Static IR drop                             0.4% in the tile, 1.6% at the top (2% per rail)
+Planned cells                              26,000 a tile, 12,000 at the top
+=========================================  ============================================
+
+9 Verification
+==============
+
+The reference model (``model/``) implements the tile and the frame decoder bit
+for bit. It is tested against exhaustive max-log-MAP over the 256 codewords,
+against an exact version with unbounded metrics, and on the boundary hazard of
+section 3.1. It writes the test vectors in ``tests/cases/``: tile constraints
+with their extrinsics and decisions, and frames from a channel model with
+their output beats and syndrome counts, one of which breaks a constraint and
+one of which decodes clean.
+
+The tile testbench checks every constraint against the model, back to back
+and with gaps, and prints FIGURE tile_latency. The top testbench checks every
+output beat and status register against the model, runs a sustained workload
+of four frames at four iterations that prints FIGURE frame_cycles and gives
+the activity for power, prints FIGURE framer_latency, and covers stalls on
+both streams, LLR framing errors, register accesses, and each reset alone and
+together in mid-traffic at its minimum length.
+
+Project scripts measure what the sign-off command does not: the SLVT share,
+the register files' share and slack per port, the tile utilization and
+channel widths, scan shift through all 72 chains, a four-state reset
+simulation, flat timing across the hierarchy and the floorplan rules.
