@@ -261,15 +261,16 @@ The outcome of each kind of access is given below.
 Access                                                       Outcome
 ===========================================================  ==================================================================
 Read of a register, any size                                 OKAY, the whole register on ``hrdata``
-Write to CONTROL that includes byte 0, value 1 to 8          OKAY, ITERATIONS takes ``hwdata[3:0]``
-Write to CONTROL that includes byte 0, other value           OKAY, ITERATIONS unchanged
+Write to CONTROL that includes byte 0, hwdata[3:0] 1 to 8    OKAY, ITERATIONS takes ``hwdata[3:0]``
+Write to CONTROL that includes byte 0, hwdata[3:0] 0 or 9+   OKAY, ITERATIONS unchanged
 Write to CONTROL that leaves out byte 0                      OKAY, no change
 Write to STATUS, FRAME_COUNT, FAIL_COUNT, LLR_ERRORS or ID   ERROR, no change
 Any transfer to offset 0x18 or above                         ERROR, no change
 IDLE or BUSY transfer                                        OKAY, no change
 ===========================================================  ==================================================================
 
-An ERROR response takes two cycles, as AHB-Lite requires: ``hreadyout`` low
+Bits 31 to 4 of a CONTROL write are ignored, and a size of 3 or more is taken as
+a word. An ERROR response takes two cycles, as AHB-Lite requires: ``hreadyout`` low
 with ``hresp`` high, then ``hreadyout`` high with ``hresp`` high.
 
 A write to CONTROL during a frame takes effect at the next frame start. The
@@ -278,7 +279,7 @@ a frame that starts later than that uses it. A read of CONTROL returns the
 value written, at once.
 
 The status registers are a snapshot of the core's counters, copied to the
-fabric domain as one set, so the five fields always agree with each other.
+fabric domain as one set, so they always agree with each other.
 A snapshot is at most 64 clk cycles old when it is read.
 
 5.3 Clock-domain crossings
@@ -290,7 +291,10 @@ synchronizes the request, takes the data and toggles an acknowledge, which
 the sender synchronizes in turn. The data register changes only while no
 request is outstanding, so the receiver can never take a changing value. The
 request and acknowledge toggles are reset by their own domain's reset, and
-the synchronizer stages by none. The outcome of a reset in each cycle of a
+the synchronizer stages by none. After its own reset a sender waits 3 hclk
+cycles (fabric side) or 31 clk cycles (core side) before it loads its data
+register, so that a request cut short by the reset has settled at the
+receiver first. The outcome of a reset in each cycle of a
 transfer is given below.
 
 ==================================================  ==================================================================
@@ -361,7 +365,11 @@ is 0, ``out_first`` is 0 and the other outputs hold their last values.
 7.2 Reset
 ---------
 
-While the tile's registered reset is asserted, the tile ignores its inputs and
-``out_valid`` and ``out_first`` are 0. A constraint that is in flight is
-dropped. A constraint may start in the cycle after ``rst_n`` has been high at
-the pin for one cycle.
+The tile registers ``rst_n`` once. While the registered reset is asserted the
+tile ignores its inputs, and a constraint that is in flight is dropped. If
+``rst_n`` is low at the pin in cycle u, ``out_valid`` and ``out_first`` are 0
+from cycle u + 2 (a pair already in the output register is still shown in
+cycle u + 1). If ``rst_n`` is high at the pin for the first time in cycle u, a
+constraint that starts in cycle u is dropped and one that starts in cycle
+u + 1 or later is taken. The data outputs change only when ``out_valid``
+rises.

@@ -127,7 +127,7 @@ when bit 5 of (a - b) is 0, and max(a, b) is a in that case and b otherwise.
   The unscaled extrinsic E is m0 - m1, read as a signed 6-bit value.
 * The decision is d_s = 1 when L_s + E is negative, and 0 otherwise. It is the
   sign of the a posteriori value before scaling.
-* The extrinsic output is X_s = sign(E) floor(3|E|/4), saturated to -7 to +7.
+* The extrinsic output is X_s = sign(E) floor(3 abs(E) / 4), saturated to -7 to +7.
 
 The boundary value -15 is chosen for the modulo arithmetic. From any start
 state, the best path to a state S differs from the unconstrained best path by
@@ -138,7 +138,7 @@ state loses at least 15, while the best codeword with a given bit needs at
 most two flips against the hard decision (at most 14, because every nonzero
 syndrome is a column or a sum of two other columns). Illegal paths therefore
 never win, and the result equals exact max-log-MAP over the 256 codewords,
-with |E| at most 14. A boundary of -24 would let sums span 48 and wrap: with
+with abs(E) at most 14. A boundary of -24 would let sums span 48 and wrap: with
 twelve messages of +7 it turns an extrinsic of +7 into -7. The reference
 model tests both facts.
 
@@ -193,9 +193,13 @@ Together they must take at most 40% of the tile's cell area, which a project
 script reports with their worst slack per read and write port at the slow
 corner.
 
-The four read ports of the message file serve the forward branch metric, the
-backward branch metric and the a priori inputs of the two decisions.
-MESSAGE_DEPTH is set at the first synthesis within 2 to 4 (section 9).
+The message file has two read ports, which serve the forward and the backward
+branch metric. The plan had two more for the a priori inputs of the two
+decisions, but in cycle 19 + j the two branch registers hold exactly the
+messages of sections 6 + j and 5 - j, so the extrinsic units take them from
+there. The metric file holds rows 1 to 5 of each half, because row 0 is the
+boundary constant. MESSAGE_DEPTH is 4, the depth that brings the tile nearest
+its planned size (section 9).
 
 4 Top level
 ===========
@@ -212,10 +216,10 @@ Reset synchronizer     Two flops on ``rst_n``, the synchronous reset of the core
 LLR writer             Takes the input stream into the free frame buffer and finds frame boundaries
 Frame control          Buffer and decision-slot ownership, iteration count, frame start
 Schedule               Iteration, group and section counters and the section table
-Feeders                Read LLR[v] and the extrinsic word of v with one address each, rotate both by r with one eight-lane shifter each, add the partner half, saturate, broadcast lane t to tile t
-Write-back             Rotates each tile output pair back by r and writes both halves with masks
+Feeders                Read LLR[v] and the extrinsic word of v, add the partner half lane by lane, saturate, rotate once by r and broadcast lane t to tile t
+Write-back             Rotates each tile output pair back by r and writes both halves with masks, taking each section's table fields from a delay line
 Decision packer        Collects eight decision bytes and writes whole words in the final iteration
-Syndrome check         Reads the decision store in section order and counts the constraints that the output word breaks
+Syndrome check         Reads the decision store in section order with its own copy of the section table and counts the constraints that the output word breaks
 Output streamer        Reads the decision store and sends 96 beats a frame
 AHB-Lite registers     Control and status on hclk, crossings by handshake
 Framer pipeline        Two register stages of 513 bits, the data bits of each stage gated by the valid that it captures
@@ -227,13 +231,29 @@ Framer pipeline        Two register stages of 513 bits, the data bits of each st
 The memories and their word layouts are listed below. Every memory is behind
 a wrapper, and the project has its own simulation model of each macro.
 
-==================  =====================  =====  ==================================================  ==========================================
-Memory              Macro                  Count  Word                                                Address
-==================  =====================  =====  ==================================================  ==========================================
-LLR frame buffers   fakeram7_256x32        4      8 LLRs of variable group v, lane order              v below 256 in the first of a pair, v - 256 in the second
-Extrinsic store     fakeregfile_128x64     3      Half 0 in bits 31:0, half 1 in bits 63:32, lane l in 4 bits each   bank v mod 3, word v div 3
-Decision store      fakeram7_128x64        1      Decisions of variable groups 8w to 8w+7, group 8w+i in bits 8i+7 to 8i     word w in slot 0, 64 + w in slot 1
-==================  =====================  =====  ==================================================  ==========================================
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Word
+     - Address
+   * - LLR frame buffers
+     - fakeram7_256x32
+     - 4
+     - 8 LLRs of variable group v, lane l in bits 4l+3 to 4l
+     - v below 256 in the first of a pair, v - 256 in the second
+   * - Extrinsic store
+     - fakeregfile_128x64
+     - 3
+     - Half 0 in bits 31:0, half 1 in bits 63:32, 4 bits a lane
+     - Bank v mod 3, word v div 3
+   * - Decision store
+     - fakeram7_128x64
+     - 1
+     - Variable groups 8w to 8w+7, group 8w+i in bits 8i+7 to 8i
+     - Word w in slot 0, 64 + w in slot 1
 
 The feeder reads one LLR word and one extrinsic word per cycle. The write-back
 writes two half-words per cycle, in bursts of six cycles out of twelve, to
@@ -245,11 +265,12 @@ accesses in a frame time of 3,072 cycles.
 4.3 Syndrome check
 ------------------
 
-A tile's own decisions always form a codeword of its constraint, because the
-max-log-MAP decisions of one constraint are the bits of its best local
-codeword. The output bit of a variable comes from its decision edge only, and
-its other constraint may have decided the opposite, so the check works on the
-output word. After the final iteration it reads the frame's decision store in
+A tile's own decisions form a codeword of its constraint except where a tie
+(L + E = 0) sets a decision to 0, because the max-log-MAP decisions of one
+constraint are the bits of its best local codeword. The output bit of a
+variable comes from its decision edge only, and its other constraint may have
+decided the opposite, so the check works on the output word and not on the
+tiles' decisions. After the final iteration it reads the frame's decision store in
 section order (768 reads of one byte), rotates each byte by r and accumulates
 eight 4-bit syndromes per constraint group. The number of nonzero syndromes
 goes to the status registers when the check ends.
@@ -275,7 +296,11 @@ reset by their own domain, and neither synchronizer stage is reset. A
 fabric reset in the middle of a transfer then leaves the core to take the
 stable old data, and the fabric side waits for the acknowledge before it
 loads new data. A core reset restarts the transfers from the fabric side's
-value, so the core never keeps a stale count.
+value, so the core never keeps a stale count. After its own reset a sender
+waits before its first load (3 hclk cycles on the fabric side, 31 clk cycles
+on the core side), so that a request cut short by the reset has been seen or
+dropped by the receiver before the data register changes. The receiver-reset
+cases rely on the fixed ratio of 4 between clk and hclk.
 
 4.6 Framer pipeline
 -------------------
@@ -315,7 +340,7 @@ simulation.
 
 The store's single port serves, in this order, a packer write, a check read
 and a streamer read. Each requester waits while a higher one is served, and
-none can starve, because the packer writes at most 6 words in 72 cycles.
+none can starve, because the packer writes at most one word in 12 cycles.
 
 6 Clocks, resets, modes and test
 ================================
