@@ -95,6 +95,7 @@ module cranefly_fec
     // Buffer b is made of memories 2b (variable groups 0 to 255) and 2b + 1
     llr_buffer_ram u_llr_ram_0 (
         .clk           (clk),
+        .reset_n       (core_reset_n),
         .write_enable  (llr_write_enable[0]),
         .write_address (llr_write_address),
         .write_data    (llr_write_data),
@@ -105,6 +106,7 @@ module cranefly_fec
 
     llr_buffer_ram u_llr_ram_1 (
         .clk           (clk),
+        .reset_n       (core_reset_n),
         .write_enable  (llr_write_enable[1]),
         .write_address (llr_write_address),
         .write_data    (llr_write_data),
@@ -115,6 +117,7 @@ module cranefly_fec
 
     llr_buffer_ram u_llr_ram_2 (
         .clk           (clk),
+        .reset_n       (core_reset_n),
         .write_enable  (llr_write_enable[2]),
         .write_address (llr_write_address),
         .write_data    (llr_write_data),
@@ -125,6 +128,7 @@ module cranefly_fec
 
     llr_buffer_ram u_llr_ram_3 (
         .clk           (clk),
+        .reset_n       (core_reset_n),
         .write_enable  (llr_write_enable[3]),
         .write_address (llr_write_address),
         .write_data    (llr_write_data),
@@ -413,6 +417,7 @@ module cranefly_fec
 
     extrinsic_bank u_extrinsic_bank_0 (
         .clk           (clk),
+        .reset_n       (core_reset_n),
         .read_enable   (extrinsic_read_enable[0]),
         .read_address  (extrinsic_read_address),
         .read_data     (extrinsic_read_data[0]),
@@ -424,6 +429,7 @@ module cranefly_fec
 
     extrinsic_bank u_extrinsic_bank_1 (
         .clk           (clk),
+        .reset_n       (core_reset_n),
         .read_enable   (extrinsic_read_enable[1]),
         .read_address  (extrinsic_read_address),
         .read_data     (extrinsic_read_data[1]),
@@ -435,6 +441,7 @@ module cranefly_fec
 
     extrinsic_bank u_extrinsic_bank_2 (
         .clk           (clk),
+        .reset_n       (core_reset_n),
         .read_enable   (extrinsic_read_enable[2]),
         .read_address  (extrinsic_read_address),
         .read_data     (extrinsic_read_data[2]),

@@ -4,6 +4,7 @@
 
 module extrinsic_bank (
     input  logic        clk,
+    input  logic        reset_n,
     input  logic        read_enable,
     input  logic [6:0]  read_address,
     output logic [63:0] read_data,
@@ -30,11 +31,13 @@ module extrinsic_bank (
         .wmask_in  (write_mask)
     );
 
-    // Rule 1 keeps the feeder's word out of the groups being written, and an
-    // unknown operand before reset passes.
+    // Rule 1 keeps the feeder's word out of the groups being written. The
+    // check waits for reset, since the enables are random before it.
     always_ff @(posedge clk) begin
-        assert ((read_enable && write_enable && read_address == write_address) !== 1'b1)
-            else $error("extrinsic word read and written in one cycle");
+        if (reset_n) begin
+            assert ((read_enable && write_enable && read_address == write_address) !== 1'b1)
+                else $error("extrinsic word read and written in one cycle");
+        end
     end
 
 endmodule

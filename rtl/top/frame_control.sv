@@ -96,8 +96,10 @@ module frame_control (
     end
 
     always_ff @(posedge clk) begin
-        assert ((frame_complete && buffer_full[complete_buffer]) !== 1'b1)
-            else $error("frame completed into a full LLR buffer");
+        if (reset_n) begin
+            assert ((frame_complete && buffer_full[complete_buffer]) !== 1'b1)
+                else $error("frame completed into a full LLR buffer");
+        end
     end
 
 endmodule

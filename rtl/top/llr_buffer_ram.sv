@@ -4,6 +4,7 @@
 
 module llr_buffer_ram (
     input  logic        clk,
+    input  logic        reset_n,
     input  logic        write_enable,
     input  logic [7:0]  write_address,
     input  logic [31:0] write_data,
@@ -29,8 +30,10 @@ module llr_buffer_ram (
     );
 
     always_ff @(posedge clk) begin
-        assert ((write_enable && read_enable) !== 1'b1)
-            else $error("LLR buffer written and read in one cycle");
+        if (reset_n) begin
+            assert ((write_enable && read_enable) !== 1'b1)
+                else $error("LLR buffer written and read in one cycle");
+        end
     end
 
 endmodule

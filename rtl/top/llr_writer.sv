@@ -155,8 +155,10 @@ module llr_writer
     end
 
     always_ff @(posedge clk) begin
-        assert ((beat_valid && !discarding && buffer_full[fill]) !== 1'b1)
-            else $error("LLR beat written into a full buffer");
+        if (reset_n) begin
+            assert ((beat_valid && !discarding && buffer_full[fill]) !== 1'b1)
+                else $error("LLR beat written into a full buffer");
+        end
     end
 
 endmodule

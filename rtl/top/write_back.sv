@@ -255,29 +255,32 @@ module write_back
     partner_access_t read_history [HISTORY];
     logic [2:0]      write_pair;
 
+    // The history is cleared in reset, so that a random start never matches
     always_ff @(posedge clk) begin
         read_history[0] <= {partner_read & reset_n, entry.bank, entry.word, partner_half};
         for (int age = 1; age < HISTORY; age++) begin
-            read_history[age] <= read_history[age-1];
+            read_history[age] <= reset_n ? read_history[age-1] : '0;
         end
         write_pair <= 3'(tap_section - 4'(PAIRS));
     end
 
     always_ff @(posedge clk) begin
-        for (int bank = 0; bank < 3; bank++) begin
-            for (int age = 0; age < HISTORY; age++) begin
-                assert ((bank_enable[bank]
-                         && age < (bank_upper[bank] ? UPPER_SPAN : UPPER_SPAN + 1 + 2 * 32'(write_pair))
-                         && read_history[age] == {1'b1, 2'(bank), bank_word[bank], bank_half[bank]}) !== 1'b1)
-                    else $error("half-word %0d/%0d/%0d read while its write was pending", bank, bank_word[bank], bank_half[bank]);
+        if (reset_n) begin
+            for (int bank = 0; bank < 3; bank++) begin
+                for (int age = 0; age < HISTORY; age++) begin
+                    assert ((bank_enable[bank]
+                             && age < (bank_upper[bank] ? UPPER_SPAN : UPPER_SPAN + 1 + 2 * 32'(write_pair))
+                             && read_history[age] == {1'b1, 2'(bank), bank_word[bank], bank_half[bank]}) !== 1'b1)
+                        else $error("half-word %0d/%0d/%0d read while its write was pending", bank, bank_word[bank], bank_half[bank]);
+                end
             end
+            assert ((pair_valid && upper.bank == lower.bank) !== 1'b1)
+                else $error("both sections of a pair in bank %0d", upper.bank);
+            assert ((pair_arriving && tile_valid != '1) !== 1'b1)
+                else $error("tile outputs missing for an expected pair");
+            assert ((pair_arriving && tile_first != {TILES{arriving_section == 4'(PAIRS)}}) !== 1'b1)
+                else $error("tile pair order differs from the schedule");
         end
-        assert ((pair_valid && upper.bank == lower.bank) !== 1'b1)
-            else $error("both sections of a pair in bank %0d", upper.bank);
-        assert ((pair_arriving && tile_valid != '1) !== 1'b1)
-            else $error("tile outputs missing for an expected pair");
-        assert ((pair_arriving && tile_first != {TILES{arriving_section == 4'(PAIRS)}}) !== 1'b1)
-            else $error("tile pair order differs from the schedule");
     end
 
 endmodule
