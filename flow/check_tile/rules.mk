@@ -1,0 +1,137 @@
+# =============================================================================
+# rules.mk : check tile flow, checks and sign-off rules
+# =============================================================================
+
+TILE_RTL      ?= $(sort $(wildcard rtl/tile/*.sv)) rtl/common/clock_gate.sv
+TILE_CONFIG   := $(CURDIR)/flow/check_tile/config.mk
+TILE_SDC      := constraints/check_tile/check_tile.sdc
+TILE_TOML     := signoff/check_tile.toml
+TILE_WORK     := $(BUILD)/check_tile
+TILE_RESULTS  := $(TILE_WORK)/results/asap7/check_tile/base
+TILE_LOGS     := $(TILE_WORK)/logs/asap7/check_tile/base
+TILE_PLACED   := $(TILE_RESULTS)/3_place.odb
+
+# The platform's list, plus DFFHQx4 so that flip-flops map to DFFHQN, which
+# has a scan twin, and RVT, which is loaded only for the clock gate.
+TILE_DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+
+# Synthesis maps to LVT alone, and timing repair may take SLVT later
+TILE_SYNTH_DONT_USE := $(TILE_DONT_USE) *_ASAP7_75t_SL
+
+TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+            DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) \
+            VERILOG_FILES="$(abspath $(TILE_RTL))"
+
+TILE_FLOW_INPUTS = --input flow/check_tile/config.mk --input flow/check_tile/setup.tcl \
+                   --value "$(TOOL_VERSIONS)"
+
+BENCH_TARGETS   += tile-bench
+CI_TARGETS      += tile-bench tile-place tile-check-flow tile-check-flow-bad \
+                   tile-check-floorplan tile-check-floorplan-bad tile-early
+SIGNOFF_TARGETS += tile-signoff
+
+.PHONY: tile-synth tile-floorplan tile-place tile-place-steps tile-cts tile-route tile-final
+.PHONY: tile-bench tile-early tile-check-flow tile-check-flow-bad
+.PHONY: tile-check-floorplan tile-check-floorplan-bad tile-picture tile-signoff
+
+# -----------------------------------------------------------------------------
+# Flow stages
+# -----------------------------------------------------------------------------
+
+tile-synth:
+	$(STAMP) $(TILE_RESULTS)/1_synth.stamp $(TILE_FLOW_INPUTS) \
+	  $(addprefix --input ,$(TILE_RTL) $(TILE_SDC)) --value "$(TILE_SYNTH_DONT_USE)" \
+	  --output $(TILE_RESULTS)/1_synth.odb -- \
+	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
+
+tile-floorplan: tile-synth
+	$(STAMP) $(TILE_RESULTS)/2_floorplan.stamp $(TILE_FLOW_INPUTS) \
+	  --input $(TILE_RESULTS)/1_synth.stamp --input flow/check_tile/floorplan.tcl \
+	  --input flow/common/scan_replace.tcl --value "$(TILE_DONT_USE)" \
+	  --output $(TILE_RESULTS)/2_floorplan.odb -- \
+	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" run \
+	  RUN_SCRIPT=$(CURDIR)/flow/check_tile/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan
+
+tile-place: tile-floorplan
+	$(STAMP) $(TILE_RESULTS)/3_place.stamp $(TILE_FLOW_INPUTS) \
+	  --input $(TILE_RESULTS)/2_floorplan.stamp --input flow/common/scan_stitch.tcl \
+	  --value "$(TILE_DONT_USE)" --output $(TILE_PLACED) -- \
+	  $(MAKE) --no-print-directory tile-place-steps
+
+# floorplan.tcl places the pins, so the placer's own pin steps are left out
+tile-place-steps:
+	cp $(TILE_RESULTS)/2_floorplan.odb $(TILE_RESULTS)/3_2_place_iop.odb
+	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" \
+	  do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+tile-cts: tile-place
+	$(STAMP) $(TILE_RESULTS)/4_cts.stamp $(TILE_FLOW_INPUTS) \
+	  --input $(TILE_RESULTS)/3_place.stamp --input flow/check_tile/clock.tcl --input $(TILE_SDC) \
+	  --value "$(TILE_DONT_USE)" --output $(TILE_RESULTS)/4_cts.odb -- \
+	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-cts
+
+tile-route: tile-cts
+	$(STAMP) $(TILE_RESULTS)/5_route.stamp $(TILE_FLOW_INPUTS) \
+	  --input $(TILE_RESULTS)/4_cts.stamp --value "$(TILE_DONT_USE)" \
+	  --output $(TILE_RESULTS)/5_route.odb -- \
+	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-route
+
+tile-final: tile-route
+	$(STAMP) $(TILE_RESULTS)/6_final.stamp $(TILE_FLOW_INPUTS) \
+	  --input $(TILE_RESULTS)/5_route.stamp --value "$(TILE_DONT_USE)" \
+	  --output $(TILE_RESULTS)/6_final.odb --output $(TILE_RESULTS)/6_final.gds -- \
+	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-finish do-gds
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+tile-bench:
+	$(SIGNOFF) run $(TILE_TOML) --only lock,design,bench
+
+tile-early: tile-place
+	$(SIGNOFF) run $(TILE_TOML) --early $(TILE_PLACED)
+
+tile-check-flow: tile-place
+	rm -f $(TILE_LOGS)/check_flow.log
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/check_flow.tcl RUN_LOG_NAME_STEM=check_flow \
+	  CHECK_ODB=$(TILE_PLACED) CHECK_SDC=$(CURDIR)/$(TILE_SDC)
+	$(PYTHON) flow/common/check_flow.py $(TILE_LOGS)/check_flow.log
+
+# An SDC that leaves the outputs unconstrained and names a missing port
+tile-check-flow-bad: tile-place
+	rm -f $(TILE_LOGS)/check_flow_bad.log
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_bad \
+	  CHECK_ODB=$(TILE_PLACED) CHECK_SDC=$(CURDIR)/tests/cases/check_tile_bad.sdc
+	$(PYTHON) flow/common/check_flow.py --expect-failure $(TILE_LOGS)/check_flow_bad.log
+
+tile-check-floorplan: tile-place
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(TILE_PLACED) FLOORPLAN_TARGETS=$(CURDIR)/flow/check_tile/targets.tcl
+
+# Targets that the placed tile misses on every item
+tile-check-floorplan-bad: tile-place
+	rm -f $(TILE_LOGS)/check_floorplan_bad.log
+	! $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	  CHECK_ODB=$(TILE_PLACED) FLOORPLAN_TARGETS=$(CURDIR)/tests/cases/check_tile_bad_targets.tcl
+	@for item in utilization keepouts pins supply layers macros chains; do \
+	  grep -q "^FAIL $$item:" $(TILE_LOGS)/check_floorplan_bad.log || \
+	    { echo "check_floorplan: the bad $$item was not caught"; exit 1; }; \
+	done
+	@echo "check_floorplan: the bad targets fail on every item"
+
+TILE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+            $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+tile-picture: tile-place
+	$(TILE_ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=picture \
+	  ODB_FILE=$(TILE_PLACED) DEF_FILE=$(TILE_WORK)/3_place.def
+	klayout -zz -r flow/common/picture.py -rd def_file=$(TILE_WORK)/3_place.def \
+	  -rd lef_files="$(TILE_LEFS)" -rd image=$(TILE_WORK)/check_tile_placed.png
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+tile-signoff: tile-final
+	$(SIGNOFF) run $(TILE_TOML)

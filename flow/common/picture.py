@@ -1,0 +1,81 @@
+# =============================================================================
+# picture.py : placed layout picture coloured by module
+# =============================================================================
+
+# Run as: klayout -zz -r picture.py -rd def_file=X.def -rd lef_files="A.lef B.lef" -rd image=X.png
+
+import pya
+
+COLOURS = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b,
+           0xe377c2, 0x17becf, 0xbcbd22, 0x7f7f7f]
+TOP_LEVEL = 0xc8c8c8
+SUPPLY = 0x202020
+
+options = pya.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = lef_files.split()
+config.instance_property_name = "name"
+config.macro_resolution_mode = 1
+options.lefdef_config = config
+source = pya.Layout()
+source.read(def_file, options)
+design = source.top_cell()
+
+# One layer for each top-level module, and one for pins and supply straps.
+# Via arrays of the grid are instances too, but have no name.
+picture = pya.Layout()
+picture.dbu = source.dbu
+top = picture.create_cell(design.name)
+layers = {}
+for instance in design.each_inst():
+    name = instance.property("name")
+    if name is None:
+        continue
+    name = str(name)
+    module = name.split("/")[0] if "/" in name else "top level"
+    if module not in layers:
+        layers[module] = picture.layer(len(layers) + 1, 0, module)
+    top.shapes(layers[module]).insert(instance.bbox())
+
+metal = picture.layer(100, 0, "M5 straps and pins")
+for index in source.layer_indexes():
+    info = source.get_info(index)
+    if info.name.startswith("M5") or info.name.startswith("M4"):
+        top.shapes(metal).insert(design.shapes(index))
+
+view = pya.LayoutView()
+view.show_layout(picture, False)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
+view.max_hier()
+
+modules = sorted(name for name in layers if name != "top level")
+names = {picture.get_info(index).layer: picture.get_info(index).name for index in picture.layer_indexes()}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current().dup()
+    name = names[properties.source_layer]
+    if name == "top level":
+        colour = TOP_LEVEL
+    elif name.startswith("M5"):
+        colour = SUPPLY
+    else:
+        colour = COLOURS[modules.index(name) % len(COLOURS)]
+    properties.fill_color = colour
+    properties.frame_color = colour
+    properties.dither_pattern = 0
+    properties.name = name
+    view.set_layer_properties(layer, properties)
+    layer.next()
+
+box = top.dbbox().enlarged(2.0, 2.0)
+width = 1600
+height = int(width * box.height() / box.width())
+view.zoom_box(box)
+view.save_image(image, width, height)
+
+for module in modules:
+    print(f"picture: {module} #{COLOURS[modules.index(module) % len(COLOURS)]:06x}")
+print(f"picture: {image}")

@@ -1,0 +1,116 @@
+# =============================================================================
+# rules.mk : project measurements outside the sign-off command
+# =============================================================================
+
+OPENROAD      ?= openroad
+SCRIPTS_WORK  := $(BUILD)/scripts
+SCRIPTS_TILE  := $(BUILD)/check_tile/results/asap7/check_tile/base
+SCRIPTS_TOP   := $(BUILD)/cranefly_fec/results/asap7/cranefly_fec/base
+SCRIPTS_LEF   := $(FLOW_HOME)/platforms/asap7/lef
+CHECK_SESSION  = $(OPENROAD) -exit -no_splash
+
+# The layouts under measurement. For the final ones:
+#   make check-regfile CHECK_TILE_DB=$(SCRIPTS_TILE)/6_final.odb CHECK_TILE_SPEF=$(SCRIPTS_TILE)/6_final.spef
+CHECK_TILE_DB   ?= $(SCRIPTS_TILE)/3_place.odb
+CHECK_TILE_SPEF ?=
+CHECK_TOP_DB    ?= $(SCRIPTS_TOP)/3_place.odb
+
+# Netlists for the gate-level reset simulation; the top's needs the tile's
+RESET_TILE_NETLIST ?= $(SCRIPTS_TILE)/1_2_yosys.v
+RESET_TOP_NETLIST  ?= $(SCRIPTS_TOP)/1_2_yosys.v
+
+RESET_X = $(PYTHON) scripts/reset_xsim/run.py --work $(SCRIPTS_WORK)/reset_xsim
+
+CI_TARGETS += check-reset-x check-reset-x-bad check-vt-tile check-vt-bad \
+              check-regfile check-regfile-bad check-utilization check-utilization-bad \
+              check-channels-bad
+
+.PHONY: check-reset-x check-reset-x-netlist check-reset-x-bad
+.PHONY: check-vt check-vt-tile check-vt-top check-vt-bad
+.PHONY: check-regfile check-regfile-bad check-utilization check-utilization-bad
+.PHONY: check-channels check-channels-bad
+
+$(SCRIPTS_WORK):
+	mkdir -p $@
+
+# -----------------------------------------------------------------------------
+# Four-state reset simulation
+# -----------------------------------------------------------------------------
+
+check-reset-x:
+	$(RESET_X) check_tile
+	$(RESET_X) cranefly_fec
+
+check-reset-x-netlist:
+	$(RESET_X) check_tile --netlist $(RESET_TILE_NETLIST) --name netlist
+	$(RESET_X) cranefly_fec --netlist $(RESET_TOP_NETLIST) $(RESET_TILE_NETLIST) --name netlist
+
+# The tile's output valid and first flops without their reset
+check-reset-x-bad:
+	$(RESET_X) check_tile --patch tests/cases/reset_xsim_check_tile.patch --name bad \
+	  --expect-failure "out_valid is x"
+
+# -----------------------------------------------------------------------------
+# Threshold-voltage share
+# -----------------------------------------------------------------------------
+
+check-vt: check-vt-tile check-vt-top
+
+check-vt-tile: | $(SCRIPTS_WORK)
+	CHECK_DB=$(CHECK_TILE_DB) $(CHECK_SESSION) scripts/vt_share.tcl | tee $(SCRIPTS_WORK)/vt_share_tile.log
+
+check-vt-top: | $(SCRIPTS_WORK)
+	CHECK_DB=$(CHECK_TOP_DB) $(CHECK_SESSION) scripts/vt_share.tcl | tee $(SCRIPTS_WORK)/vt_share_top.log
+
+# Three SLVT cells of five, then a layout with no logic cell at all
+check-vt-bad: | $(SCRIPTS_WORK)
+	! CHECK_DB=tests/cases/vt_share_bad.def \
+	  CHECK_LEF="$(addprefix $(SCRIPTS_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)" \
+	  $(CHECK_SESSION) scripts/vt_share.tcl | tee $(SCRIPTS_WORK)/vt_share_bad.log
+	grep -q "^FAIL vt_share vt_share_bad: SLVT 3 (60.0%)" $(SCRIPTS_WORK)/vt_share_bad.log
+	! CHECK_DB=tests/cases/vt_share_empty.def \
+	  CHECK_LEF="$(addprefix $(SCRIPTS_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef)" \
+	  $(CHECK_SESSION) scripts/vt_share.tcl | tee $(SCRIPTS_WORK)/vt_share_empty.log
+	grep -q "^FAIL vt_share vt_share_empty: no standard cells" $(SCRIPTS_WORK)/vt_share_empty.log
+
+# -----------------------------------------------------------------------------
+# Register files of the tile
+# -----------------------------------------------------------------------------
+
+check-regfile: | $(SCRIPTS_WORK)
+	CHECK_DB=$(CHECK_TILE_DB) CHECK_SPEF=$(CHECK_TILE_SPEF) \
+	  $(CHECK_SESSION) scripts/regfile_report.tcl 2>&1 | grep -v STA-1212 | tee $(SCRIPTS_WORK)/regfile.log
+
+# Files of four flip-flops in five cells, one write port with a constant
+# input and no other port
+check-regfile-bad: | $(SCRIPTS_WORK)
+	! CHECK_DB=tests/cases/regfile_bad.def \
+	  CHECK_LEF="$(addprefix $(SCRIPTS_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef)" \
+	  $(CHECK_SESSION) scripts/regfile_report.tcl 2>&1 | grep -v STA-1212 | tee $(SCRIPTS_WORK)/regfile_bad.log
+	grep -q "^FAIL regfile share: 96.4%" $(SCRIPTS_WORK)/regfile_bad.log
+	grep -q "^FAIL regfile u_message_file write: no timed path" $(SCRIPTS_WORK)/regfile_bad.log
+	grep -q "^FAIL regfile u_metric_file backward_read: no pins" $(SCRIPTS_WORK)/regfile_bad.log
+
+# -----------------------------------------------------------------------------
+# Tile utilization and channels between tiles
+# -----------------------------------------------------------------------------
+
+check-utilization: | $(SCRIPTS_WORK)
+	CHECK_DB=$(CHECK_TILE_DB) $(CHECK_SESSION) scripts/utilization.tcl | tee $(SCRIPTS_WORK)/utilization.log
+
+# Eight inverters in a core of forty sites
+check-utilization-bad: | $(SCRIPTS_WORK)
+	! CHECK_DB=tests/cases/utilization_bad.def \
+	  CHECK_LEF="$(addprefix $(SCRIPTS_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef)" \
+	  $(CHECK_SESSION) scripts/utilization.tcl | tee $(SCRIPTS_WORK)/utilization_bad.log
+	grep -q "^FAIL utilization utilization_bad: 60.0%" $(SCRIPTS_WORK)/utilization_bad.log
+
+check-channels: | $(SCRIPTS_WORK)
+	CHECK_DB=$(CHECK_TOP_DB) $(CHECK_SESSION) scripts/channels.tcl | tee $(SCRIPTS_WORK)/channels.log
+
+# Two rows of four tiles, one channel 20 um wide
+check-channels-bad: | $(SCRIPTS_WORK)
+	! CHECK_DB=tests/cases/channels_bad.def \
+	  CHECK_LEF="$(SCRIPTS_LEF)/asap7_tech_1x_201209.lef tests/cases/channels_bad.lef" \
+	  $(CHECK_SESSION) scripts/channels.tcl | tee $(SCRIPTS_WORK)/channels_bad.log
+	grep -q "^FAIL channels channels_bad: 20.000 um between u_tile_2 and u_tile_3" $(SCRIPTS_WORK)/channels_bad.log
