@@ -1,0 +1,20 @@
+.. ============================================================================
+.. runs.rst : table of implementation runs
+.. ============================================================================
+
+====================
+Implementation Runs
+====================
+
+Every run that decided something is listed below, with the stage it reached.
+Slack is at the slow corner (SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty) in
+ps, hold at the fast corner. Before the clock tree, clocks are ideal. Area is
+standard-cell area in um2 without taps and fill. A dash means the figure does
+not exist at that stage.
+
+=====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  ==========================================
+Run    Level         Stage reached               Commit      WNS     TNS     Hold   Overflow  DRC    Area      Record
+=====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  ==========================================
+001    check_tile    synthesis                   8c3e518     --      --      --     --        --     1,947     001_tile_first_synthesis.rst
+002    check_tile    global and detailed place   ca36fb2     +44.8   0       -0.3   --        --     2,038     002_tile_placement.rst
+=====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  ==========================================
