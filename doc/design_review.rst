@@ -34,8 +34,9 @@ review and R2-1 to R2-3 from a second reading of the plan.
      - The syndrome check reads the decision store in section order after
        the final iteration and counts the constraints that the output word
        breaks (specification, section 4.3).
-     - Top testbench, frames 4 (LAST_FAILS above 0) and 5 (clean), both
-       checked against the model.
+     - Top testbench run ``status``: frame 4 (32 failing constraints) and
+       frame 5 (clean), output and status registers checked against the
+       model.
    * - DR-2
      - Counting the input register, the tile's latency was 21 to 22 cycles
        against the limit of 20.
@@ -43,8 +44,8 @@ review and R2-1 to R2-3 from a second reading of the plan.
      - The timeline is counted at the pins, section 11 bypasses the message
        file into the backward branch-metric register, and the extrinsic
        pipeline has at most 7 stages (specification, section 3.2).
-     - Tile testbench, FIGURE tile_latency, held to at most 20 by the
-       sign-off goal bench_tile_latency.
+     - Tile testbench, every run: FIGURE tile_latency, measured as 20 and
+       held to at most 20 by the sign-off goal bench_tile_latency.
    * - DR-3
      - With the framer's valid behind its own clock gate, a single beat
        leaves valid high in stage 1 and stage 2 repeats the beat every
@@ -52,9 +53,9 @@ review and R2-1 to R2-3 from a second reading of the plan.
      - high
      - Valid flip-flops are clocked every cycle and only the 512 data bits
        of each stage are gated, by the valid that the stage captures.
-     - Top testbench, framer run: single, spaced and back-to-back beats,
-       each out exactly once two cycles later, also during a core reset;
-       FIGURE framer_latency held to exactly 2.
+     - Top testbench run ``framer``: single, spaced and back-to-back beats,
+       each out exactly once two cycles later, also while ``rst_n`` is
+       pulsed; FIGURE framer_latency 2, held to exactly 2 by a sign-off goal.
    * - DR-4
      - A two-flop synchronizer on ``hresetn`` lets an AHB write in the first
        cycle after reset be lost with an OKAY response, and ``llr_ready``
@@ -64,8 +65,9 @@ review and R2-1 to R2-3 from a second reading of the plan.
        hclk. ``llr_ready`` and ``dec_valid`` are gated by the synchronized
        core reset, and a clock gate in front of flops that must reset has
        the reset in its enable (interface, section 2.3).
-     - Top testbench, core and fabric reset runs with an access in the
-       first cycle after each reset; the four-state reset simulation.
+     - Top testbench runs ``core_reset``, ``fabric_reset`` and
+       ``both_resets``, each with an access in the first cycle after the
+       reset; the four-state reset simulation (make check-reset-x).
    * - DR-5
      - Alternating VDD and VSS on one 50 um bump grid gives each rail half
        the feed density, and the drop at the top exceeds its share next to
@@ -84,14 +86,14 @@ review and R2-1 to R2-3 from a second reading of the plan.
      - The tile core is derived from the first scan netlist's area plus 15%
        growth, and the specification corrects the planned size if the tile
        stays far from its estimate.
-     - Synthesis cell count in the run table; utilization in the floorplan
-       check on the placed and routed tile.
+     - Run 001 (14,206 cells) and run 002 (43.9% placed); the utilization
+       script on the routed tile in the first full pass.
    * - DR-7
      - A constraint group yields six decision bytes, which do not fill a
        64-bit word, and the decision memory has no write mask.
      - low
      - The packer collects eight bytes and writes whole words, 48 a frame.
-     - Top testbench, every decision of every frame compared with the
+     - Top testbench, every run: every decision beat compared with the
        model.
    * - DR-8
      - Section 11 of group g and section 0 of group g + 5 are 49 cycles
@@ -101,8 +103,9 @@ review and R2-1 to R2-3 from a second reading of the plan.
      - No fault: a group's writes end at most 11 + FEED_CYCLES + 20 +
        WRITE_CYCLES cycles after its first schedule cycle, and rule 1
        starts the partner's group at least 60 cycles earlier.
-     - Table check against the RTL's pipeline constants; RTL assertion
-       that no half-word is read while its write is pending.
+     - Table check (span 37 cycles against 60, from FEED_CYCLES 4 and
+       WRITE_CYCLES 2); RTL assertion that no half-word is read while its
+       write is pending, live in every top testbench run.
    * - R2-1
      - With a plain beat count, a core reset after 200 beats of a frame
        makes the writer take the remaining 184 beats and 200 of the next
@@ -111,8 +114,9 @@ review and R2-1 to R2-3 from a second reading of the plan.
      - Every ``llr_last`` returns the count to 0, a buffer is handed over
        only when ``llr_last`` comes with the 384th beat, and short and
        overlong frames are discarded and counted (interface, section 3.1).
-     - Top testbench, core reset run with a sender that continues the
-       frame, and the framing run.
+     - Top testbench run ``core_reset`` (a sender that finishes the frame
+       alone, LLR_ERRORS 1, later frames correct) and run ``framing``
+       (short and overlong frames).
    * - R2-2
      - A fabric reset that returns the crossing's data register to its
        reset value while the core samples it can give the core an
@@ -122,15 +126,18 @@ review and R2-1 to R2-3 from a second reading of the plan.
        request is outstanding; the request and acknowledge recover on
        their own, and the count is sent again after either reset
        (specification, section 4.5).
-     - Top testbench, fabric reset swept over every cycle of a crossing
-       transfer.
+     - Top testbench run ``fabric_reset`` (two seeds): the reset swept
+       over 1 to 14 hclk cycles after a CONTROL write, the frame's count
+       checked from its decisions against the model at every count.
    * - R2-3
      - An illegal-state boundary metric of -24 lets a forward and a backward
        metric sum span 48, which wraps the 6-bit modulo compare; twelve
-       messages of +7 then give an extrinsic of -7 in place of +7.
+       messages of +7 then give an extrinsic of -7 in place of +7 for
+       section 0.
      - high
      - The boundary is 0 for state 0 and -15 for the others, so every
        compared sum lies within a window of 30 (specification, section
        3.1).
-     - Model tests against exhaustive decoding over the 256 codewords and
-       on the -24 counterexample; tile testbench vectors.
+     - Model tests (make model-check) against exhaustive decoding over the
+       256 codewords and on the -24 counterexample, where section 0 gives
+       E = -17 in place of +14; the tile testbench's corner vectors.
