@@ -34,7 +34,7 @@ review and R2-1 to R2-3 from a second reading of the plan.
      - The syndrome check reads the decision store in section order after
        the final iteration and counts the constraints that the output word
        breaks (specification, section 4.3).
-     - Top testbench run ``status``: frame 4 (32 failing constraints) and
+     - Top testbench run ``status``: frame 4 (21 failing constraints) and
        frame 5 (clean), output and status registers checked against the
        model.
    * - DR-2
