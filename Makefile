@@ -55,9 +55,16 @@ include scripts/rules.mk
 MUTANT_CORES ?= 8
 
 BENCH_TARGETS += top-bench
-CI_TARGETS    += top-bench tile-mutants top-mutants
+CI_TARGETS    += top-bench top-early-synth tile-mutants top-mutants
 
-.PHONY: top-bench tile-mutants top-mutants
+# CI never routes the tile, so the top is synthesized against the placed
+# tile's views and judged early on its netlist.
+top-early-synth: tile-views-placed
+	$(MAKE) --no-print-directory top-synth TILE_VIEWS=$(TILE_PLACED_VIEWS)
+	$(SIGNOFF) run signoff/cranefly_fec.toml --early $(BUILD)/cranefly_fec/results/asap7/cranefly_fec/base/1_2_yosys.v \
+	  -D tile_views=$(TILE_PLACED_VIEWS) --out $(BUILD)/signoff/cranefly_fec.early_synth
+
+.PHONY: top-bench top-early-synth tile-mutants top-mutants
 
 top-bench:
 	$(SIGNOFF) run signoff/cranefly_fec.toml --only lock,design,bench -j $(MUTANT_CORES) --out $(BUILD)/signoff/cranefly_fec.bench

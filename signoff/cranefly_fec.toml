@@ -4,6 +4,45 @@
 
 include = "signoff/cranefly_fec.limits.toml"
 design  = "design.json"
+patience = 3
+
+[vars]
+tile_views = "build/check_tile/views"
+
+[files]
+synth = "build/cranefly_fec/results/asap7/cranefly_fec/base/1_2_yosys.v"
+odb   = "build/cranefly_fec/results/asap7/cranefly_fec/base/6_final.odb"
+gds   = "build/cranefly_fec/results/asap7/cranefly_fec/base/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cranefly_fec/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cranefly_fec/shift.sdc"]
+
+# Scan ports in the functional mode, where they carry nothing but are timed
+# on their chain's clock like the streams
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# -----------------------------------------------------------------------------
+# Check tile
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name = "check_tile"
+lef  = "$tile_views/check_tile.lef"
+gds  = "$tile_views/check_tile.gds"
+lib  = { slow = "$tile_views/check_tile_slow.lib", typical = "$tile_views/check_tile_typical.lib", fast = "$tile_views/check_tile_fast.lib" }
 
 # -----------------------------------------------------------------------------
 # Memories
@@ -20,3 +59,412 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the core reset is asynchronous at the pin and meets only its two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in the shift mode the synchronizer's flip-flops are scan flip-flops whose data input is muxed with the chain, and rst_n is held high"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control_crossing.request*", "u_control_crossing.acknowledge*", "u_status_crossing.request*", "u_status_crossing.acknowledge*"]
+reason = "request and acknowledge toggles of the ITERATIONS and status handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control_crossing.hold*", "u_status_crossing.hold*"]
+reason = "handshake data registers, held while a request is outstanding and taken by the receiver after the synchronized request"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "the top's flip-flops become scan flip-flops after synthesis and are stitched into chains 64 to 71 after global placement"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# Each rail's bumps stand on a 50 um grid, VSS offset from VDD by 25 um both
+# ways. A bump feeds the M9 straps of its rail under its 16 um pad, at three
+# points along each.
+[power]
+sources.VDD = [
+  ["M9", 17.740, 17.000],
+  ["M9", 17.740, 25.000],
+  ["M9", 17.740, 33.000],
+  ["M9", 28.540, 17.000],
+  ["M9", 28.540, 25.000],
+  ["M9", 28.540, 33.000],
+  ["M9", 17.740, 67.000],
+  ["M9", 17.740, 75.000],
+  ["M9", 17.740, 83.000],
+  ["M9", 28.540, 67.000],
+  ["M9", 28.540, 75.000],
+  ["M9", 28.540, 83.000],
+  ["M9", 17.740, 117.000],
+  ["M9", 17.740, 125.000],
+  ["M9", 17.740, 133.000],
+  ["M9", 28.540, 117.000],
+  ["M9", 28.540, 125.000],
+  ["M9", 28.540, 133.000],
+  ["M9", 17.740, 167.000],
+  ["M9", 17.740, 175.000],
+  ["M9", 17.740, 183.000],
+  ["M9", 28.540, 167.000],
+  ["M9", 28.540, 175.000],
+  ["M9", 28.540, 183.000],
+  ["M9", 71.740, 17.000],
+  ["M9", 71.740, 25.000],
+  ["M9", 71.740, 33.000],
+  ["M9", 82.540, 17.000],
+  ["M9", 82.540, 25.000],
+  ["M9", 82.540, 33.000],
+  ["M9", 71.740, 67.000],
+  ["M9", 71.740, 75.000],
+  ["M9", 71.740, 83.000],
+  ["M9", 82.540, 67.000],
+  ["M9", 82.540, 75.000],
+  ["M9", 82.540, 83.000],
+  ["M9", 71.740, 117.000],
+  ["M9", 71.740, 125.000],
+  ["M9", 71.740, 133.000],
+  ["M9", 82.540, 117.000],
+  ["M9", 82.540, 125.000],
+  ["M9", 82.540, 133.000],
+  ["M9", 71.740, 167.000],
+  ["M9", 71.740, 175.000],
+  ["M9", 71.740, 183.000],
+  ["M9", 82.540, 167.000],
+  ["M9", 82.540, 175.000],
+  ["M9", 82.540, 183.000],
+  ["M9", 117.640, 17.000],
+  ["M9", 117.640, 25.000],
+  ["M9", 117.640, 33.000],
+  ["M9", 123.040, 17.000],
+  ["M9", 123.040, 25.000],
+  ["M9", 123.040, 33.000],
+  ["M9", 128.440, 17.000],
+  ["M9", 128.440, 25.000],
+  ["M9", 128.440, 33.000],
+  ["M9", 117.640, 67.000],
+  ["M9", 117.640, 75.000],
+  ["M9", 117.640, 83.000],
+  ["M9", 123.040, 67.000],
+  ["M9", 123.040, 75.000],
+  ["M9", 123.040, 83.000],
+  ["M9", 128.440, 67.000],
+  ["M9", 128.440, 75.000],
+  ["M9", 128.440, 83.000],
+  ["M9", 117.640, 117.000],
+  ["M9", 117.640, 125.000],
+  ["M9", 117.640, 133.000],
+  ["M9", 123.040, 117.000],
+  ["M9", 123.040, 125.000],
+  ["M9", 123.040, 133.000],
+  ["M9", 128.440, 117.000],
+  ["M9", 128.440, 125.000],
+  ["M9", 128.440, 133.000],
+  ["M9", 117.640, 167.000],
+  ["M9", 117.640, 175.000],
+  ["M9", 117.640, 183.000],
+  ["M9", 123.040, 167.000],
+  ["M9", 123.040, 175.000],
+  ["M9", 123.040, 183.000],
+  ["M9", 128.440, 167.000],
+  ["M9", 128.440, 175.000],
+  ["M9", 128.440, 183.000],
+  ["M9", 171.640, 17.000],
+  ["M9", 171.640, 25.000],
+  ["M9", 171.640, 33.000],
+  ["M9", 171.640, 67.000],
+  ["M9", 171.640, 75.000],
+  ["M9", 171.640, 83.000],
+  ["M9", 171.640, 117.000],
+  ["M9", 171.640, 125.000],
+  ["M9", 171.640, 133.000],
+  ["M9", 171.640, 167.000],
+  ["M9", 171.640, 175.000],
+  ["M9", 171.640, 183.000],
+  ["M9", 217.540, 17.000],
+  ["M9", 217.540, 25.000],
+  ["M9", 217.540, 33.000],
+  ["M9", 228.340, 17.000],
+  ["M9", 228.340, 25.000],
+  ["M9", 228.340, 33.000],
+  ["M9", 217.540, 67.000],
+  ["M9", 217.540, 75.000],
+  ["M9", 217.540, 83.000],
+  ["M9", 228.340, 67.000],
+  ["M9", 228.340, 75.000],
+  ["M9", 228.340, 83.000],
+  ["M9", 217.540, 117.000],
+  ["M9", 217.540, 125.000],
+  ["M9", 217.540, 133.000],
+  ["M9", 228.340, 117.000],
+  ["M9", 228.340, 125.000],
+  ["M9", 228.340, 133.000],
+  ["M9", 217.540, 167.000],
+  ["M9", 217.540, 175.000],
+  ["M9", 217.540, 183.000],
+  ["M9", 228.340, 167.000],
+  ["M9", 228.340, 175.000],
+  ["M9", 228.340, 183.000],
+  ["M9", 274.240, 17.000],
+  ["M9", 274.240, 25.000],
+  ["M9", 274.240, 33.000],
+  ["M9", 279.640, 17.000],
+  ["M9", 279.640, 25.000],
+  ["M9", 279.640, 33.000],
+  ["M9", 274.240, 67.000],
+  ["M9", 274.240, 75.000],
+  ["M9", 274.240, 83.000],
+  ["M9", 279.640, 67.000],
+  ["M9", 279.640, 75.000],
+  ["M9", 279.640, 83.000],
+  ["M9", 274.240, 117.000],
+  ["M9", 274.240, 125.000],
+  ["M9", 274.240, 133.000],
+  ["M9", 279.640, 117.000],
+  ["M9", 279.640, 125.000],
+  ["M9", 279.640, 133.000],
+  ["M9", 274.240, 167.000],
+  ["M9", 274.240, 175.000],
+  ["M9", 274.240, 183.000],
+  ["M9", 279.640, 167.000],
+  ["M9", 279.640, 175.000],
+  ["M9", 279.640, 183.000],
+  ["M9", 317.440, 17.000],
+  ["M9", 317.440, 25.000],
+  ["M9", 317.440, 33.000],
+  ["M9", 322.840, 17.000],
+  ["M9", 322.840, 25.000],
+  ["M9", 322.840, 33.000],
+  ["M9", 328.240, 17.000],
+  ["M9", 328.240, 25.000],
+  ["M9", 328.240, 33.000],
+  ["M9", 317.440, 67.000],
+  ["M9", 317.440, 75.000],
+  ["M9", 317.440, 83.000],
+  ["M9", 322.840, 67.000],
+  ["M9", 322.840, 75.000],
+  ["M9", 322.840, 83.000],
+  ["M9", 328.240, 67.000],
+  ["M9", 328.240, 75.000],
+  ["M9", 328.240, 83.000],
+  ["M9", 317.440, 117.000],
+  ["M9", 317.440, 125.000],
+  ["M9", 317.440, 133.000],
+  ["M9", 322.840, 117.000],
+  ["M9", 322.840, 125.000],
+  ["M9", 322.840, 133.000],
+  ["M9", 328.240, 117.000],
+  ["M9", 328.240, 125.000],
+  ["M9", 328.240, 133.000],
+  ["M9", 317.440, 167.000],
+  ["M9", 317.440, 175.000],
+  ["M9", 317.440, 183.000],
+  ["M9", 322.840, 167.000],
+  ["M9", 322.840, 175.000],
+  ["M9", 322.840, 183.000],
+  ["M9", 328.240, 167.000],
+  ["M9", 328.240, 175.000],
+  ["M9", 328.240, 183.000],
+  ["M9", 374.140, 17.000],
+  ["M9", 374.140, 25.000],
+  ["M9", 374.140, 33.000],
+  ["M9", 374.140, 67.000],
+  ["M9", 374.140, 75.000],
+  ["M9", 374.140, 83.000],
+  ["M9", 374.140, 117.000],
+  ["M9", 374.140, 125.000],
+  ["M9", 374.140, 133.000],
+  ["M9", 374.140, 167.000],
+  ["M9", 374.140, 175.000],
+  ["M9", 374.140, 183.000],
+]
+sources.VSS = [
+  ["M9", 44.740, 42.000],
+  ["M9", 44.740, 50.000],
+  ["M9", 44.740, 58.000],
+  ["M9", 55.540, 42.000],
+  ["M9", 55.540, 50.000],
+  ["M9", 55.540, 58.000],
+  ["M9", 44.740, 92.000],
+  ["M9", 44.740, 100.000],
+  ["M9", 44.740, 108.000],
+  ["M9", 55.540, 92.000],
+  ["M9", 55.540, 100.000],
+  ["M9", 55.540, 108.000],
+  ["M9", 44.740, 142.000],
+  ["M9", 44.740, 150.000],
+  ["M9", 44.740, 158.000],
+  ["M9", 55.540, 142.000],
+  ["M9", 55.540, 150.000],
+  ["M9", 55.540, 158.000],
+  ["M9", 44.740, 192.000],
+  ["M9", 44.740, 200.000],
+  ["M9", 44.740, 208.000],
+  ["M9", 55.540, 192.000],
+  ["M9", 55.540, 200.000],
+  ["M9", 55.540, 208.000],
+  ["M9", 98.740, 42.000],
+  ["M9", 98.740, 50.000],
+  ["M9", 98.740, 58.000],
+  ["M9", 98.740, 92.000],
+  ["M9", 98.740, 100.000],
+  ["M9", 98.740, 108.000],
+  ["M9", 98.740, 142.000],
+  ["M9", 98.740, 150.000],
+  ["M9", 98.740, 158.000],
+  ["M9", 98.740, 192.000],
+  ["M9", 98.740, 200.000],
+  ["M9", 98.740, 208.000],
+  ["M9", 147.340, 42.000],
+  ["M9", 147.340, 50.000],
+  ["M9", 147.340, 58.000],
+  ["M9", 152.740, 42.000],
+  ["M9", 152.740, 50.000],
+  ["M9", 152.740, 58.000],
+  ["M9", 147.340, 92.000],
+  ["M9", 147.340, 100.000],
+  ["M9", 147.340, 108.000],
+  ["M9", 152.740, 92.000],
+  ["M9", 152.740, 100.000],
+  ["M9", 152.740, 108.000],
+  ["M9", 147.340, 142.000],
+  ["M9", 147.340, 150.000],
+  ["M9", 147.340, 158.000],
+  ["M9", 152.740, 142.000],
+  ["M9", 152.740, 150.000],
+  ["M9", 152.740, 158.000],
+  ["M9", 147.340, 192.000],
+  ["M9", 147.340, 200.000],
+  ["M9", 147.340, 208.000],
+  ["M9", 152.740, 192.000],
+  ["M9", 152.740, 200.000],
+  ["M9", 152.740, 208.000],
+  ["M9", 201.340, 42.000],
+  ["M9", 201.340, 50.000],
+  ["M9", 201.340, 58.000],
+  ["M9", 201.340, 92.000],
+  ["M9", 201.340, 100.000],
+  ["M9", 201.340, 108.000],
+  ["M9", 201.340, 142.000],
+  ["M9", 201.340, 150.000],
+  ["M9", 201.340, 158.000],
+  ["M9", 201.340, 192.000],
+  ["M9", 201.340, 200.000],
+  ["M9", 201.340, 208.000],
+  ["M9", 244.540, 42.000],
+  ["M9", 244.540, 50.000],
+  ["M9", 244.540, 58.000],
+  ["M9", 255.340, 42.000],
+  ["M9", 255.340, 50.000],
+  ["M9", 255.340, 58.000],
+  ["M9", 244.540, 92.000],
+  ["M9", 244.540, 100.000],
+  ["M9", 244.540, 108.000],
+  ["M9", 255.340, 92.000],
+  ["M9", 255.340, 100.000],
+  ["M9", 255.340, 108.000],
+  ["M9", 244.540, 142.000],
+  ["M9", 244.540, 150.000],
+  ["M9", 244.540, 158.000],
+  ["M9", 255.340, 142.000],
+  ["M9", 255.340, 150.000],
+  ["M9", 255.340, 158.000],
+  ["M9", 244.540, 192.000],
+  ["M9", 244.540, 200.000],
+  ["M9", 244.540, 208.000],
+  ["M9", 255.340, 192.000],
+  ["M9", 255.340, 200.000],
+  ["M9", 255.340, 208.000],
+  ["M9", 293.140, 42.000],
+  ["M9", 293.140, 50.000],
+  ["M9", 293.140, 58.000],
+  ["M9", 298.540, 42.000],
+  ["M9", 298.540, 50.000],
+  ["M9", 298.540, 58.000],
+  ["M9", 303.940, 42.000],
+  ["M9", 303.940, 50.000],
+  ["M9", 303.940, 58.000],
+  ["M9", 293.140, 92.000],
+  ["M9", 293.140, 100.000],
+  ["M9", 293.140, 108.000],
+  ["M9", 298.540, 92.000],
+  ["M9", 298.540, 100.000],
+  ["M9", 298.540, 108.000],
+  ["M9", 303.940, 92.000],
+  ["M9", 303.940, 100.000],
+  ["M9", 303.940, 108.000],
+  ["M9", 293.140, 142.000],
+  ["M9", 293.140, 150.000],
+  ["M9", 293.140, 158.000],
+  ["M9", 298.540, 142.000],
+  ["M9", 298.540, 150.000],
+  ["M9", 298.540, 158.000],
+  ["M9", 303.940, 142.000],
+  ["M9", 303.940, 150.000],
+  ["M9", 303.940, 158.000],
+  ["M9", 293.140, 192.000],
+  ["M9", 293.140, 200.000],
+  ["M9", 293.140, 208.000],
+  ["M9", 298.540, 192.000],
+  ["M9", 298.540, 200.000],
+  ["M9", 298.540, 208.000],
+  ["M9", 303.940, 192.000],
+  ["M9", 303.940, 200.000],
+  ["M9", 303.940, 208.000],
+  ["M9", 347.140, 42.000],
+  ["M9", 347.140, 50.000],
+  ["M9", 347.140, 58.000],
+  ["M9", 357.940, 42.000],
+  ["M9", 357.940, 50.000],
+  ["M9", 357.940, 58.000],
+  ["M9", 347.140, 92.000],
+  ["M9", 347.140, 100.000],
+  ["M9", 347.140, 108.000],
+  ["M9", 357.940, 92.000],
+  ["M9", 357.940, 100.000],
+  ["M9", 357.940, 108.000],
+  ["M9", 347.140, 142.000],
+  ["M9", 347.140, 150.000],
+  ["M9", 347.140, 158.000],
+  ["M9", 357.940, 142.000],
+  ["M9", 357.940, 150.000],
+  ["M9", 357.940, 158.000],
+  ["M9", 347.140, 192.000],
+  ["M9", 347.140, 200.000],
+  ["M9", 347.140, 208.000],
+  ["M9", 357.940, 192.000],
+  ["M9", 357.940, 200.000],
+  ["M9", 357.940, 208.000],
+  ["M9", 401.140, 42.000],
+  ["M9", 401.140, 50.000],
+  ["M9", 401.140, 58.000],
+  ["M9", 401.140, 92.000],
+  ["M9", 401.140, 100.000],
+  ["M9", 401.140, 108.000],
+  ["M9", 401.140, 142.000],
+  ["M9", 401.140, 150.000],
+  ["M9", 401.140, 158.000],
+  ["M9", 401.140, 192.000],
+  ["M9", 401.140, 200.000],
+  ["M9", 401.140, 208.000],
+]

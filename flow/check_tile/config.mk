@@ -94,3 +94,11 @@ export SETUP_SLACK_MARGIN       = 0
 # -----------------------------------------------------------------------------
 
 export OR_SEED                  = 1
+
+# -----------------------------------------------------------------------------
+# Views
+# -----------------------------------------------------------------------------
+
+# views.tcl and timing.tcl load one corner a session, by CORNERS on the
+# command line, so the typical one needs its list too.
+export TYPICAL_LIB_FILES        = $(TC_NLDM_LIB_FILES)

@@ -5,15 +5,24 @@
 TILE_RTL      ?= $(sort $(wildcard rtl/tile/*.sv)) rtl/common/clock_gate.sv
 TILE_CONFIG   := $(CURDIR)/flow/check_tile/config.mk
 TILE_SDC      := constraints/check_tile/check_tile.sdc
+TILE_SDC_ALL  := $(TILE_SDC) constraints/check_tile/budgets.sdc
 TILE_TOML     := signoff/check_tile.toml
 TILE_WORK     := $(BUILD)/check_tile
 TILE_RESULTS  := $(TILE_WORK)/results/asap7/check_tile/base
 TILE_LOGS     := $(TILE_WORK)/logs/asap7/check_tile/base
 TILE_PLACED   := $(TILE_RESULTS)/3_place.odb
+TILE_VIEWS    := $(TILE_WORK)/views
+TILE_CORNERS  := slow typical fast
+TILE_MODES    := func shift
 
 # The platform's list, plus DFFHQx4 so that flip-flops map to DFFHQN, which
 # has a scan twin, and RVT, which is loaded only for the clock gate.
 TILE_DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+
+# Fillers only, of each flavour for its implant: the kit's decaps carry M1
+# shapes, and fill goes in after detailed routing. On make's command line,
+# since the platform appends every flavour's decaps to the list.
+TILE_FILL           := $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
 
 # Synthesis maps to LVT alone, and timing repair may take SLVT later
 TILE_SYNTH_DONT_USE := $(TILE_DONT_USE) *_ASAP7_75t_SL
@@ -31,6 +40,7 @@ CI_TARGETS      += tile-bench tile-place tile-check-flow tile-check-flow-bad \
 SIGNOFF_TARGETS += tile-signoff
 
 .PHONY: tile-synth tile-floorplan tile-place tile-place-steps tile-cts tile-route tile-final
+.PHONY: tile-views tile-views-steps tile-picture-routed tile-views-placed tile-views-placed-steps
 .PHONY: tile-bench tile-early tile-check-flow tile-check-flow-bad
 .PHONY: tile-check-floorplan tile-check-floorplan-bad tile-picture tile-signoff
 
@@ -40,7 +50,7 @@ SIGNOFF_TARGETS += tile-signoff
 
 tile-synth:
 	$(STAMP) $(TILE_RESULTS)/1_synth.stamp $(TILE_FLOW_INPUTS) \
-	  $(addprefix --input ,$(TILE_RTL) $(TILE_SDC)) --value "$(TILE_SYNTH_DONT_USE)" \
+	  $(addprefix --input ,$(TILE_RTL) $(TILE_SDC_ALL)) --value "$(TILE_SYNTH_DONT_USE)" \
 	  --output $(TILE_RESULTS)/1_synth.odb -- \
 	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys do-1_synth
 
@@ -66,21 +76,66 @@ tile-place-steps:
 
 tile-cts: tile-place
 	$(STAMP) $(TILE_RESULTS)/4_cts.stamp $(TILE_FLOW_INPUTS) \
-	  --input $(TILE_RESULTS)/3_place.stamp --input flow/check_tile/clock.tcl --input $(TILE_SDC) \
+	  --input $(TILE_RESULTS)/3_place.stamp --input flow/check_tile/clock.tcl \
+	  $(addprefix --input ,$(TILE_SDC_ALL)) \
 	  --value "$(TILE_DONT_USE)" --output $(TILE_RESULTS)/4_cts.odb -- \
 	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-cts
 
 tile-route: tile-cts
 	$(STAMP) $(TILE_RESULTS)/5_route.stamp $(TILE_FLOW_INPUTS) \
-	  --input $(TILE_RESULTS)/4_cts.stamp --value "$(TILE_DONT_USE)" \
+	  --input $(TILE_RESULTS)/4_cts.stamp --value "$(TILE_DONT_USE)" --value "$(TILE_FILL)" \
 	  --output $(TILE_RESULTS)/5_route.odb -- \
-	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-route
+	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" FILL_CELLS="$(TILE_FILL)" do-route
 
 tile-final: tile-route
 	$(STAMP) $(TILE_RESULTS)/6_final.stamp $(TILE_FLOW_INPUTS) \
 	  --input $(TILE_RESULTS)/5_route.stamp --value "$(TILE_DONT_USE)" \
 	  --output $(TILE_RESULTS)/6_final.odb --output $(TILE_RESULTS)/6_final.gds -- \
 	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-finish do-gds
+
+# -----------------------------------------------------------------------------
+# Views for the top
+# -----------------------------------------------------------------------------
+
+tile-views: tile-final
+	$(STAMP) $(TILE_VIEWS)/views.stamp $(TILE_FLOW_INPUTS) \
+	  --input $(TILE_RESULTS)/6_final.stamp --input flow/check_tile/views.tcl \
+	  --input flow/check_tile/timing.tcl --input constraints/check_tile/views.sdc \
+	  --input constraints/check_tile/func.sdc --input constraints/check_tile/shift.sdc \
+	  $(foreach corner,$(TILE_CORNERS),--output $(TILE_VIEWS)/check_tile_$(corner).lib) \
+	  $(foreach corner,$(TILE_CORNERS),--output $(TILE_VIEWS)/check_tile_$(corner).spef) \
+	  --output $(TILE_VIEWS)/check_tile.lef --output $(TILE_VIEWS)/check_tile.sdc \
+	  --output $(TILE_VIEWS)/check_tile.v --output $(TILE_VIEWS)/check_tile.gds -- \
+	  $(MAKE) --no-print-directory tile-views-steps
+
+# Views of the placed tile, from which CI synthesizes the top
+TILE_PLACED_VIEWS := $(TILE_WORK)/views_placed
+
+tile-views-placed: tile-place
+	$(STAMP) $(TILE_PLACED_VIEWS)/views.stamp $(TILE_FLOW_INPUTS) \
+	  --input $(TILE_RESULTS)/3_place.stamp --input flow/check_tile/views_placed.tcl \
+	  --input constraints/check_tile/views.sdc \
+	  $(foreach corner,slow typical fast,--output $(TILE_PLACED_VIEWS)/check_tile_$(corner).lib) \
+	  --output $(TILE_PLACED_VIEWS)/check_tile.lef -- \
+	  $(MAKE) --no-print-directory tile-views-placed-steps
+
+tile-views-placed-steps:
+	mkdir -p $(TILE_PLACED_VIEWS)
+	$(foreach corner,slow typical fast, \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_tile/views_placed.tcl RUN_LOG_NAME_STEM=views_placed_$(corner) \
+	    CORNERS=$(corner) TILE_VIEWS=$(TILE_PLACED_VIEWS) &&) true
+
+# One session a corner for the views, and one a corner and mode for timing
+tile-views-steps:
+	mkdir -p $(TILE_VIEWS)
+	$(foreach corner,$(TILE_CORNERS), \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_tile/views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
+	    CORNERS=$(corner) TILE_VIEWS=$(TILE_VIEWS) &&) true
+	$(foreach mode,$(TILE_MODES),$(foreach corner,$(TILE_CORNERS), \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_tile/timing.tcl RUN_LOG_NAME_STEM=timing_$(mode)_$(corner) \
+	    CORNERS=$(corner) TIMING_MODE=$(mode) TILE_VIEWS=$(TILE_VIEWS) &&)) true
+	cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS)/check_tile.v
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/check_tile.gds
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -129,9 +184,13 @@ tile-picture: tile-place
 	klayout -zz -r flow/common/picture.py -rd def_file=$(TILE_WORK)/3_place.def \
 	  -rd lef_files="$(TILE_LEFS)" -rd image=$(TILE_WORK)/check_tile_placed.png
 
+tile-picture-routed: tile-final
+	klayout -zz -r flow/common/picture.py -rd def_file=$(TILE_RESULTS)/6_final.def \
+	  -rd lef_files="$(TILE_LEFS)" -rd image=$(TILE_WORK)/check_tile_routed.png
+
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
-tile-signoff: tile-final
-	$(SIGNOFF) run $(TILE_TOML)
+tile-signoff: tile-views
+	$(SIGNOFF) run $(TILE_TOML) -j 8

@@ -12,7 +12,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+  if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
     lappend plain_flops $inst
   }
 }
