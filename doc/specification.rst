@@ -199,7 +199,9 @@ decisions, but in cycle 19 + j the two branch registers hold exactly the
 messages of sections 6 + j and 5 - j, so the extrinsic units take them from
 there. The metric file holds rows 1 to 5 of each half, because row 0 is the
 boundary constant. MESSAGE_DEPTH is 4, the depth that brings the tile nearest
-its planned size (section 9).
+the first estimate of 26,000 cells. The first synthesis gave 14,206 cells at
+depth 4, because one slot is only about 200 cells, and the planned size of
+section 8 is corrected to the measured one.
 
 4 Top level
 ===========
@@ -398,8 +400,11 @@ directions), fed over the area of a 16 um pad on the M9 straps. The limit of
 memory counts 3 mW at 1 GHz.
 
 The tile's core is sized from its scan netlist's cell area with 15% growth to
-routing, so that the routed tile stands at 52% utilization. The channels
-between tiles are at most 12 um.
+routing, so that the routed tile stands at 52% utilization. The first scan
+netlist (2,103 um2) gives a core of 76.68 x 61.29 um in a die of
+78.84 x 63.45 um, which the routed tile fills to 49.4% once 1,983 hold buffers
+are in. The top's die is derived in its floorplan script from the tile's
+abstract, with channels between tiles of at most 12 um.
 
 8 Limits and budgets
 ====================
@@ -425,7 +430,7 @@ Tile utilization                           52%
 Channels between tiles                     at most 12 um
 Register files                             at most 40% of tile cell area
 Static IR drop                             0.4% in the tile, 1.6% at the top (2% per rail)
-Planned cells                              26,000 a tile, 12,000 at the top
+Planned cells                              14,200 a tile, 11,000 at the top
 =========================================  ============================================
 
 9 Verification

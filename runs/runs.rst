@@ -18,4 +18,5 @@ Run    Level         Stage reached               Commit      WNS     TNS     Hol
 001    check_tile    synthesis                   8c3e518     --      --      --     --        --     1,947     001_tile_first_synthesis.rst
 002    check_tile    global and detailed place   ca36fb2     +44.8   0       -0.3   --        --     2,038     002_tile_placement.rst
 003    check_tile    GDS and sign-off            b326480     +113.0  0       +11.4  0         0      2,298     003_tile_route_and_signoff.rst
+004    cranefly_fec  global and detailed place   061fd9d     +98.8   0       +11.4  --        --     --        004_top_placement.rst
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  ==========================================

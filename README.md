@@ -8,32 +8,38 @@ the write-back, a syndrome check of the output word, two 32-bit streams, a
 512-bit framer pipeline and AHB-Lite registers on a fabric clock. The tile is
 hardened once and placed eight times.
 
-![Placed check tile, coloured by module](runs/images/check_tile_placed.png)
+![Routed check tile, coloured by module](runs/images/check_tile_routed.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size; clock tree, routing, GDS and the sign-off command's full run are
-the next stage of work (see "Open" below).
+The design is **not signed off**. The check tile is routed to GDS and its
+first whole sign-off run passes every check but `mutants` (23 of 30 caught,
+bar 26) and `record` (the first recorded row is being added). The top level is
+synthesized and placed at full size; its clock tree, routing, GDS and sign-off
+run are the next stage of work (see "Closed and open").
 
 ## Targets and results
 
-The figures below come from commit ca36fb2 and the runs named in the last
+The figures below come from commit 061fd9d and the runs named in the last
 column (runs/runs.rst). Slack is at the slow corner with 5% OCV and 30 ps
-uncertainty, before the clock tree.
+uncertainty; hold is at the fast corner.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS | tile placed: WNS +44.8 ps, TNS 0 | run 002 |
+| Core clock, tile | 1.0 GHz at SS | routed: WNS +113.0 ps, TNS 0 | run 003, sign-off |
+| Hold, tile | met at FF | +11.4 ps | run 003, sign-off |
+| Core clock, top | 1.0 GHz at SS | placed, ideal clocks: WNS +98.8 ps, TNS 0 | run 004 |
 | Tile latency | at most 20 cycles | 20 | tile bench, FIGURE tile_latency |
 | Frame rate, four iterations | at most 3,200 cycles | 3,072 | top bench, FIGURE frame_cycles |
 | Framer bus latency | exactly 2 cycles | 2 | top bench, FIGURE framer_latency |
-| Register files | at most 40% of tile cell area | 29.4% | run 002, scripts/regfile_report.tcl |
-| SLVT share | at most 35% at each level | tile 0% | run 002, scripts/vt_share.tcl |
-| Tile utilization | 52% routed | 43.9% placed | run 002 |
-| Tile cells | planned 26,000 | 14,206 | run 001 |
-| Hold | met at FF | not yet judged (no clock tree) | |
-| Static IR drop | 0.4% tile, 1.6% top | not yet run | |
-| Channels between tiles | at most 12 um | not yet final | |
-| DRC, LVS, antennas | clean | not yet run | |
+| Register files | at most 40% of tile cell area | 29.4% (placed) | run 002, scripts/regfile_report.tcl |
+| SLVT share | at most 35% at each level | tile 0.4%, top 0.02% | runs 003 and 004 |
+| Tile utilization | 52% | 49.4% routed | run 003 |
+| Channels between tiles | at most 12 um | 11.88 um | run 004, scripts/channels.tcl |
+| Static IR drop | 0.4% tile, 1.6% top | tile 0.21%; top not yet run | run 003 |
+| DRC, LVS | clean | tile clean; top not yet run | run 003 |
+| Tile cells | planned 26,000, corrected to 14,200 | 14,206 | run 001 |
+
+The memories have a typical-only Liberty view, so every figure on a path to or
+from a memory is an estimate.
 
 ## Using the repository
 
@@ -71,14 +77,18 @@ Stages rerun when the content of their inputs changes.
 
 Closed at the commit above: the specification and interface, the reference
 model with its tests, the section table and its check, the RTL of both levels,
-both testbenches against the model, top-level mutants, the tile flow to
-placement with CI.
+both testbenches against the model with top-level mutants, the tile from RTL
+to GDS with its hand-off views and a first whole sign-off run, the top level
+through placement, and CI through the tile's placement and the top's early
+sign-off.
 
 Open:
 
-- Tile mutants catch 23 of 30 against a bar of 26 (tb/pending lists the
-  survivors and why they are hard to reach).
-- Clock trees, routing, GDS and hand-off views at both levels, and the first
-  full sign-off run.
+- Tile mutants catch 23 of 30 against a bar of 26 (signoff/pending lists the
+  survivors and why no short test reaches them).
+- The top's scan stitching (chains 64 to 71), clock tree, routing, GDS, IR drop
+  and sign-off run.
 - Coverage in CI, scan shift simulation through all 72 chains, flat timing
   across the hierarchy, and RTL freeze.
+- Detailed routing of the tile takes 76 minutes on 4 threads, and hold repair
+  adds 1,983 buffers on scan-in paths.
