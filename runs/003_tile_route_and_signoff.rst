@@ -58,8 +58,10 @@ Static IR drop                         0.21% (1.47 mV), limit 0.4%
 =====================================  ==========================================
 
 The verdict was SIGNOFF FAIL on one check, ``record``, because
-``runs/signoff.csv`` had no row yet; a second run with ``--record`` writes it.
-``mutants`` stays open with 23 of 30 caught (listed in ``tb/pending``).
+``runs/signoff.csv`` had no row yet. A second whole run with ``--record``
+wrote the 13 figures (setup +0.113 ns, hold +0.0114 ns, 5.644 mW) into
+``runs/signoff.csv``. ``mutants`` stays open with 23 of 30 caught, listed in
+``signoff/pending``, so the tile's verdict is SIGNOFF OPEN.
 
 4 Observations
 ==============
