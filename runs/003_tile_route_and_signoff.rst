@@ -61,7 +61,8 @@ The verdict was SIGNOFF FAIL on one check, ``record``, because
 ``runs/signoff.csv`` had no row yet. A second whole run with ``--record``
 wrote the 13 figures (setup +0.113 ns, hold +0.0114 ns, 5.644 mW) into
 ``runs/signoff.csv``. ``mutants`` stays open with 23 of 30 caught, listed in
-``signoff/pending``, so the tile's verdict is SIGNOFF OPEN.
+``signoff/pending``. The whole run has not been repeated since the record
+was written.
 
 4 Observations
 ==============

@@ -11,8 +11,9 @@ hardened once and placed eight times.
 ![Routed check tile, coloured by module](runs/images/check_tile_routed.png)
 
 The design is **not signed off**. The check tile is routed to GDS, and its
-whole sign-off run (recorded in runs/signoff.csv) passes 26 checks with
-`mutants` open (23 of 30 caught, bar 26), so its verdict is SIGNOFF OPEN. The top level is
+whole sign-off run passes 26 checks. That run printed SIGNOFF FAIL only on
+`record`, because it wrote the first row of runs/signoff.csv, and `mutants` is
+open (23 of 30 caught, bar 26); a whole run has not been repeated since. The top level is
 synthesized and placed at full size; its clock tree, routing, GDS and sign-off
 run are the next stage of work (see "Closed and open").
 
