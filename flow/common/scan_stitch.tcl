@@ -2,43 +2,108 @@
 # scan_stitch.tcl : stitch scan chains by placed location
 # =============================================================================
 
-# Each chain takes a vertical stripe of the core, up its west half and back
-# down its east half, so both of its ends lie near the pins on the south edge.
-# SDFH has only QN, so every chain inverts at each stage.
+# Each chain takes a vertical stripe of its clock domain's flip-flops, up its
+# west half and back down its east half, so both of its ends lie near the
+# pins on the south edge. SDFH has only QN, so every chain inverts at each
+# stage.
 
 set block [ord::get_db_block]
-set chain_count $::env(SCAN_CHAINS)
+
+# SCAN_DOMAINS lists clock port, first chain and chain count for each clock.
+# Without it every scan flip-flop shares chains 0 to SCAN_CHAINS-1.
+if {[info exists ::env(SCAN_DOMAINS)]} {
+  set domains $::env(SCAN_DOMAINS)
+} else {
+  set domains [list * 0 $::env(SCAN_CHAINS)]
+}
+
+# -----------------------------------------------------------------------------
+# Clock of each flip-flop
+# -----------------------------------------------------------------------------
+
+# Before the tree, a clock pin is driven by its port or by a clock gate, or
+# by a buffer that buffer_ports put after the port.
+proc clock_source {net} {
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "INPUT"} {
+      return [$port getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    foreach pin {CLK A} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [clock_source [$input getNet]]
+      }
+    }
+  }
+  return ""
+}
 
 # -----------------------------------------------------------------------------
 # Scan flip-flops by location
 # -----------------------------------------------------------------------------
 
-set flops {}
+set flops_by_clock [dict create]
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set clock *
+  if {[lindex $domains 0] ne "*"} {
+    set clock [clock_source [[$inst findITerm CLK] getNet]]
   }
+  set box [$inst getBBox]
+  dict lappend flops_by_clock $clock \
+    [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set flops [lsort -integer -index 1 $flops]
-set flop_count [llength $flops]
-if {$flop_count < 2 * $chain_count} {
-  utl::error FLW 910 "$flop_count scan flip-flops are too few for $chain_count chains"
+
+foreach clock [dict keys $flops_by_clock] {
+  if {[lsearch -exact $domains $clock] < 0 || [lsearch -exact $domains $clock] % 3 != 0} {
+    utl::error FLW 912 "[llength [dict get $flops_by_clock $clock]] scan flip-flops on clock '$clock' have no chains"
+  }
 }
 
 # -----------------------------------------------------------------------------
 # Chain order
 # -----------------------------------------------------------------------------
 
-set chains {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $flop_count / $chain_count}]
-  set last  [expr {($chain + 1) * $flop_count / $chain_count - 1}]
-  set stripe [lrange $flops $first $last]
-  set middle [expr {[llength $stripe] / 2}]
-  set upward   [lsort -integer -increasing -index 2 [lrange $stripe 0 [expr {$middle - 1}]]]
-  set downward [lsort -integer -decreasing -index 2 [lrange $stripe $middle end]]
-  lappend chains [lmap entry [concat $upward $downward] {lindex $entry 0}]
+# A chain must not end on a synchronizer's first stage, whose data input the
+# capture of its chain would otherwise bring straight to scan_out.
+proc first_stage {inst} {
+  return [string match *sync.first_stage* [$inst getName]]
+}
+
+set chains [dict create]
+foreach {clock first count} $domains {
+  if {![dict exists $flops_by_clock $clock]} {
+    utl::error FLW 913 "Clock '$clock' has no scan flip-flops"
+  }
+  set flops [lsort -integer -index 1 [dict get $flops_by_clock $clock]]
+  set flop_count [llength $flops]
+  if {$flop_count < 2 * $count} {
+    utl::error FLW 910 "$flop_count scan flip-flops on clock '$clock' are too few for $count chains"
+  }
+
+  for {set index 0} {$index < $count} {incr index} {
+    set start  [expr {$index * $flop_count / $count}]
+    set last   [expr {($index + 1) * $flop_count / $count - 1}]
+    set stripe [lrange $flops $start $last]
+    set middle [expr {[llength $stripe] / 2}]
+    set upward   [lsort -integer -increasing -index 2 [lrange $stripe 0 [expr {$middle - 1}]]]
+    set downward [lsort -integer -decreasing -index 2 [lrange $stripe $middle end]]
+    set order [lmap entry [concat $upward $downward] {lindex $entry 0}]
+
+    set end [expr {[llength $order] - 1}]
+    while {$end > 0 && [first_stage [lindex $order $end]]} {
+      incr end -1
+    }
+    if {[first_stage [lindex $order $end]]} {
+      utl::error FLW 914 "Chain [expr {$first + $index}] holds only synchronizer first stages"
+    }
+    set order [concat [lrange $order 0 [expr {$end - 1}]] [lrange $order [expr {$end + 1}] end] [list [lindex $order $end]]]
+    dict set chains [expr {$first + $index}] $order
+  }
 }
 
 # -----------------------------------------------------------------------------
@@ -62,7 +127,7 @@ proc port_buffer {port_name} {
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set core [$block getCoreArea]
 set stitched 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
+dict for {chain order} $chains {
   # The RTL leaves scan_in unread, so buffer_ports gave it no buffer
   set port_name "scan_in\[$chain\]"
   set port [$block findBTerm $port_name]
@@ -82,7 +147,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set previous [[$buffer findITerm Y] getNet]
 
-  foreach flop [lindex $chains $chain] {
+  foreach flop $order {
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
     incr stitched
@@ -128,4 +193,4 @@ foreach inst [$block getInsts] {
   }
 }
 
-utl::info FLW 911 "Stitched $stitched scan flip-flops into $chain_count chains"
+utl::info FLW 911 "Stitched $stitched scan flip-flops into [dict size $chains] chains"

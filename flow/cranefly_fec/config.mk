@@ -3,7 +3,7 @@
 # =============================================================================
 
 TOP_FLOW     := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
-PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+export PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
 
 export PLATFORM          = asap7
 export DESIGN_NAME       = cranefly_fec
@@ -68,7 +68,7 @@ export SYNTH_MEMORY_MAX_BITS   = 24576
 
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
-export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/common/scan_replace.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW)/scan_replace.tcl
 
 # Rows stop 1.08 um short of every macro; the pin channels are set apart
 # by floorplan.tcl.
@@ -101,13 +101,41 @@ export DONT_BUFFER_PORTS      = 1
 export GPL_TIMING_DRIVEN      = 0
 export PRE_RESIZE_TCL         = $(TOP_FLOW)/place.tcl
 
+# The top's own chains: 64 to 70 on clk and 71 on hclk. Chains 0 to 63 are
+# the tiles', wired port to tile pin by the RTL.
+export SCAN_DOMAINS           = clk 64 7 hclk 71 1
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# Timing repair after the tree runs in clock.tcl, once the port budgets have
-# been taken again from the built tree.
+# The memories leave the clock net before the tree is built and join the
+# register tree after it, since the tree builder would otherwise put them on
+# its macro tree with the tiles. Timing repair after the tree runs in
+# clock.tcl, once the port budgets have been taken again from the built tree.
+export PRE_CTS_TCL            = $(TOP_FLOW)/clock_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/clock.tcl
-export HOLD_SLACK_MARGIN      = 15
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export SETUP_SLACK_MARGIN     = 0
+
+# Hold is repaired 5 ps past zero. The tile keeps 15 ps for flat timing
+# inside it, but the top's own paths are timed here as sign-off times them,
+# and with 15 ps nearly every scan hop took a buffer until repair stopped at
+# its buffer limit (RSZ-0060, 5,252 hold buffers).
+export HOLD_SLACK_MARGIN      = 5
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export OR_SEED                = 1
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+
+# The memories' views have no layout, so their cells stay empty in the GDS.
+export ADDITIONAL_GDS         = $(TILE_VIEWS)/check_tile.gds
+export GDS_ALLOW_EMPTY        = fake.*

@@ -31,7 +31,15 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_FLOW_INPUTS = --input flow/cranefly_fec/config.mk --input flow/cranefly_fec/setup.tcl \
                   --value "$(TOOL_VERSIONS)"
 
-.PHONY: top-synth top-floorplan top-place top-early
+# Fillers only, as in the tile
+TOP_FILL      := $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
+
+TOP_VIEWS     := $(TOP_WORK)/views
+TOP_CORNERS   := slow typical fast
+TOP_MODES     := func shift
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-early
+.PHONY: top-views top-views-steps top-picture top-signoff
 
 # -----------------------------------------------------------------------------
 # Flow stages
@@ -47,15 +55,70 @@ top-floorplan: top-synth
 	$(STAMP) $(TOP_RESULTS)/2_floorplan.stamp $(TOP_FLOW_INPUTS) \
 	  --input $(TOP_RESULTS)/1_synth.stamp --input flow/cranefly_fec/floorplan.tcl \
 	  --input flow/cranefly_fec/pdn.tcl --input flow/common/scan_replace.tcl \
+	  --input flow/cranefly_fec/scan_replace.tcl \
 	  --value "$(TOP_DONT_USE)" --output $(TOP_RESULTS)/2_floorplan.odb -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-floorplan
 
 top-place: top-floorplan
 	$(STAMP) $(TOP_RESULTS)/3_place.stamp $(TOP_FLOW_INPUTS) \
 	  --input $(TOP_RESULTS)/2_floorplan.stamp --input flow/cranefly_fec/place.tcl \
-	  --value "$(TOP_DONT_USE)" \
+	  --input flow/common/scan_stitch.tcl --value "$(TOP_DONT_USE)" \
 	  --output $(TOP_PLACED) -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-place
+
+top-cts: top-place
+	$(STAMP) $(TOP_RESULTS)/4_cts.stamp $(TOP_FLOW_INPUTS) \
+	  --input $(TOP_RESULTS)/3_place.stamp --input flow/cranefly_fec/clock_prepare.tcl \
+	  --input flow/cranefly_fec/clock.tcl --input $(TOP_SDC) \
+	  --value "$(TOP_DONT_USE)" --output $(TOP_RESULTS)/4_cts.odb -- \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-cts
+
+top-route: top-cts
+	$(STAMP) $(TOP_RESULTS)/5_route.stamp $(TOP_FLOW_INPUTS) \
+	  --input $(TOP_RESULTS)/4_cts.stamp --value "$(TOP_DONT_USE)" --value "$(TOP_FILL)" \
+	  --output $(TOP_RESULTS)/5_route.odb -- \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FILL_CELLS="$(TOP_FILL)" do-route
+
+top-final: top-route
+	$(STAMP) $(TOP_RESULTS)/6_final.stamp $(TOP_FLOW_INPUTS) \
+	  --input $(TOP_RESULTS)/5_route.stamp --input $(TILE_VIEWS)/check_tile.gds \
+	  --value "$(TOP_DONT_USE)" \
+	  --output $(TOP_RESULTS)/6_final.odb --output $(TOP_RESULTS)/6_final.gds -- \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-finish do-gds
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+top-views: top-final
+	$(STAMP) $(TOP_VIEWS)/views.stamp $(TOP_FLOW_INPUTS) \
+	  --input $(TOP_RESULTS)/6_final.stamp --input flow/common/views.tcl \
+	  --input flow/common/timing.tcl --input constraints/cranefly_fec/views.sdc \
+	  --input constraints/cranefly_fec/func.sdc --input constraints/cranefly_fec/shift.sdc \
+	  $(foreach corner,$(TOP_CORNERS),--output $(TOP_VIEWS)/cranefly_fec_$(corner).lib) \
+	  $(foreach corner,$(TOP_CORNERS),--output $(TOP_VIEWS)/cranefly_fec_$(corner).spef) \
+	  --output $(TOP_VIEWS)/cranefly_fec.lef --output $(TOP_VIEWS)/cranefly_fec.sdc \
+	  --output $(TOP_VIEWS)/cranefly_fec.v --output $(TOP_VIEWS)/cranefly_fec.gds -- \
+	  $(MAKE) --no-print-directory top-views-steps
+
+# One session a corner for the views, and one a corner and mode for timing
+top-views-steps:
+	mkdir -p $(TOP_VIEWS)
+	$(foreach corner,$(TOP_CORNERS), \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
+	    CORNERS=$(corner) VIEWS_DIR=$(TOP_VIEWS) VIEWS_SDC=$(CURDIR)/constraints/cranefly_fec/views.sdc &&) true
+	$(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS), \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/timing.tcl RUN_LOG_NAME_STEM=timing_$(mode)_$(corner) \
+	    CORNERS=$(corner) TIMING_MODE=$(mode) VIEWS_DIR=$(TOP_VIEWS) &&)) true
+	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/cranefly_fec.v
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/cranefly_fec.gds
+
+TOP_LEFS = $(TILE_LEFS) $(TILE_VIEWS)/check_tile.lef \
+           $(foreach memory,fakeram7_256x32 fakeregfile_128x64 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
+
+top-picture: top-final
+	klayout -zz -r flow/common/picture.py -rd def_file=$(TOP_RESULTS)/6_final.def \
+	  -rd lef_files="$(TOP_LEFS)" -rd image=$(TOP_WORK)/cranefly_fec_routed.png
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -63,3 +126,33 @@ top-place: top-floorplan
 
 top-early: top-place
 	$(SIGNOFF) run $(TOP_TOML) --early $(TOP_PLACED) -D tile_views=$(TILE_VIEWS)
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+SIGNOFF_TARGETS += top-signoff
+
+top-signoff: top-views top-check-bump-sources
+	$(SIGNOFF) run $(TOP_TOML) -j 8
+
+# -----------------------------------------------------------------------------
+# Bump feed points
+# -----------------------------------------------------------------------------
+
+# The [power] table closes the top's sign-off configuration and is written
+# from the floorplan's M9 straps by scripts/bump_sources.tcl.
+TOP_BUMPS := $(TOP_WORK)/bump_sources.toml
+
+.PHONY: top-bump-sources top-check-bump-sources
+
+$(TOP_BUMPS): top-floorplan
+	CHECK_DB=$(TOP_RESULTS)/2_floorplan.odb BUMP_SOURCES=$@ \
+	  openroad -exit -no_splash scripts/bump_sources.tcl
+
+top-bump-sources: $(TOP_BUMPS)
+	sed -i '/^\[power\]/,$$d' $(TOP_TOML)
+	cat $(TOP_BUMPS) >> $(TOP_TOML)
+
+top-check-bump-sources: $(TOP_BUMPS)
+	sed -n '/^\[power\]/,$$p' $(TOP_TOML) | diff - $(TOP_BUMPS)

@@ -50,9 +50,13 @@ lassign [master_size fakeram7_128x64]    ::decision_width ::decision_height
 set ::channel_width    11.88
 set ::tile_pitch       [snap_up [expr {$::tile_width + $::channel_width}] $::site_width]
 
-# Spine: the tallest memory with room on each side for the tiles' pins
-set ::pin_clearance    4.32
-set ::spine_height     [snap_up [expr {$::llr_height + 2 * $::pin_clearance}] $::row_height]
+# Spine: the tallest memory with full-width rows above and below it. Over
+# the memories only M6 runs east to west, and the 513 framer wires with
+# their repeaters need the M2 and M4 tracks and the rows of these margins
+# too: with 4.32 um margins the global route overflowed by 838 on M4 and M6
+# between the extrinsic banks.
+set ::spine_margin     10.8
+set ::spine_height     [snap_up [expr {$::llr_height + 2 * $::spine_margin}] $::row_height]
 
 # Die edge to the tiles, room for the pins and their first wires
 set ::edge_margin_x    [snap_up 6.0 $::site_width]
