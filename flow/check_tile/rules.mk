@@ -99,8 +99,8 @@ tile-final: tile-route
 
 tile-views: tile-final
 	$(STAMP) $(TILE_VIEWS)/views.stamp $(TILE_FLOW_INPUTS) \
-	  --input $(TILE_RESULTS)/6_final.stamp --input flow/check_tile/views.tcl \
-	  --input flow/check_tile/timing.tcl --input constraints/check_tile/views.sdc \
+	  --input $(TILE_RESULTS)/6_final.stamp --input flow/common/views.tcl \
+	  --input flow/common/timing.tcl --input constraints/check_tile/views.sdc \
 	  --input constraints/check_tile/func.sdc --input constraints/check_tile/shift.sdc \
 	  $(foreach corner,$(TILE_CORNERS),--output $(TILE_VIEWS)/check_tile_$(corner).lib) \
 	  $(foreach corner,$(TILE_CORNERS),--output $(TILE_VIEWS)/check_tile_$(corner).spef) \
@@ -129,11 +129,11 @@ tile-views-placed-steps:
 tile-views-steps:
 	mkdir -p $(TILE_VIEWS)
 	$(foreach corner,$(TILE_CORNERS), \
-	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_tile/views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
-	    CORNERS=$(corner) TILE_VIEWS=$(TILE_VIEWS) &&) true
+	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
+	    CORNERS=$(corner) VIEWS_DIR=$(TILE_VIEWS) VIEWS_SDC=$(CURDIR)/constraints/check_tile/views.sdc &&) true
 	$(foreach mode,$(TILE_MODES),$(foreach corner,$(TILE_CORNERS), \
-	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_tile/timing.tcl RUN_LOG_NAME_STEM=timing_$(mode)_$(corner) \
-	    CORNERS=$(corner) TIMING_MODE=$(mode) TILE_VIEWS=$(TILE_VIEWS) &&)) true
+	  $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/timing.tcl RUN_LOG_NAME_STEM=timing_$(mode)_$(corner) \
+	    CORNERS=$(corner) TIMING_MODE=$(mode) VIEWS_DIR=$(TILE_VIEWS) &&)) true
 	cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS)/check_tile.v
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/check_tile.gds
 
@@ -141,8 +141,9 @@ tile-views-steps:
 # Checks
 # -----------------------------------------------------------------------------
 
+# Coverage goes in the bench's call, which is cheaper than a call of its own
 tile-bench:
-	$(SIGNOFF) run $(TILE_TOML) --only lock,design,bench
+	$(SIGNOFF) run $(TILE_TOML) --only lock,design,bench,coverage --out $(BUILD)/signoff/check_tile.bench
 
 tile-early: tile-place
 	$(SIGNOFF) run $(TILE_TOML) --early $(TILE_PLACED)

@@ -1,5 +1,5 @@
 # =============================================================================
-# views.tcl : check tile parasitics and timing view, one corner
+# views.tcl : parasitics, timing view and abstract, one corner
 # =============================================================================
 
 # The session has one corner loaded, by CORNERS on make's command line: with
@@ -8,8 +8,9 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
+set design $::env(DESIGN_NAME)
 set corner $::env(CORNERS)
-set views  $::env(TILE_VIEWS)
+set views  $::env(VIEWS_DIR)
 file mkdir $views
 
 # -----------------------------------------------------------------------------
@@ -19,16 +20,16 @@ file mkdir $views
 # The kit has one set of extraction rules for every corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/check_tile_$corner.spef
-read_spef $views/check_tile_$corner.spef
+write_spef $views/${design}_$corner.spef
+read_spef $views/${design}_$corner.spef
 
 # -----------------------------------------------------------------------------
 # Timing view
 # -----------------------------------------------------------------------------
 
-read_sdc $::env(PROJECT_ROOT)/constraints/check_tile/views.sdc
+read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
-write_timing_model -library_name check_tile_$corner -cell_name check_tile $views/check_tile_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
 # -----------------------------------------------------------------------------
 # Abstract
@@ -36,5 +37,5 @@ write_timing_model -library_name check_tile_$corner -cell_name check_tile $views
 
 # The abstract is the same at every corner
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/check_tile.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
