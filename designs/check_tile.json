@@ -25,7 +25,10 @@
             "+test=workload",
             "+test=gaps +seed=1",
             "+test=gaps +seed=2",
-            "+test=reset +seed=1"
+            "+test=reset +seed=1",
+            "+test=release +seed=1",
+            "+test=release +seed=2",
+            "+test=release +seed=3"
         ]
     },
     "spec": "doc/specification.rst",
