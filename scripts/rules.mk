@@ -114,3 +114,41 @@ check-channels-bad: | $(SCRIPTS_WORK)
 	  CHECK_LEF="$(SCRIPTS_LEF)/asap7_tech_1x_201209.lef tests/cases/channels_bad.lef" \
 	  $(CHECK_SESSION) scripts/channels.tcl | tee $(SCRIPTS_WORK)/channels_bad.log
 	grep -q "^FAIL channels channels_bad: 20.000 um between u_tile_2 and u_tile_3" $(SCRIPTS_WORK)/channels_bad.log
+
+# -----------------------------------------------------------------------------
+# Scan shift and flat timing
+# -----------------------------------------------------------------------------
+
+-include scripts/scan_shift/rules.mk
+-include scripts/flat_timing/rules.mk
+
+# -----------------------------------------------------------------------------
+# Final layouts, for make signoff
+# -----------------------------------------------------------------------------
+
+FINAL_TILE_DB    := $(SCRIPTS_TILE)/6_final.odb
+FINAL_TILE_SPEF  := $(BUILD)/check_tile/views/check_tile_slow.spef
+FINAL_TOP_DB     := $(SCRIPTS_TOP)/6_final.odb
+
+SIGNOFF_SCRIPTS := check-reset-x check-reset-x-final check-vt-final check-regfile-final \
+                   check-utilization-final check-channels-final \
+                   check-scan-shift-tile check-scan-shift-top check-scan-shift-bad \
+                   check-flat-timing check-flat-timing-bad
+
+.PHONY: check-reset-x-final check-vt-final check-regfile-final check-utilization-final check-channels-final
+
+check-reset-x-final:
+	$(MAKE) --no-print-directory check-reset-x-netlist \
+	  RESET_TILE_NETLIST=$(SCRIPTS_TILE)/6_final.v RESET_TOP_NETLIST=$(SCRIPTS_TOP)/6_final.v
+
+check-vt-final:
+	$(MAKE) --no-print-directory check-vt CHECK_TILE_DB=$(FINAL_TILE_DB) CHECK_TOP_DB=$(FINAL_TOP_DB)
+
+check-regfile-final:
+	$(MAKE) --no-print-directory check-regfile CHECK_TILE_DB=$(FINAL_TILE_DB) CHECK_TILE_SPEF=$(FINAL_TILE_SPEF)
+
+check-utilization-final:
+	$(MAKE) --no-print-directory check-utilization CHECK_TILE_DB=$(FINAL_TILE_DB)
+
+check-channels-final:
+	$(MAKE) --no-print-directory check-channels CHECK_TOP_DB=$(FINAL_TOP_DB)

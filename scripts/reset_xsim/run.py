@@ -46,8 +46,9 @@ def sources(level, work, netlists, patch):
 
     if netlists:
         files = []
-        for netlist in netlists:
-            mapped = work / f"{Path(netlist).stem}_rvt.v"
+        # Both levels' netlists can share a file name, so each copy is numbered
+        for index, netlist in enumerate(netlists):
+            mapped = work / f"{index}_{Path(netlist).stem}_rvt.v"
             text, count = FLAVOUR.subn(r"\1R", Path(netlist).read_text())
             mapped.write_text(text)
             print(f"{netlist}: {count} cell names mapped to RVT")
