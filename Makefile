@@ -49,7 +49,7 @@ include flow/check_tile/rules.mk
 include scripts/rules.mk
 
 # -----------------------------------------------------------------------------
-# Mutants
+# Benches, coverage and mutants
 # -----------------------------------------------------------------------------
 
 MUTANT_CORES ?= 8
@@ -66,8 +66,9 @@ top-early-synth: tile-views-placed
 
 .PHONY: top-bench top-early-synth tile-mutants top-mutants
 
+# Coverage goes in the bench's call, which is cheaper than a call of its own
 top-bench:
-	$(SIGNOFF) run signoff/cranefly_fec.toml --only lock,design,bench -j $(MUTANT_CORES) --out $(BUILD)/signoff/cranefly_fec.bench
+	$(SIGNOFF) run signoff/cranefly_fec.toml --only lock,design,bench,coverage -j $(MUTANT_CORES) --out $(BUILD)/signoff/cranefly_fec.bench
 
 tile-mutants:
 	$(SIGNOFF) run signoff/check_tile.toml --only lock,mutants -j $(MUTANT_CORES) --out $(BUILD)/signoff/check_tile.mutants
@@ -75,7 +76,7 @@ tile-mutants:
 top-mutants:
 	$(SIGNOFF) run signoff/cranefly_fec.toml --only lock,mutants -j $(MUTANT_CORES) --out $(BUILD)/signoff/cranefly_fec.mutants
 
-.PHONY: help vectors bench ci signoff
+.PHONY: help vectors bench ci ci-targets signoff FORCE
 
 help:
 	@echo "make vectors | bench | ci | signoff"
@@ -87,10 +88,113 @@ vectors:
 
 bench: $(BENCH_TARGETS)
 
-# Every step runs even after a failure, and the closing line counts them
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+CI_LOGS := $(BUILD)/ci
+
+# The model checks run first, because vectors-check rewrites the vectors and
+# the section ROM that the benches read. The lanes then run side by side,
+# each in its own order on its own cores. A target of CI_TARGETS that no lane
+# names runs alone after the lanes.
+CI_FIRST   := model-check vectors-check
+CI_FLOW    := tile-place tile-check-flow tile-check-flow-bad tile-check-floorplan \
+              tile-check-floorplan-bad top-early-synth
+CI_PLACED  := tile-early
+CI_READERS := check-vt-tile check-regfile check-utilization
+CI_BENCH   := tile-bench top-bench tile-mutants check-reset-x check-reset-x-bad \
+              check-vt-bad check-regfile-bad check-utilization-bad check-channels-bad $(CI_READERS)
+CI_MUTANTS := top-mutants
+CI_LAST     = $(filter-out $(CI_FIRST) $(CI_FLOW) $(CI_PLACED) $(CI_BENCH) $(CI_MUTANTS),$(CI_TARGETS))
+
+# Cores of each lane
+CI_FLOW_CPUS    := 0-3
+CI_BENCH_CPUS   := 4-7
+CI_MUTANTS_CPUS := 8-13
+
+# The sign-off command takes every core that it sees, so each lane is pinned
+# with taskset, and the bench and mutant runs get as many jobs as it has
+# cores. tile-early shares the flow's cores because it starts after
+# tile-place, when the flow runs single-threaded checks and synthesis. On a
+# machine with fewer than 14 cores, or without taskset, the targets run one
+# at a time.
+CI_PINNED := $(shell command -v taskset > /dev/null && [ "$$(nproc)" -ge 14 ] && echo yes)
+CI_JOBS   := $(if $(CI_PINNED),4,1)
+
+ci_cpus = $(if $(CI_PINNED),$(firstword \
+            $(if $(filter $(1),$(CI_FLOW) $(CI_PLACED)),$(CI_FLOW_CPUS)) \
+            $(if $(filter $(1),$(CI_BENCH)),$(CI_BENCH_CPUS)) \
+            $(if $(filter $(1),$(CI_MUTANTS)),$(CI_MUTANTS_CPUS))))
+
+# These need the placed tile, and CI_READERS read it from the build folder
+# outside make's view. After a failed tile-place they fail without a run, so
+# that no lane starts a second build of the tile beside the flow's.
+CI_AFTER_PLACE = $(filter-out tile-place,$(CI_FLOW)) $(CI_PLACED) $(CI_READERS)
+
+ci_in     = $(filter $(CI_TARGETS),$(1))
+ci_status = $(patsubst %,$(CI_LOGS)/%.status,$(call ci_in,$(1)))
+ci_chain  = $(if $(word 2,$(1)),$(eval $(CI_LOGS)/$(word 2,$(1)).status: | $(CI_LOGS)/$(word 1,$(1)).status) \
+              $(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
+
+# Order within and between lanes
+$(foreach lane,CI_FIRST CI_FLOW CI_PLACED CI_BENCH CI_MUTANTS CI_LAST,$(call ci_chain,$(call ci_in,$($(lane)))))
+$(call ci_status,$(CI_FLOW) $(CI_PLACED) $(CI_BENCH) $(CI_MUTANTS)): | $(call ci_status,$(CI_FIRST))
+$(call ci_status,$(CI_PLACED) $(CI_READERS)): | $(call ci_status,tile-place)
+$(call ci_status,$(CI_LAST)): | $(call ci_status,$(CI_FIRST) $(CI_FLOW) $(CI_PLACED) $(CI_BENCH) $(CI_MUTANTS))
+
+# Log and verdict of one target
+$(CI_LOGS)/%.status: FORCE
+	@mkdir -p $(CI_LOGS); start=$$(date +%s); verdict=FAIL; blocked=""; \
+	for need in $(if $(filter $*,$(CI_AFTER_PLACE)),$(call ci_in,tile-place)); do \
+	  grep -qs "^PASS" $(CI_LOGS)/$$need.status || blocked="$$blocked $$need"; \
+	done; \
+	run="$(MAKE) --no-print-directory -j1 $*"; \
+	cpus="$(call ci_cpus,$*)"; \
+	if [ -n "$$cpus" ]; then run="taskset -c $$cpus $$run MUTANT_CORES=$$(taskset -c $$cpus nproc)"; fi; \
+	if [ -n "$$blocked" ]; then \
+	  echo "not run, because$$blocked failed" > $(CI_LOGS)/$*.log; \
+	elif $$run > $(CI_LOGS)/$*.log 2>&1; then \
+	  verdict=PASS; \
+	fi; \
+	printf "%-4s  %-26s %5d s\n" $$verdict $* $$(( $$(date +%s) - start )) | tee $@
+
+ci-targets: $(call ci_status,$(CI_TARGETS))
+
+# Every target runs even after a failure, and the closing line counts them
 ci:
-	@passed=0; failed=0; failures=""; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j$(CI_JOBS) ci-targets || true; \
+	passed=0; failed=0; failures=""; \
 	for target in $(CI_TARGETS); do \
+	  if grep -qs "^PASS" $(CI_LOGS)/$$target.status; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$target"; \
+	  fi; \
+	done; \
+	for target in $$failures; do \
+	  echo "==== $$target, the end of $(CI_LOGS)/$$target.log"; \
+	  tail -n 30 $(CI_LOGS)/$$target.log || true; \
+	done; \
+	echo "wall time $$(( $$(date +%s) - start )) s, logs in $(CI_LOGS)"; \
+	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Each level from its sources to GDS and the sign-off command, then the
+# project's own scripts on the final layouts. Every target runs even after a
+# failure, and the closing line counts them.
+signoff:
+	@passed=0; failed=0; failures=""; \
+	for target in $(SIGNOFF_TARGETS) $(SIGNOFF_SCRIPTS); do \
 	  echo "==== $$target"; \
 	  if $(MAKE) --no-print-directory $$target; then \
 	    passed=$$((passed + 1)); \
@@ -101,5 +205,3 @@ ci:
 	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
-
-signoff: $(SIGNOFF_TARGETS)
