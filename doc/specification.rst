@@ -369,6 +369,26 @@ Scan is full, with 8 chains per tile and 8 at the top: 72 chains in all, as the
 interface document numbers them. No chain mixes clocks or ends on a
 synchronizer's first stage.
 
+Chains are stitched by placed location after global placement. In the tile,
+each of the 8 chains takes a vertical stripe of the core, up its west half
+and back down its east half, so that both ends lie near the pins on the south
+edge. At the top, chains 64 to 70 take stripes of the clk flip-flops along
+the spine in the same way, and chain 71 takes the hclk flip-flops. Where the
+last flip-flop of a chain would be a synchronizer's first stage, that stage
+moves one place up the chain. Every stage inverts, because the kit's scan
+flip-flop has only an inverting output.
+
+The core clock enters on the south edge below the channel between the two
+middle tiles of the south row. The tree builder puts the tiles and the clock
+gates on one tree, which it balances with each tile's own insertion delay
+(171 to 250 ps at SS, from the tile's timing view), and the ungated
+registers on another. The memories' clock pins leave the clock net before
+the tree is built and then join the nearest leaf of the register tree, so
+that each memory is clocked with the registers around it. hclk enters on the
+north edge beside the AHB registers. Port delays count from the mean clock
+arrival at the registers, so the constraints are read again once the tree is
+built and before timing repair.
+
 7 Floorplan and power
 =====================
 
@@ -376,6 +396,11 @@ The tile is hardened once and placed eight times, in two rows of four on
 either side of a spine that holds the memories and the feeders. The north row
 is placed in R0 and the south row in MX, so that every tile's pins face the
 spine. The outline is about twice as wide as it is tall.
+
+The spine is as tall as the tallest memory plus 10.8 um of full-width rows
+above and below it. Only M6 crosses the memories from west to east, and the
+framer's 513 wires with their repeaters need the rows and the M2 and M4
+tracks of these margins too.
 
 The spine holds, from west to east, the framer's first stage and the LLR
 writer, the four LLR memories with their pins facing east, the schedule,
