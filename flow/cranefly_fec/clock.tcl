@@ -8,7 +8,8 @@
 
 # Each memory pin joins the leaf net, among those that the pin's own clock
 # net feeds through buffers alone, whose driver lies nearest to the pin.
-# Gated branches are never taken.
+# Gated branches are never taken, and neither are the leaves of the macro
+# tree, whose tiles count as sequential.
 proc tree_leaves {net} {
   set leaves {}
   set drives_flops 0
@@ -22,7 +23,7 @@ proc tree_leaves {net} {
           lappend leaves {*}[tree_leaves [$output getNet]]
         }
       }
-    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
       set drives_flops 1
     }
   }
