@@ -26,7 +26,7 @@ MEMORY_LIBS              = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM
 # Every stage
 # -----------------------------------------------------------------------------
 
-export NUM_CORES         = 4
+export NUM_CORES         = 8
 export CORNERS           = slow fast
 export ADDITIONAL_LEFS   = $(MEMORY_LEFS) $(TILE_LEF)
 export ADDITIONAL_LIBS   = $(MEMORY_LIBS) $(TILE_SLOW_LIB)
