@@ -76,8 +76,9 @@ review and R2-1 to R2-3 from a second reading of the plan.
      - Each rail has its own 50 um grid of sites fed over a 16 um pad area,
        M8 and M9 are widened over the memory columns, and the limit is
        shared as 0.4% in the tile and 1.6% at the top.
-     - Sign-off ir check at both levels with the bump sources (first full
-       pass).
+     - Sign-off ir check at both levels with the bump sources, which
+       scripts/bump_sources.tcl writes from the floorplan's M9 straps: tile
+       0.21% in run 006; the top's run is open.
    * - DR-6
      - A tile outline sized at exactly 52% for the estimated cells leaves no
        room for the 8 to 24% growth from scan netlist to routing, and one
@@ -87,7 +88,7 @@ review and R2-1 to R2-3 from a second reading of the plan.
        growth, and the specification corrects the planned size if the tile
        stays far from its estimate.
      - Run 001 (14,206 cells) and run 002 (43.9% placed); the utilization
-       script on the routed tile in the first full pass.
+       script on the routed tile, 49.4% in run 006.
    * - DR-7
      - A constraint group yields six decision bytes, which do not fill a
        64-bit word, and the decision memory has no write mask.

@@ -429,7 +429,8 @@ routing, so that the routed tile stands at 52% utilization. The first scan
 netlist (2,103 um2) gives a core of 76.68 x 61.29 um in a die of
 78.84 x 63.45 um, which the routed tile fills to 49.4% once 1,983 hold buffers
 are in. The top's die is derived in its floorplan script from the tile's
-abstract, with channels between tiles of at most 12 um.
+abstract, with channels between tiles of 11.88 um (at most 12 um), and is
+363.10 x 201.42 um.
 
 8 Limits and budgets
 ====================
@@ -481,3 +482,8 @@ Project scripts measure what the sign-off command does not: the SLVT share,
 the register files' share and slack per port, the tile utilization and
 channel widths, scan shift through all 72 chains, a four-state reset
 simulation, flat timing across the hierarchy and the floorplan rules.
+
+The RTL of both levels is frozen as of commit 7efbc26. A later change is made
+as an ECO: the RTL and scripts stay as they are, the change is a patch in
+``eco/`` that make applies to a copy, and its database edit is a script of
+its own with a sign-off configuration of its own.

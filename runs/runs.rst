@@ -10,7 +10,9 @@ Every run that decided something is listed below, with the stage it reached.
 Slack is at the slow corner (SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty) in
 ps, hold at the fast corner. Before the clock tree, clocks are ideal. Area is
 standard-cell area in um2 without taps and fill. A dash means the figure does
-not exist at that stage.
+not exist at that stage. Top figures before detailed routing are the flow's
+estimates. Run 004 was placed while the scan swap had left the crossings'
+exceptions on bare clocks (run 005), so its slack is not comparable.
 
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  ==========================================
 Run    Level         Stage reached               Commit      WNS     TNS     Hold   Overflow  DRC    Area      Record
@@ -19,4 +21,7 @@ Run    Level         Stage reached               Commit      WNS     TNS     Hol
 002    check_tile    global and detailed place   ca36fb2     +44.8   0       -0.3   --        --     2,038     002_tile_placement.rst
 003    check_tile    GDS and sign-off            b326480     +113.0  0       +11.4  0         0      2,298     003_tile_route_and_signoff.rst
 004    cranefly_fec  global and detailed place   061fd9d     +98.8   0       +11.4  --        --     --        004_top_placement.rst
+005    cranefly_fec  global route                79915a9     +7.4    0       -16.4  0         --     --        005_top_clock_tree_and_route.rst
+006    check_tile    GDS and sign-off            868bc68     +113.0  0       +11.4  0         0      2,298     006_tile_rebuild_and_signoff.rst
+007    cranefly_fec  global route                12ed97c     +2.4    0       -27.4  0         --     --        007_top_route.rst
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  ==========================================
