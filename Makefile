@@ -191,7 +191,8 @@ FORCE:
 
 # Each level from its sources to GDS and the sign-off command, then the
 # project's own scripts on the final layouts. Every target runs even after a
-# failure, and the closing line counts them.
+# failure, and the closing line counts them. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv after a change that moves the figures.
 signoff:
 	@passed=0; failed=0; failures=""; \
 	for target in $(SIGNOFF_TARGETS) $(SIGNOFF_SCRIPTS); do \

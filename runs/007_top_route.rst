@@ -39,8 +39,13 @@ Hold buffers                           4,458 after the tree, 12 after global rou
 =====================================  ==========================================
 
 The hold repair after global routing stopped with RSZ-0064 on a few scan
-hops, the worst at ``u_syndrome_check.read_rotation[2]$_DFFE_PP_/SI``. These
-go to an ECO stage on the routed database.
+hops, the worst at ``u_syndrome_check.read_rotation[2]$_DFFE_PP_/SI``. The
+path report shows why: on the global-route estimate two leaf buffers of the
+register tree take 108 ps and 157 ps at FF (``clkbuf_leaf_17_clk_regs`` and
+``clkbuf_leaf_18_clk_regs``, 20 and 24 fF of load), against 41 to 58 ps for
+the same paths' leaves after the tree, and the failing hops run from the
+first leaf's flip-flops to the second's. The cause was not found. The misses go to an ECO stage on the
+routed database once sign-off's own extraction has confirmed them.
 
 The scan shift simulation passed on a netlist written from the globally
 routed database, with the tile's final netlist for the eight copies, in 4

@@ -194,4 +194,4 @@ tile-picture-routed: tile-final
 # -----------------------------------------------------------------------------
 
 tile-signoff: tile-views
-	$(SIGNOFF) run $(TILE_TOML) -j 8
+	$(SIGNOFF) run $(TILE_TOML) -j 8 $(SIGNOFF_ARGS)

@@ -134,7 +134,7 @@ top-early: top-place
 SIGNOFF_TARGETS += top-signoff
 
 top-signoff: top-views top-check-bump-sources
-	$(SIGNOFF) run $(TOP_TOML) -j 8
+	$(SIGNOFF) run $(TOP_TOML) -j 8 $(SIGNOFF_ARGS)
 
 # -----------------------------------------------------------------------------
 # Bump feed points

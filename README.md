@@ -50,7 +50,7 @@ from a memory is an estimate.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and table checks, both benches with coverage, mutants, the tile flow to placement with its checks, early sign-off and the project scripts, in parallel lanes (12 min 17 s) |
+| `make ci` | The test command: model and table checks, both benches with coverage, mutants, the tile flow to placement with its checks, early sign-off and the project scripts, in parallel lanes (12 min 49 s on commit a7bcadd) |
 | `make vectors` | Regenerates the section table, its ROM and the test vectors from the reference model |
 | `make bench` | Runs both testbenches through the sign-off command |
 | `make tile-views` | Builds the tile to GDS and writes its hand-off views (build/check_tile/views) |
@@ -92,10 +92,10 @@ Closed at the commit above:
   `mutants` open).
 - The top through scan stitching (chains 64 to 71), clock tree and global
   routing with no overflow, in run 007.
-- CI in parallel lanes (12 min 17 s): model, vectors, benches with coverage,
-  mutants, the tile flow to placement with its floorplan and constraint checks,
-  early sign-off of the placed tile and of the top's netlist, and the project
-  scripts with their bad cases.
+- CI in parallel lanes (12 min 49 s on commit a7bcadd): model, vectors,
+  benches with coverage, mutants, the tile flow to placement with its
+  floorplan and constraint checks, early sign-off of the placed tile and of
+  the top's netlist, and the project scripts with their bad cases.
 - The project's scripts for the final layouts: scan shift simulation through
   all 72 chains, flat timing across the hierarchy, four-state reset simulation,
   SLVT share, register-file share and slack per port, utilization and channels.
