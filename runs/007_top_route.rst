@@ -56,8 +56,19 @@ minutes:
    71     hclk       82         82  PASS
    PASS scan_shift cranefly_fec: 72 chains, 19598 flip-flops
 
-Detailed routing took 29 minutes for its 0th iteration (10,526 violations)
-and 40 for its first (3,056).
+Detailed routing converged slowly on 8 threads. Its violations per
+iteration are listed below; the later iterations took 5 to 12 minutes each.
+
+=========  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===
+Iteration  0       1      2      3    4    5    6    7    8    9
+=========  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===
+Left       10,526  3,056  2,734  529  335  215  180  142  141  86
+=========  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===
+
+The tenth iteration left 68, spread over spacing, short and end-of-line
+markers on M2 to M5 (14 of them M3 spacing). It ran on one thread for 13
+minutes, as the router's guide iterations do. The run was still routing when
+this record was written.
 
 3 Not checked
 =============

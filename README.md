@@ -104,9 +104,10 @@ Closed at the commit above:
 
 Open:
 
-- The top's detailed routing, GDS, hand-off views and whole sign-off run, and
-  with them the top's IR drop, DRC and LVS, flat timing and the top's scan
-  shift on its final netlist. The flow's hold estimate after global routing
+- The top's detailed routing (68 violations left after 11 iterations of run
+  007 when this commit was made), GDS, hand-off views and whole sign-off run,
+  and with them the top's IR drop, DRC and LVS, flat timing and the top's
+  scan shift on its final netlist. The flow's hold estimate after global routing
   leaves -27.4 ps on scan hops, which an ECO stage on the routed database
   must take.
 - Tile mutants catch 23 of 30 against a bar of 26 (signoff/pending gives the
@@ -114,7 +115,7 @@ Open:
 - Hold repair adds 1,983 buffers on the tile's scan hops and 4,458 at the top,
   1,500 of them on the framer inputs; ordering the chains by clock branch was
   not tried.
-- Detailed routing takes 86 minutes for the tile on 4 threads and over an
-  hour for the top on 8.
+- Detailed routing takes 86 minutes for the tile on 4 threads and over three
+  hours for the top on 8.
 - `make signoff` has run stage by stage, not yet in one piece from a clean
   checkout.
