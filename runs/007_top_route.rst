@@ -65,10 +65,11 @@ Iteration  0       1      2      3    4    5    6    7    8    9
 Left       10,526  3,056  2,734  529  335  215  180  142  141  86
 =========  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===
 
-The tenth iteration left 68, spread over spacing, short and end-of-line
-markers on M2 to M5 (14 of them M3 spacing). It ran on one thread for 13
-minutes, as the router's guide iterations do. The run was still routing when
-this record was written.
+Iterations 10 to 15 left 68, 59, 25, 12, 12 and 12. The markers after
+iteration 10 were spread over spacing, short and end-of-line rules on M2 to
+M5 (14 of the 68 were M3 spacing). The guide iterations ran on one thread
+for up to 13 minutes each. The run was in its sixteenth iteration when this
+record was written.
 
 3 Not checked
 =============

@@ -104,7 +104,7 @@ Closed at the commit above:
 
 Open:
 
-- The top's detailed routing (68 violations left after 11 iterations of run
+- The top's detailed routing (12 violations left after 16 iterations of run
   007 when this commit was made), GDS, hand-off views and whole sign-off run,
   and with them the top's IR drop, DRC and LVS, flat timing and the top's
   scan shift on its final netlist. The flow's hold estimate after global routing
