@@ -1,6 +1,8 @@
 # =============================================================================
-# eco.tcl : engineering changes on the routed top level
+# eco.tcl : engineering change round on the routed top level
 # =============================================================================
 
-# No change has been asked for on the top level, so a run of this file stops
-utl::error FLW 991 "The top level has no ECO"
+# The routed top misses hold on a few scan hops that repair at global route
+# could not mend (RSZ-0064 in 5_1_grt.log), and its wires are extracted only
+# now; one round on the routed database repairs hold on the extracted wires.
+source $::env(PROJECT_ROOT)/flow/common/eco.tcl

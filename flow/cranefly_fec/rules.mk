@@ -34,6 +34,14 @@ TOP_FLOW_INPUTS = --input flow/cranefly_fec/config.mk --input flow/cranefly_fec/
 # Fillers only, as in the tile
 TOP_FILL      := $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
 
+# Hold ECO on the routed database, in the density-fill step (which on this
+# platform only copies it): cells on paths short of the flow's hold margin
+# on the extracted wires take a slower threshold flavour, so no wire changes
+# (flow/common/eco.tcl). It stands here, not in config.mk, since every
+# change of config.mk redoes the flow from synthesis.
+TOP_ECO       := POST_DENSITY_FILL_TCL=$(CURDIR)/flow/cranefly_fec/eco.tcl \
+                 ECO_HOLD_MARGIN=5
+
 TOP_VIEWS     := $(TOP_WORK)/views
 TOP_CORNERS   := slow typical fast
 TOP_MODES     := func shift
@@ -82,9 +90,11 @@ top-route: top-cts
 top-final: top-route
 	$(STAMP) $(TOP_RESULTS)/6_final.stamp $(TOP_FLOW_INPUTS) \
 	  --input $(TOP_RESULTS)/5_route.stamp --input $(TILE_VIEWS)/check_tile.gds \
-	  --value "$(TOP_DONT_USE)" \
+	  --input flow/cranefly_fec/eco.tcl --input flow/common/eco.tcl \
+	  --value "$(TOP_DONT_USE)" --value "$(TOP_FILL)" --value "$(TOP_ECO)" \
 	  --output $(TOP_RESULTS)/6_final.odb --output $(TOP_RESULTS)/6_final.gds -- \
-	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-finish do-gds
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FILL_CELLS="$(TOP_FILL)" $(TOP_ECO) \
+	  do-finish do-gds
 
 # -----------------------------------------------------------------------------
 # Hand-off views
