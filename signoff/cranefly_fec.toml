@@ -35,6 +35,25 @@ input_ns  = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 
 # -----------------------------------------------------------------------------
+# Unused bus bits
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["hrdata[19]", "hrdata[20]", "hrdata[21]", "hrdata[23]", "hrdata[26]",
+          "hrdata[27]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "no register defines these bits and the ID value has them at 0, so they always read as 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]",
+          "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]",
+          "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]",
+          "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]",
+          "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "CONTROL takes only hwdata[3:0] and every other register is read-only; htrans[0] only tells SEQ from NONSEQ and BUSY from IDLE, which the registers treat alike"
+
+# -----------------------------------------------------------------------------
 # Check tile
 # -----------------------------------------------------------------------------
 

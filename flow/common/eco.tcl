@@ -1,20 +1,22 @@
 # =============================================================================
-# eco.tcl : hold repair on a routed database by threshold swap
+# eco.tcl : timing repair on a routed database by threshold swap
 # =============================================================================
 
 # Sourced once the routed database (5_route.odb) is loaded, in the session of
 # the density-fill step, which on this platform only copies the database.
-# Cells on each path that misses hold are swapped to a slower threshold
-# flavour of the same footprint (SLVT to LVT, LVT to RVT), which changes no
-# wire, so the database needs no new routing. A swap that would leave a
-# setup path through the cell short of zero is undone. The result is written
-# as 6_1_fill.odb, which the final report and the GDS then read.
+# Cells on paths that miss setup take the next faster threshold flavour of
+# the same footprint (RVT to LVT to SLVT), then cells on paths short of the
+# hold margin the next slower one. No wire changes, so the database needs no
+# new routing. A setup swap that leaves a hold path through the cell short of
+# the margin is undone, and so is a hold swap that leaves a setup path
+# through it negative. The result is written as 6_1_fill.odb, which the final
+# report and the GDS then read.
 #
 # A buffer inserted here would need a new detailed route, and detailed_route
 # on a routed database rips up every net: on the routed tile with one new
 # buffer its first iteration stood at 177,835 violations halfway through.
 #
-# ECO_HOLD_MARGIN  hold margin, ps
+# ECO_HOLD_MARGIN  hold margin, ps (setup is repaired to zero)
 # ECO_REPORT       report file (default 6_eco.rpt in REPORTS_DIR)
 
 set eco_margin $::env(ECO_HOLD_MARGIN)
@@ -57,17 +59,19 @@ eco_extract 6_eco
 lassign [eco_slacks before] before_line before_hold before_setup
 
 set out [open $eco_report w]
-puts $out "Hold ECO on 5_route.odb, margin $eco_margin ps, extraction by OpenRCX"
+puts $out "Threshold-swap ECO on 5_route.odb, hold margin $eco_margin ps, extraction by OpenRCX"
 puts $out $before_line
 
-if {$before_hold >= $eco_margin} {
-  puts $out "No hold miss below the margin, database unchanged"
+if {$before_hold >= $eco_margin && $before_setup >= 0} {
+  puts $out "No setup miss and no hold miss below the margin, database unchanged"
   close $out
-  utl::info FLW 942 "ECO: no hold miss below $eco_margin ps, database unchanged"
+  utl::info FLW 942 "ECO: nothing to repair, database unchanged"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   return
 }
 
+puts $out "\nWorst setup paths before the swaps"
+puts $out [eco_paths -path_delay max -group_path_count 3]
 puts $out "\nWorst hold paths before the swaps"
 puts $out [eco_paths -path_delay min -group_path_count 5]
 
@@ -75,48 +79,93 @@ puts $out [eco_paths -path_delay min -group_path_count 5]
 # Threshold swaps
 # -----------------------------------------------------------------------------
 
-proc eco_slower {master_name} {
-  if {[regsub {_ASAP7_75t_SL$} $master_name {_ASAP7_75t_L} slower]} {
-    return $slower
+proc eco_flavour {master_name step} {
+  set order {R L SL}
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> stem flavour]} {
+    return ""
   }
-  if {[regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_R} slower]} {
-    return $slower
+  set index [expr {[lsearch $order $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
   }
-  return ""
+  return $stem[lindex $order $index]
 }
 
-# Worst setup slack of every path through the cell's pins, ps
-proc eco_setup_through {inst_name} {
-  set worst ""
+# Worst slack of the paths through the cell's pins, ps
+proc eco_slack_through {inst_name delay} {
   set pattern [string map {[ \\[ ] \\] * \\* ? \\?} $inst_name]
-  foreach path_end [find_timing_paths -path_delay max -through [get_pins $pattern/*] \
+  set worst 1e9
+  foreach path_end [find_timing_paths -path_delay $delay -through [get_pins $pattern/*] \
                       -group_path_count 1 -endpoint_path_count 1] {
-    set slack [get_property $path_end slack]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
+    set worst [expr {min($worst, [get_property $path_end slack])}]
   }
-  return [expr {$worst eq "" ? 1e9 : $worst}]
+  return $worst
 }
 
-set db [ord::get_db]
-set swaps {}
-set refused [dict create]
-for {set round 1} {$round <= 6} {incr round} {
-
-  # Path ends die with the first swap, so their pins are read out first
-  set short {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
-                      -slack_max [expr {$eco_margin - 0.01}]] {
+# Pin names of the worst path to each endpoint below the slack, read out
+# before the first swap, which ends the life of every path object
+proc eco_short_paths {delay slack} {
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay $delay -group_path_count 500 \
+                      -endpoint_path_count 1 -slack_max $slack] {
     set pins {}
     foreach point [get_property $path_end points] {
       lappend pins [get_full_name [get_property $point pin]]
     }
-    lappend short $pins
+    lappend paths $pins
   }
-  if {$short eq {}} break
+  return $paths
+}
 
-  # One swap a path and round, the cell nearest the endpoint first
+# Swaps the cell one flavour along; undone unless the opposite check holds
+proc eco_try_swap {inst step check_delay check_slack} {
+  set db [ord::get_db]
+  set old_master [[$inst getMaster] getName]
+  set new_master [$db findMaster [eco_flavour $old_master $step]]
+  if {$new_master eq "NULL"} {
+    return ""
+  }
+  $inst swapMaster $new_master
+  if {[eco_slack_through [$inst getName] $check_delay] < $check_slack} {
+    $inst swapMaster [$db findMaster $old_master]
+    return ""
+  }
+  return [list [$inst getName] $old_master [$new_master getName]]
+}
+
+set swaps {}
+
+# Setup: every cell of each failing path but the capturing flip-flop, one
+# flavour faster a round
+for {set round 1} {$round <= 3} {incr round} {
+  set short [eco_short_paths max -0.01]
+  if {$short eq {}} break
+  set swapped 0
+  set tried [dict create]
+  foreach pins $short {
+    foreach pin_name [lrange $pins 0 end-1] {
+      set iterm [$block findITerm $pin_name]
+      if {$iterm eq "NULL"} continue
+      set inst [$iterm getInst]
+      if {[dict exists $tried [$inst getName]]} continue
+      dict set tried [$inst getName] 1
+      set swap [eco_try_swap $inst 1 min $eco_margin]
+      if {$swap ne ""} {
+        lappend swaps $swap
+        incr swapped
+      }
+    }
+  }
+  utl::info FLW 943 "ECO setup: round $round, [llength $short] endpoints below 0 ps, $swapped swaps"
+  if {$swapped == 0} break
+}
+
+# Hold: one cell of each short path a round, the one nearest the endpoint,
+# never the capturing flip-flop
+set refused [dict create]
+for {set round 1} {$round <= 6} {incr round} {
+  set short [eco_short_paths min [expr {$eco_margin - 0.01}]]
+  if {$short eq {}} break
   set swapped 0
   foreach pins $short {
     set end_iterm [$block findITerm [lindex $pins end]]
@@ -127,24 +176,17 @@ for {set round 1} {$round <= 6} {incr round} {
       set inst [$iterm getInst]
       set inst_name [$inst getName]
       if {$inst_name eq $end_inst || [dict exists $refused $inst_name]} continue
-      set old_master [[$inst getMaster] getName]
-      set new_master [$db findMaster [eco_slower $old_master]]
-      if {$new_master eq "NULL" || $new_master eq ""} {
+      set swap [eco_try_swap $inst -1 max 0]
+      if {$swap eq ""} {
         dict set refused $inst_name 1
         continue
       }
-      $inst swapMaster $new_master
-      if {[eco_setup_through $inst_name] < 0} {
-        $inst swapMaster [$db findMaster $old_master]
-        dict set refused $inst_name 1
-        continue
-      }
-      lappend swaps [list $inst_name $old_master [$new_master getName]]
+      lappend swaps $swap
       incr swapped
       break
     }
   }
-  utl::info FLW 943 "ECO: round $round, [llength $short] short endpoints, $swapped swaps"
+  utl::info FLW 944 "ECO hold: round $round, [llength $short] endpoints below $eco_margin ps, $swapped swaps"
   if {$swapped == 0} break
 }
 
@@ -159,11 +201,13 @@ foreach swap $swaps {
 
 lassign [eco_slacks after] after_line after_hold after_setup
 puts $out "\n$after_line"
+puts $out "\nWorst setup paths after the swaps"
+puts $out [eco_paths -path_delay max -group_path_count 3]
 puts $out "\nWorst hold paths after the swaps"
 puts $out [eco_paths -path_delay min -group_path_count 5]
 close $out
 
-if {$after_setup < 0 && $after_setup < $before_setup} {
-  utl::error FLW 944 "ECO: setup WNS fell from $before_setup to $after_setup ps"
+if {$after_setup < min(0, $before_setup) || $after_hold < min($eco_margin, $before_hold)} {
+  utl::error FLW 945 "ECO: worse than before (setup $before_setup to $after_setup ps, hold $before_hold to $after_hold ps)"
 }
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
