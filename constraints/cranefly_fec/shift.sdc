@@ -94,6 +94,13 @@ set_input_delay  {*}$fabric -max 4000 [get_ports {scan_in[71]}]
 set_input_delay  {*}$fabric -min 0   [get_ports {scan_in[71]}]
 set_input_delay  {*}$fabric -max 4000 -add_delay [get_ports scan_en]
 set_input_delay  {*}$fabric -min 0   -add_delay [get_ports scan_en]
+
+# The tester drives scan_en against each chain's own clock, so its hclk
+# budget serves chain 71's flip-flops alone and its clk budget the others.
+# Across the clocks the two budgets would set the hclk arrival, about 350 ps
+# earlier than clk's at the registers, against clk's flip-flops.
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks hclk]
 set_output_delay {*}$core   -max 4000 [get_ports $core_scan_out]
 set_output_delay {*}$core   -min 0   [get_ports $core_scan_out]
 set_output_delay {*}$fabric -max 4000 [get_ports {scan_out[71]}]
