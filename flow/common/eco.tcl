@@ -54,6 +54,19 @@ proc eco_paths {args} {
   return [sta::redirect_string_end]
 }
 
+# Pins over their slew limit at any corner
+proc eco_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set pins {}
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 set_propagated_clock [all_clocks]
 eco_extract 6_eco
 lassign [eco_slacks before] before_line before_hold before_setup
@@ -62,8 +75,8 @@ set out [open $eco_report w]
 puts $out "Threshold-swap ECO on 5_route.odb, hold margin $eco_margin ps, extraction by OpenRCX"
 puts $out $before_line
 
-if {$before_hold >= $eco_margin && $before_setup >= 0} {
-  puts $out "No setup miss and no hold miss below the margin, database unchanged"
+if {$before_hold >= $eco_margin && $before_setup >= 0 && [eco_slew_pins] eq {}} {
+  puts $out "No setup, slew or hold miss, database unchanged"
   close $out
   utl::info FLW 942 "ECO: nothing to repair, database unchanged"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -93,9 +106,9 @@ proc eco_flavour {master_name step} {
 
 # Worst slack of the paths through the cell's pins, ps
 proc eco_slack_through {inst_name delay} {
-  set pattern [string map {[ \\[ ] \\] * \\* ? \\?} $inst_name]
   set worst 1e9
-  foreach path_end [find_timing_paths -path_delay $delay -through [get_pins $pattern/*] \
+  set pins [get_pins -of_objects [sta::find_instance $inst_name]]
+  foreach path_end [find_timing_paths -path_delay $delay -through $pins \
                       -group_path_count 1 -endpoint_path_count 1] {
     set worst [expr {min($worst, [get_property $path_end slack])}]
   }
@@ -160,6 +173,30 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$swapped == 0} break
 }
 
+# Slew: the driver of each pin over its limit, one flavour faster a round.
+# Clock drivers are left alone, since their latency sets every path's skew.
+set slew_before [llength [eco_slew_pins]]
+for {set round 1} {$round <= 2} {incr round} {
+  set over [eco_slew_pins]
+  set swapped 0
+  foreach pin_name $over {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK"} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set swap [eco_try_swap [$driver getInst] 1 min $eco_margin]
+      if {$swap ne ""} {
+        lappend swaps $swap
+        incr swapped
+      }
+    }
+  }
+  utl::info FLW 946 "ECO slew: round $round, [llength $over] pins over the limit, $swapped swaps"
+  if {$swapped == 0} break
+}
+
 # Hold: one cell of each short path a round, the one nearest the endpoint,
 # never the capturing flip-flop
 set refused [dict create]
@@ -201,6 +238,7 @@ foreach swap $swaps {
 
 lassign [eco_slacks after] after_line after_hold after_setup
 puts $out "\n$after_line"
+puts $out "Pins over their slew limit: $slew_before before the slew swaps, [llength [eco_slew_pins]] after the round"
 puts $out "\nWorst setup paths after the swaps"
 puts $out [eco_paths -path_delay max -group_path_count 3]
 puts $out "\nWorst hold paths after the swaps"

@@ -34,6 +34,15 @@ TOP_FLOW_INPUTS = --input flow/cranefly_fec/config.mk --input flow/cranefly_fec/
 # Fillers only, as in the tile
 TOP_FILL      := $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour))
 
+# Register sinks are clustered by six within 30 um. With the builder's own
+# choice (10 within 50 um) the register tree had 23 leaves under two branch
+# buffers, each of which drove 11 to 13 leaves over about 100 x 43 um, and on
+# global-route parasitics those leaves arrived up to 52 ps apart at FF. With
+# 70 leaves the H-tree has three levels. These arguments stand here, not in
+# config.mk, since every change of config.mk redoes the flow from synthesis.
+TOP_CTS_ARGS  := -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
+                 -sink_clustering_size 6 -sink_clustering_max_diameter 30
+
 # Hold ECO on the routed database, in the density-fill step (which on this
 # platform only copies it): cells on paths short of the flow's hold margin
 # on the extracted wires take a slower threshold flavour, so no wire changes
@@ -78,8 +87,8 @@ top-cts: top-place
 	$(STAMP) $(TOP_RESULTS)/4_cts.stamp $(TOP_FLOW_INPUTS) \
 	  --input $(TOP_RESULTS)/3_place.stamp --input flow/cranefly_fec/clock_prepare.tcl \
 	  --input flow/cranefly_fec/clock.tcl --input $(TOP_SDC) \
-	  --value "$(TOP_DONT_USE)" --output $(TOP_RESULTS)/4_cts.odb -- \
-	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-cts
+	  --value "$(TOP_DONT_USE)" --value '$(TOP_CTS_ARGS)' --output $(TOP_RESULTS)/4_cts.odb -- \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" CTS_ARGS='$(TOP_CTS_ARGS)' do-cts
 
 top-route: top-cts
 	$(STAMP) $(TOP_RESULTS)/5_route.stamp $(TOP_FLOW_INPUTS) \
