@@ -88,19 +88,14 @@ for {set chain 0} {$chain < 71} {incr chain} {
     lappend core_scan_out "scan_out\[$chain\]"
 }
 
+# scan_en is driven against clk alone. A second budget on hclk would set
+# hclk's arrival, about 350 ps earlier than clk's at the registers, against
+# clk's flip-flops, while clk's budget reaches chain 71 well inside hclk's
+# 10 ns cycle.
 set_input_delay  {*}$core   -max 4000 [get_ports [concat scan_en $core_scan_in]]
 set_input_delay  {*}$core   -min 0   [get_ports [concat scan_en $core_scan_in]]
 set_input_delay  {*}$fabric -max 4000 [get_ports {scan_in[71]}]
 set_input_delay  {*}$fabric -min 0   [get_ports {scan_in[71]}]
-set_input_delay  {*}$fabric -max 4000 -add_delay [get_ports scan_en]
-set_input_delay  {*}$fabric -min 0   -add_delay [get_ports scan_en]
-
-# The tester drives scan_en against each chain's own clock, so its hclk
-# budget serves chain 71's flip-flops alone and its clk budget the others.
-# Across the clocks the two budgets would set the hclk arrival, about 350 ps
-# earlier than clk's at the registers, against clk's flip-flops.
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks hclk]
 set_output_delay {*}$core   -max 4000 [get_ports $core_scan_out]
 set_output_delay {*}$core   -min 0   [get_ports $core_scan_out]
 set_output_delay {*}$fabric -max 4000 [get_ports {scan_out[71]}]
