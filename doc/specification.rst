@@ -389,6 +389,21 @@ north edge beside the AHB registers. Port delays count from the mean clock
 arrival at the registers, so the constraints are read again once the tree is
 built and before timing repair.
 
+The top's register sinks are clustered by six within 30 um, which gives the
+register tree 70 leaves under an H-tree of three levels. With the builder's
+own clusters of ten within 50 um, each first-level buffer drove a dozen
+leaves over about 100 um, and once routed the leaves of one branch arrived
+up to 52 ps apart.
+
+In shift mode, ``scan_en`` is driven against clk alone and reaches the
+fabric chain as a crossing timed inside hclk's 10 ns cycle.
+
+Timing that routing leaves short is repaired on the routed database by an
+ECO that only exchanges threshold flavours of the same footprint, so no wire
+changes. Cells on setup misses and drivers of pins over the slew limit take
+a faster flavour, and cells on hold misses a slower one, and each exchange is
+undone if it breaks the opposite check on any path through the cell.
+
 7 Floorplan and power
 =====================
 

@@ -27,11 +27,19 @@ set block [ord::get_db_block]
 # Parasitics of the routed wires, one file read for each corner
 # -----------------------------------------------------------------------------
 
+# extract_parasitics drops the router's patches from the wires it reads, so
+# the extraction runs in a session of its own on the routed database. The
+# swaps change no wire, so its SPEF serves the whole round.
 proc eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
+  set script $::env(RESULTS_DIR)/$name.tcl
+  set file [open $script w]
+  puts $file "read_db $::env(RESULTS_DIR)/5_route.odb"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $file "write_spef $spef"
+  close $file
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $script >@ stdout 2>@ stderr
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
