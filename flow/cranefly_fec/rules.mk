@@ -120,14 +120,18 @@ top-views: top-final
 	  --output $(TOP_VIEWS)/cranefly_fec.v --output $(TOP_VIEWS)/cranefly_fec.gds -- \
 	  $(MAKE) --no-print-directory top-views-steps
 
+# The typical corner's libraries, as the platform's, the memories' and the
+# tile's, for the views only; set in config.mk, they would redo the flow.
+TOP_TYPICAL_LIBS = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(MEMORY_LIBS) $(abspath $(TILE_VIEWS))/check_tile_typical.lib'
+
 # One session a corner for the views, and one a corner and mode for timing
 top-views-steps:
 	mkdir -p $(TOP_VIEWS)
 	$(foreach corner,$(TOP_CORNERS), \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
+	  $(TOP_ORFS) $(TOP_TYPICAL_LIBS) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
 	    CORNERS=$(corner) VIEWS_DIR=$(TOP_VIEWS) VIEWS_SDC=$(CURDIR)/constraints/cranefly_fec/views.sdc &&) true
 	$(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS), \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/timing.tcl RUN_LOG_NAME_STEM=timing_$(mode)_$(corner) \
+	  $(TOP_ORFS) $(TOP_TYPICAL_LIBS) run RUN_SCRIPT=$(CURDIR)/flow/common/timing.tcl RUN_LOG_NAME_STEM=timing_$(mode)_$(corner) \
 	    CORNERS=$(corner) TIMING_MODE=$(mode) VIEWS_DIR=$(TOP_VIEWS) &&)) true
 	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/cranefly_fec.v
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/cranefly_fec.gds
