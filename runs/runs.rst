@@ -12,7 +12,9 @@ ps, hold at the fast corner. Before the clock tree, clocks are ideal. Area is
 standard-cell area in um2 without taps and fill. A dash means the figure does
 not exist at that stage. Top figures before detailed routing are the flow's
 estimates. Run 004 was placed while the scan swap had left the crossings'
-exceptions on bare clocks (run 005), so its slack is not comparable.
+exceptions on bare clocks (run 005), so its slack is not comparable. From run
+008 on, top figures are sign-off's; the DRC column counts the detailed
+router's violations.
 
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  ==========================================
 Run    Level         Stage reached               Commit      WNS     TNS     Hold   Overflow  DRC    Area      Record
@@ -24,4 +26,6 @@ Run    Level         Stage reached               Commit      WNS     TNS     Hol
 005    cranefly_fec  global route                79915a9     +7.4    0       -16.4  0         --     --        005_top_clock_tree_and_route.rst
 006    check_tile    GDS and sign-off            868bc68     +113.0  0       +11.4  0         0      2,298     006_tile_rebuild_and_signoff.rst
 007    cranefly_fec  global route                12ed97c     +2.4    0       -27.4  0         --     --        007_top_route.rst
+008    cranefly_fec  GDS and sign-off            c2638f9     -10.7   -10.7   -23.7  0         0      2,927     008_top_final_and_eco.rst
+009    cranefly_fec  GDS and sign-off            374c65b     +1.5    0       -3.3   0         0      --        009_top_register_tree_clusters.rst
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  ==========================================

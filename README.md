@@ -13,33 +13,35 @@ hardened once and placed eight times.
 The design is **not signed off**. The check tile is routed to GDS and its
 whole sign-off run prints SIGNOFF OPEN: 27 checks pass and `mutants` is open
 (23 of 30 caught against a bar of 26, with the survivors in logic that no
-legal input reaches). The top level is stitched, clock-tree built and
-globally routed at full size with timing met; its detailed routing, GDS and
-sign-off run are open (see "Closed and open"). The RTL is frozen.
+legal input reaches). The top level is routed to GDS with a threshold-swap
+ECO, and its whole sign-off run (run 009) meets setup in both modes but
+fails hold at FF by 3.3 ps, slew at seven pins, clock slew and port skew, and
+other items listed under "Closed and open". The RTL is frozen.
+
+![Routed top level, run 009](runs/images/cranefly_fec_routed.png)
 
 ## Targets and results
 
-The figures below come from commits 868bc68 (tile, run 006) and 12ed97c
-(top, run 007) and the runs named in the last column (runs/runs.rst). Slack
+The figures below come from commits 868bc68 (tile, run 006) and 374c65b
+(top, run 009) and the runs named in the last column (runs/runs.rst). Slack
 is at the slow corner with 5% OCV and 30 ps uncertainty; hold is at the fast
-corner. Top figures before detailed routing are the flow's estimates, not
-sign-off's.
+corner.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, tile | 1.0 GHz at SS | routed: WNS +113.0 ps, TNS 0 | runs 003 and 006, sign-off |
 | Hold, tile | met at FF | +11.4 ps | runs 003 and 006, sign-off |
-| Core clock, top | 1.0 GHz at SS | global route: WNS +2.4 ps, TNS 0 | run 007, flow estimate |
-| Hold, top | met at FF | global route: -27.4 ps on scan hops, open | run 007, flow estimate |
+| Core clock, top | 1.0 GHz at SS | routed: WNS +1.5 ps, TNS 0, both modes | run 009, sign-off |
+| Hold, top | met at FF | -3.3 ps at 3 endpoints, open | run 009, sign-off |
 | Tile latency | at most 20 cycles | 20 | tile bench, FIGURE tile_latency |
 | Frame rate, four iterations | at most 3,200 cycles | 3,072 | top bench, FIGURE frame_cycles |
 | Framer bus latency | exactly 2 cycles | 2 | top bench, FIGURE framer_latency |
 | Register files | at most 40% of tile cell area | 26.1% (routed) | run 006, make check-regfile-final |
-| SLVT share | at most 35% at each level | tile 0.4% (routed), top 0.3% (global route) | runs 006 and 007, scripts/vt_share.tcl |
+| SLVT share | at most 35% at each level | tile 0.4%, top 0.5% (routed) | runs 006 and 009, scripts/vt_share.tcl |
 | Tile utilization | 52% | 49.4% routed | run 006 |
-| Channels between tiles | at most 12 um | 11.88 um | run 007, scripts/channels.tcl |
-| Static IR drop | 0.4% tile, 1.6% top | tile 0.21%; top not yet run | run 006 |
-| DRC, LVS | clean | tile clean; top not yet run | run 006 |
+| Channels between tiles | at most 12 um | 11.88 um | run 009, scripts/channels.tcl |
+| Static IR drop | 0.4% tile, 1.6% top | tile 0.21%; top 1.45% VDD, 1.07% VSS (estimate) | runs 006 and 009, sign-off |
+| DRC, LVS | clean | tile clean; top LVS and routing rules pass after commit 4bc5655 (partial run), DRC open | runs 006 and 009, sign-off |
 | Coverage | 90% of lines and branches | tile 100%, top 100% | CI, make tile-bench and top-bench |
 | Tile cells | planned 26,000, corrected to 14,200 | 14,206 | run 001 |
 
@@ -50,7 +52,7 @@ from a memory is an estimate.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and table checks, both benches with coverage, mutants, the tile flow to placement with its checks, early sign-off and the project scripts, in parallel lanes (12 min 49 s on commit a7bcadd) |
+| `make ci` | The test command: model and table checks, both benches with coverage, mutants, the tile flow to placement with its checks, early sign-off and the project scripts, in parallel lanes (12 to 20 minutes) |
 | `make vectors` | Regenerates the section table, its ROM and the test vectors from the reference model |
 | `make bench` | Runs both testbenches through the sign-off command |
 | `make tile-views` | Builds the tile to GDS and writes its hand-off views (build/check_tile/views) |
@@ -90,32 +92,41 @@ Closed at the commit above:
 - The tile from RTL to GDS with its hand-off views, rebuilt byte for byte
   from placement in run 006, and its whole sign-off run (SIGNOFF OPEN, only
   `mutants` open).
-- The top through scan stitching (chains 64 to 71), clock tree and global
-  routing with no overflow, in run 007.
-- CI in parallel lanes (12 min 49 s on commit a7bcadd): model, vectors,
-  benches with coverage, mutants, the tile flow to placement with its
-  floorplan and constraint checks, early sign-off of the placed tile and of
-  the top's netlist, and the project scripts with their bad cases.
-- The project's scripts for the final layouts: scan shift simulation through
-  all 72 chains, flat timing across the hierarchy, four-state reset simulation,
-  SLVT share, register-file share and slack per port, utilization and channels.
-  Each fails on its bad case; on the final layouts they have run for the tile
-  only.
+- The top from RTL to GDS (run 009): scan stitching (chains 64 to 71), clock
+  tree with 70 register leaves, routing clean after 9 iterations, and a
+  threshold-swap ECO on the routed database for setup, slew and hold. Setup
+  is met in both modes; IR drop is 1.45% on VDD against 1.6% (an estimate,
+  since the memories and the tile give their power by Liberty alone).
+- The top's hand-off views (LEF, Liberty and SPEF at three corners, SDC,
+  netlist, GDS) for run 009's database.
+- CI in parallel lanes (20 min 16 s on commit 374c65b, beside two sign-off
+  runs): model, vectors, benches with coverage, mutants, the tile flow to
+  placement with its floorplan and constraint checks, early sign-off of the
+  placed tile and of the top's netlist, and the project scripts with their
+  bad cases.
+- The project's scripts on the final layouts of both levels: scan shift
+  through all 72 chains (19,598 flip-flops), four-state reset simulation,
+  SLVT share (tile 0.4%, top 0.5%), register-file share (26.1%),
+  utilization (49.4%) and channels (11.88 um) pass. Each fails on its bad
+  case.
 
-Open:
+Open (each with its figure in signoff/pending):
 
-- The top's detailed routing (12 violations left after 16 iterations of run
-  007 when this commit was made), GDS, hand-off views and whole sign-off run,
-  and with them the top's IR drop, DRC and LVS, flat timing and the top's
-  scan shift on its final netlist. The flow's hold estimate after global routing
-  leaves -27.4 ps on scan hops, which an ECO stage on the routed database
-  must take.
+- The top's sign-off run of run 009 fails hold at FF by 3.3 ps (3
+  endpoints), slew at 7 pins (worst 0.357 ns against 0.32 ns), port skew
+  (98 ps against 50 ps at 4 port registers), clock slew at TT (133.5 ps
+  against 60 ps at 8 pins), one M2 shape missing from the GDS in LVS, and
+  routing rules, because its ECO had extracted parasitics in the finishing
+  session and so dropped the router's patches. With the ECO of commit
+  4bc5655 the same database passes routing and LVS in a partial run; DRC and
+  a whole run on it are owed.
+- Flat timing misses hold at FF by 3.7 ps on a path out of a tile into the
+  write-back; setup is met (+2.0 ps).
 - Tile mutants catch 23 of 30 against a bar of 26 (signoff/pending gives the
   survivors and why no legal input reaches them).
-- Hold repair adds 1,983 buffers on the tile's scan hops and 4,458 at the top,
-  1,500 of them on the framer inputs; ordering the chains by clock branch was
-  not tried.
-- Detailed routing takes 86 minutes for the tile on 4 threads and over three
-  hours for the top on 8.
+- Hold repair adds 1,983 buffers on the tile's scan hops and 4,884 at the
+  top; ordering the chains by clock branch was not tried.
+- Detailed routing takes 86 minutes for the tile on 4 threads and 1 h 43 min
+  for the top on 8.
 - `make signoff` has run stage by stage, not yet in one piece from a clean
   checkout.
