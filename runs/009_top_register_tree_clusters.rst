@@ -64,7 +64,10 @@ Pins over the slew limit after ECO      35                7
 ======================================  ================  ================
 
 Detailed routing left 9,240, 2,387, 1,671, 48, 6, 5, 5, 4 and 0
-violations. The ECO made 29 setup, 30 slew and 54 hold swaps.
+violations. The ECO made 29 setup, 30 slew and 54 hold swaps. The routed
+layout is shown below, with the tiles as their abstracts.
+
+.. image:: images/cranefly_fec_routed.png
 
 4 Sign-off
 ==========
@@ -81,13 +84,20 @@ clocks: port skew          98 ps against 50 ps at 4 of 1,114 port registers
 clocks: slew at TT         133.5 ps against 60 ps at 8 pins (45 in run 008)
 lvs: gds/wires             one M2 shape at (2.856, 99.243) um not in the GDS
 routing: rules             spacing and minimum area on M2 to M6, patches lost
+drc: rules                 V1 enclosure and corner spacing, patches lost
 =========================  ===================================================
 
 IR drop passed at 1.45% on VDD and 1.07% on VSS against 1.6% (an estimate,
 since the memories' and the tile's power comes from their Liberty views
 alone), as did structure, equivalence, crossings, exceptions, constraints,
 the benches, coverage, gate-level simulation, placement and grid.
-Mutants passed. DRC had not finished when this record was written.
+Mutants passed. DRC failed on the same lost patches as in run 008 (14,803 V1
+enclosures by M2 and 1,888 corner spacings on M2 and M3, on 156 of 777
+windows). The run ended as follows:
+
+.. code-block:: text
+
+   SIGNOFF FAIL cranefly_fec (not signed off): 22 passed; failed: routing, drc, lvs, slack, clocks, electrical; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 The routing failures come from the ECO's extraction, which dropped the
 router's patches (run 008), and so does the shape missing from the GDS. The

@@ -14,9 +14,10 @@ The design is **not signed off**. The check tile is routed to GDS and its
 whole sign-off run prints SIGNOFF OPEN: 27 checks pass and `mutants` is open
 (23 of 30 caught against a bar of 26, with the survivors in logic that no
 legal input reaches). The top level is routed to GDS with a threshold-swap
-ECO, and its whole sign-off run (run 009) meets setup in both modes but
-fails hold at FF by 3.3 ps, slew at seven pins, clock slew and port skew, and
-other items listed under "Closed and open". The RTL is frozen.
+ECO, and its whole sign-off run (run 009) prints SIGNOFF FAIL with 22 checks
+passed: it meets setup in both modes but fails hold at FF by 3.3 ps, slew at
+seven pins, clock slew and port skew, and routing, DRC and LVS on patches
+that its ECO had dropped (see "Closed and open"). The RTL is frozen.
 
 ![Routed top level, run 009](runs/images/cranefly_fec_routed.png)
 
@@ -116,8 +117,8 @@ Open (each with its figure in signoff/pending):
   endpoints), slew at 7 pins (worst 0.357 ns against 0.32 ns), port skew
   (98 ps against 50 ps at 4 port registers), clock slew at TT (133.5 ps
   against 60 ps at 8 pins), one M2 shape missing from the GDS in LVS, and
-  routing rules, because its ECO had extracted parasitics in the finishing
-  session and so dropped the router's patches. With the ECO of commit
+  routing and DRC rules, because its ECO had extracted parasitics in the
+  finishing session and so dropped the router's patches. With the ECO of commit
   4bc5655 the same database passes routing and LVS in a partial run; DRC and
   a whole run on it are owed.
 - Flat timing misses hold at FF by 3.7 ps on a path out of a tile into the
