@@ -8,7 +8,7 @@ the write-back, a syndrome check of the output word, two 32-bit streams, a
 512-bit framer pipeline and AHB-Lite registers on a fabric clock. The tile is
 hardened once and placed eight times.
 
-![Routed check tile, coloured by module](runs/images/check_tile_routed.png)
+![Routed top level with the eight tiles as abstracts, run 009](runs/images/cranefly_fec_routed.png)
 
 The design is **not signed off**. The check tile is routed to GDS and its
 whole sign-off run prints SIGNOFF OPEN: 27 checks pass and `mutants` is open
@@ -18,8 +18,6 @@ ECO, and its whole sign-off run (run 009) prints SIGNOFF FAIL with 22 checks
 passed: it meets setup in both modes but fails hold at FF by 3.3 ps, slew at
 seven pins, clock slew and port skew, and routing, DRC and LVS on patches
 that its ECO had dropped (see "Closed and open"). The RTL is frozen.
-
-![Routed top level, run 009](runs/images/cranefly_fec_routed.png)
 
 ## Targets and results
 
@@ -100,8 +98,7 @@ Closed at the commit above:
   since the memories and the tile give their power by Liberty alone).
 - The top's hand-off views (LEF, Liberty and SPEF at three corners, SDC,
   netlist, GDS) for run 009's database.
-- CI in parallel lanes (20 min 16 s on commit 374c65b, beside two sign-off
-  runs): model, vectors, benches with coverage, mutants, the tile flow to
+- CI in parallel lanes (11 min 30 s on commit c077518): model, vectors, benches with coverage, mutants, the tile flow to
   placement with its floorplan and constraint checks, early sign-off of the
   placed tile and of the top's netlist, and the project scripts with their
   bad cases.
