@@ -20,7 +20,6 @@ export FLOW_HOME
 # Each level's rules add to these lists
 BENCH_TARGETS   :=
 CI_TARGETS      :=
-SIGNOFF_TARGETS :=
 
 # -----------------------------------------------------------------------------
 # Model and section table
@@ -193,16 +192,36 @@ FORCE:
 # project's own scripts on the final layouts. Every target runs even after a
 # failure, and the closing line counts them. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv after a change that moves the figures.
+#
+# To keep the whole run near five hours, two pairs run side by side: the
+# tile's sign-off beside the top's flow (which reads only the tile's views),
+# and the top's views and the project's scripts beside the top's sign-off
+# (which reads the final layouts and the tile's views). The tile's sign-off
+# ends before the top's starts, so the two never write runs/signoff.csv at
+# once. A job beside another logs to build/signoff/<target>.log, printed
+# when it ends.
+SIGNOFF_LOGS = $(BUILD)/signoff
+SIGNOFF_SIDE = $(SIGNOFF_LOGS)/side_results.txt
+
 signoff:
-	@passed=0; failed=0; failures=""; \
-	for target in $(SIGNOFF_TARGETS) $(SIGNOFF_SCRIPTS); do \
-	  echo "==== $$target"; \
-	  if $(MAKE) --no-print-directory $$target; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$target"; \
-	  fi; \
-	done; \
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_SIDE); \
+	passed=0; failed=0; failures=""; \
+	tally() { if [ "$$2" -eq 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$1"; fi; }; \
+	step() { echo "==== $$1"; rc=0; $(MAKE) --no-print-directory $$1 || rc=$$?; tally $$1 $$rc; }; \
+	side() { for target in "$$@"; do rc=0; \
+	  $(MAKE) --no-print-directory $$target > $(SIGNOFF_LOGS)/$$target.log 2>&1 || rc=$$?; \
+	  echo "$$target $$rc" >> $(SIGNOFF_SIDE); done; }; \
+	report() { for target in "$$@"; do echo "==== $$target (beside, $(SIGNOFF_LOGS)/$$target.log)"; \
+	  tail -n 30 $(SIGNOFF_LOGS)/$$target.log || true; \
+	  rc=$$(awk -v t=$$target '$$1 == t { print $$2 }' $(SIGNOFF_SIDE)); tally $$target $${rc:-1}; done; }; \
+	step tile-views; \
+	side tile-signoff & tile=$$!; \
+	step top-final; \
+	wait $$tile || true; report tile-signoff; \
+	side top-views $(SIGNOFF_SCRIPTS) & views=$$!; \
+	step top-signoff; \
+	wait $$views || true; report top-views $(SIGNOFF_SCRIPTS); \
 	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -37,7 +37,6 @@ TILE_FLOW_INPUTS = --input flow/check_tile/config.mk --input flow/check_tile/set
 BENCH_TARGETS   += tile-bench
 CI_TARGETS      += tile-bench tile-place tile-check-flow tile-check-flow-bad \
                    tile-check-floorplan tile-check-floorplan-bad tile-early
-SIGNOFF_TARGETS += tile-signoff
 
 .PHONY: tile-synth tile-floorplan tile-place tile-place-steps tile-cts tile-route tile-final
 .PHONY: tile-views tile-views-steps tile-picture-routed tile-views-placed tile-views-placed-steps

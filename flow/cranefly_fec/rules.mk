@@ -154,10 +154,11 @@ top-early: top-place
 # Sign-off
 # -----------------------------------------------------------------------------
 
-SIGNOFF_TARGETS += top-signoff
-
-top-signoff: top-views top-check-bump-sources
-	$(SIGNOFF) run $(TOP_TOML) -j 8 $(SIGNOFF_ARGS)
+# The sign-off command reads the final layout and the tile's views, not the
+# top's own views, which make signoff builds beside it. Twelve jobs, since
+# DRC's windows are most of the run.
+top-signoff: top-final top-check-bump-sources
+	$(SIGNOFF) run $(TOP_TOML) -j 12 $(SIGNOFF_ARGS)
 
 # -----------------------------------------------------------------------------
 # Bump feed points

@@ -56,7 +56,7 @@ from a memory is an estimate.
 | `make bench` | Runs both testbenches through the sign-off command |
 | `make tile-views` | Builds the tile to GDS and writes its hand-off views (build/check_tile/views) |
 | `make top-views` | Builds the top to GDS against the tile's views and writes its hand-off views |
-| `make signoff` | Rebuilds every level from its sources, runs the sign-off command on the tile and then the top, and runs the project's scripts on the final layouts |
+| `make signoff` | Rebuilds every level from its sources, runs the sign-off command on the tile (beside the top's flow) and then on the top (beside the top's views and the project's scripts on the final layouts), and counts the verdicts |
 
 The project needs the machine's `signoff` command (the sign-off of record),
 OpenROAD, OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`,
