@@ -6,10 +6,10 @@
 # Memory clock pins
 # -----------------------------------------------------------------------------
 
-# Each memory pin joins the leaf net, among those that the pin's own clock
-# net feeds through buffers alone, whose driver lies nearest to the pin.
-# Gated branches are never taken, and neither are the leaves of the macro
-# tree, whose tiles count as sequential.
+# Each memory pin is placed beside the leaf net, among those that the pin's
+# own clock net feeds through buffers alone, whose driver lies nearest to
+# the pin. Gated branches are never taken, and neither are the leaves of the
+# macro tree, whose tiles count as sequential.
 proc tree_leaves {net} {
   set leaves {}
   set drives_flops 0
@@ -45,7 +45,46 @@ proc driver_location {net} {
   }
 }
 
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# A clock buffer of the tree's own kind for one sink, placed at the given
+# point or else just outside the sink's instance on the side of the pin, and
+# legalized later
+proc sink_buffer {name feed iterm {point {}}} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  if {$point ne {}} {
+    lassign $point x y
+  } else {
+    set box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] found x y
+    set width [[$buffer getMaster] getWidth]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+      set x [expr {[$box xMin] - $width - 500}]
+    } else {
+      set x [expr {[$box xMax] + 500}]
+    }
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 set block [ord::get_db_block]
+set memory 0
 foreach entry $::memory_clock_pins {
   lassign $entry iterm net_name
   set leaves [tree_leaves [$block findNet $net_name]]
@@ -62,9 +101,74 @@ foreach entry $::memory_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  utl::info FLW 932 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$best getName], driver [ord::dbu_to_microns $best_distance] um away"
+
+  # A memory's clock pin is 25 fF, as much as 50 registers, and three of
+  # them on one leaf slowed its registers by 100 ps. Each memory therefore
+  # gets a buffer of its own, fed from the net above that leaf, so that it
+  # is clocked at the leaves' level and loads no leaf.
+  set feed $best
+  set driver [driver_iterm $best]
+  if {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+  sink_buffer clkbuf_memory_$memory $feed $iterm
+  incr memory
+  utl::info FLW 932 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] gets its own buffer on [$feed getName], beside leaf [$best getName]"
 }
+
+# -----------------------------------------------------------------------------
+# Clock pins far from their driver
+# -----------------------------------------------------------------------------
+
+# The tree builder hangs a lone register, far from any cluster, on a branch
+# net (the framer's valid flop was 125 um from its driver, 133 ps of slew at
+# TT), and its delay buffers can serve clock gates at both ends of the spine.
+# Each clock pin of a register or clock gate that lies further than 60 um
+# from its driver gets a buffer on the same net, halfway between the two,
+# which halves the wire that either end drives.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set follow 0
+    if {[$master isBlock]} {
+      continue
+    } elseif {[string match ICG* [$master getName]]} {
+      lappend sinks [list $net $iterm]
+      set follow 1
+    } elseif {[regexp {^(BUF|CKINV|INV)} [$master getName]]} {
+      set follow 1
+    } elseif {[$master isSequential] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend sinks [list $net $iterm]
+    }
+    if {!$follow} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend sinks {*}[clock_sinks [$output getNet]]
+      }
+    }
+  }
+  return $sinks
+}
+
+set stray_limit [ord::microns_to_dbu 60]
+set stray 0
+foreach clock_port {clk hclk} {
+  foreach sink [clock_sinks [[$block findBTerm $clock_port] getNet]] {
+    lassign $sink net iterm
+    lassign [driver_location $net] driver_x driver_y
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$distance <= $stray_limit} continue
+    set halfway [list [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]]
+    sink_buffer clkbuf_stray_$stray $net $iterm $halfway
+    incr stray
+    utl::info FLW 933 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] gets its own buffer halfway to the driver of [$net getName], [ord::dbu_to_microns $distance] um away"
+  }
+}
+global_connect
 
 # -----------------------------------------------------------------------------
 # Repair on the built tree
