@@ -28,4 +28,5 @@ Run    Level         Stage reached               Commit      WNS     TNS     Hol
 007    cranefly_fec  global route                12ed97c     +2.4    0       -27.4  0         --     --        007_top_route.rst
 008    cranefly_fec  GDS and sign-off            c2638f9     -10.7   -10.7   -23.7  0         0      2,927     008_top_final_and_eco.rst
 009    cranefly_fec  GDS and sign-off            374c65b     +1.5    0       -3.3   0         0      2,997     009_top_register_tree_clusters.rst
+010    cranefly_fec  GDS and sign-off            a97db0f     +1.5    0       -3.3   0         0      2,997     010_top_eco_patches.rst
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  ==========================================

@@ -14,15 +14,15 @@ The design is **not signed off**. The check tile is routed to GDS and its
 whole sign-off run prints SIGNOFF OPEN: 27 checks pass and `mutants` is open
 (23 of 30 caught against a bar of 26, with the survivors in logic that no
 legal input reaches). The top level is routed to GDS with a threshold-swap
-ECO, and its whole sign-off run (run 009) prints SIGNOFF FAIL with 22 checks
-passed: it meets setup in both modes but fails hold at FF by 3.3 ps, slew at
-seven pins, clock slew and port skew, and routing, DRC and LVS on patches
-that its ECO had dropped (see "Closed and open"). The RTL is frozen.
+ECO. Its whole sign-off run (run 010) passes routing, DRC and LVS and meets
+setup in both modes, but hold at FF misses by 3.3 ps, and slew at seven
+pins, clock slew and port skew are over their limits (see "Closed and
+open"). The RTL is frozen.
 
 ## Targets and results
 
-The figures below come from commits 868bc68 (tile, run 006) and 374c65b
-(top, run 009) and the runs named in the last column (runs/runs.rst). Slack
+The figures below come from commits 868bc68 (tile, run 006), 374c65b (top,
+run 009) and a97db0f (top, run 010) and the runs named in the last column (runs/runs.rst). Slack
 is at the slow corner with 5% OCV and 30 ps uncertainty; hold is at the fast
 corner.
 
@@ -40,7 +40,7 @@ corner.
 | Tile utilization | 52% | 49.4% routed | run 006 |
 | Channels between tiles | at most 12 um | 11.88 um | run 009, scripts/channels.tcl |
 | Static IR drop | 0.4% tile, 1.6% top | tile 0.21%; top 1.45% VDD, 1.07% VSS (estimate) | runs 006 and 009, sign-off |
-| DRC, LVS | clean | tile clean; top LVS and routing rules pass after commit 4bc5655 (partial run), DRC open | runs 006 and 009, sign-off |
+| DRC, LVS | clean | tile clean; top clean (DRC on the 156 windows drawn) | runs 006 and 010, sign-off |
 | Coverage | 90% of lines and branches | tile 100%, top 100% | CI, make tile-bench and top-bench |
 | Tile cells | planned 26,000, corrected to 14,200 | 14,206 | run 001 |
 
@@ -110,14 +110,13 @@ Closed at the commit above:
 
 Open (each with its figure in signoff/pending):
 
-- The top's sign-off run of run 009 fails hold at FF by 3.3 ps (3
-  endpoints), slew at 7 pins (worst 0.357 ns against 0.32 ns), port skew
-  (98 ps against 50 ps at 4 port registers), clock slew at TT (133.5 ps
-  against 60 ps at 8 pins), one M2 shape missing from the GDS in LVS, and
-  routing and DRC rules, because its ECO had extracted parasitics in the
-  finishing session and so dropped the router's patches. With the ECO of commit
-  4bc5655 the same database passes routing and LVS in a partial run; DRC and
-  a whole run on it are owed.
+- The top's sign-off run of run 010 (run 009's routed database, finished
+  with the ECO of commit 4bc5655) fails hold at FF by 3.3 ps (3 endpoints),
+  slew at 7 pins (worst 0.357 ns against 0.32 ns), port skew (98 ps against
+  50 ps at 4 port registers) and clock slew at TT (133.5 ps against 60 ps at
+  8 pins). Routing, DRC and LVS pass; run 009 had failed them because its
+  ECO extracted parasitics in the finishing session and so dropped the
+  router's patches.
 - Flat timing misses hold at FF by 3.7 ps on a path out of a tile into the
   write-back; setup is met (+2.0 ps).
 - Tile mutants catch 23 of 30 against a bar of 26 (signoff/pending gives the
