@@ -383,8 +383,11 @@ middle tiles of the south row. The tree builder puts the tiles and the clock
 gates on one tree, which it balances with each tile's own insertion delay
 (171 to 250 ps at SS, from the tile's timing view), and the ungated
 registers on another. The memories' clock pins leave the clock net before
-the tree is built and then join the nearest leaf of the register tree, so
-that each memory is clocked with the registers around it. hclk enters on the
+the tree is built. Each then gets a buffer of its own, fed from the net
+above the nearest leaf of the register tree, so that each memory is clocked
+with the registers around it and no leaf carries a memory's 25 fF. A clock
+pin of a register or clock gate that lies more than 60 um from its driver
+gets a buffer halfway between them. hclk enters on the
 north edge beside the AHB registers. Port delays count from the mean clock
 arrival at the registers, so the constraints are read again once the tree is
 built and before timing repair.
@@ -399,10 +402,22 @@ In shift mode, ``scan_en`` is driven against clk alone and reaches the
 fabric chain as a crossing timed inside hclk's 10 ns cycle.
 
 Timing that routing leaves short is repaired on the routed database by an
-ECO that only exchanges threshold flavours of the same footprint, so no wire
-changes. Cells on setup misses and drivers of pins over the slew limit take
-a faster flavour, and cells on hold misses a slower one, and each exchange is
-undone if it breaks the opposite check on any path through the cell.
+ECO in two steps. The first only exchanges threshold flavours of the same
+footprint, so no wire changes. Cells on setup misses and drivers of pins
+over the slew limit take a faster flavour, and cells on hold misses a slower
+one, and each exchange is undone if it breaks the opposite check on any path
+through the cell. In this round the registers that capture the tiles'
+outputs are held to 10 ps more hold margin, because flat timing with the
+tiles' own netlists and wires found those paths up to 9 ps shorter than the
+tile's timing view does.
+
+A second step, not yet in use, gives what the swaps leave to the resizer
+for buffers and larger drivers. Global routing runs in its incremental mode
+around this edit, the unchanged cells are locked while the new ones are
+legalized, and only the nets of new, resized or moved cells are routed
+again. Its one trial (50 new or resized cells, 97 nets) stopped with
+DRT-1231 in the router's third pass; the step now routes the named pin's
+net again and retries, which has not yet been run.
 
 7 Floorplan and power
 =====================

@@ -12,11 +12,15 @@
 # through it negative. The result is written as 6_1_fill.odb, which the final
 # report and the GDS then read.
 #
-# A buffer inserted here would need a new detailed route, and detailed_route
-# on a routed database rips up every net: on the routed tile with one new
-# buffer its first iteration stood at 177,835 violations halfway through.
+# What the swaps cannot mend (a hold path with no slower flavour left, a
+# driver with no faster one) can then get buffers and larger cells from the
+# resizer, with only the nets that they touch routed again. Without global
+# route's incremental mode around the edit, detailed_route rips up every
+# net: on the routed tile with one new buffer its first iteration stood at
+# 177,835 violations halfway through.
 #
 # ECO_HOLD_MARGIN  hold margin, ps (setup is repaired to zero)
+# ECO_REROUTE      1 allows buffers and resizing with an incremental route
 # ECO_REPORT       report file (default 6_eco.rpt in REPORTS_DIR)
 
 set eco_margin $::env(ECO_HOLD_MARGIN)
@@ -30,11 +34,11 @@ set block [ord::get_db_block]
 # extract_parasitics drops the router's patches from the wires it reads, so
 # the extraction runs in a session of its own on the routed database. The
 # swaps change no wire, so its SPEF serves the whole round.
-proc eco_extract {name} {
+proc eco_extract {name database} {
   set spef $::env(RESULTS_DIR)/$name.spef
   set script $::env(RESULTS_DIR)/$name.tcl
   set file [open $script w]
-  puts $file "read_db $::env(RESULTS_DIR)/5_route.odb"
+  puts $file "read_db $database"
   puts $file "define_process_corner -ext_model_index 0 X"
   puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
   puts $file "write_spef $spef"
@@ -76,7 +80,7 @@ proc eco_slew_pins {} {
 }
 
 set_propagated_clock [all_clocks]
-eco_extract 6_eco
+eco_extract 6_eco $::env(RESULTS_DIR)/5_route.odb
 lassign [eco_slacks before] before_line before_hold before_setup
 
 set out [open $eco_report w]
@@ -238,6 +242,120 @@ for {set round 1} {$round <= 6} {incr round} {
 puts $out "\n[llength $swaps] threshold swaps"
 foreach swap $swaps {
   puts $out [format "  %-60s %-28s -> %s" {*}$swap]
+}
+
+# -----------------------------------------------------------------------------
+# Buffers and sizes, with an incremental route
+# -----------------------------------------------------------------------------
+
+proc eco_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+# The router can stop with DRT-1231 on a pin beside the edit whose access
+# points it had not computed again, on a net that the edit did not touch.
+# That net's wire is then destroyed too, and the router runs again. The pin's
+# name is read from this step's log, since the error carries only its code.
+proc eco_detailed_route {} {
+  set block [ord::get_db_block]
+  set log [lindex [lsort [glob -nocomplain $::env(LOG_DIR)/6_1_fill*.log]] end]
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    set offset [expr {$log eq "" ? 0 : [file size $log]}]
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} {
+      return
+    }
+    if {$message ne "DRT-1231" || $log eq ""} {
+      error $message
+    }
+    set file [open $log r]
+    seek $file $offset
+    set text [read $file]
+    close $file
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+      error "DRT-1231 with no pin name in $log"
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "DRT-1231 on $pin_name, which is not found"
+    }
+    set net [$iterm getNet]
+    utl::info FLW 949 "Router stopped at $pin_name without access point, so [$net getName] is routed again too"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  error "DRT-1231 five times"
+}
+
+set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
+lassign [eco_slacks swapped] swapped_line swapped_hold swapped_setup
+set slew_left [llength [eco_slew_pins]]
+if {$reroute && ($swapped_hold < $eco_margin || $slew_left > 0)} {
+  puts $out "\nResizer round on what the swaps left: $swapped_line, $slew_left pins over their slew limit"
+  remove_fillers
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  set before [eco_cells]
+  repair_design -verbose
+  repair_timing -hold -hold_margin $eco_margin
+
+  # Only new and resized cells move while they are legalized
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # The wires of every net on a new, resized or moved cell are routed again
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts $out "$changed cells new, resized or moved; [dict size $touched] nets routed again"
+  utl::info FLW 947 "ECO: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+
+  global_route -end_incremental
+  eco_detailed_route
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    eco_detailed_route
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+
+  # The new wires are extracted as the old ones were, in a session of its own
+  write_db $::env(RESULTS_DIR)/6_eco_route.odb
+  eco_extract 6_eco_route $::env(RESULTS_DIR)/6_eco_route.odb
 }
 
 # -----------------------------------------------------------------------------

@@ -43,13 +43,15 @@ TOP_FILL      := $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_
 TOP_CTS_ARGS  := -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
                  -sink_clustering_size 6 -sink_clustering_max_diameter 30
 
-# Hold ECO on the routed database, in the density-fill step (which on this
-# platform only copies it): cells on paths short of the flow's hold margin
-# on the extracted wires take a slower threshold flavour, so no wire changes
-# (flow/common/eco.tcl). It stands here, not in config.mk, since every
-# change of config.mk redoes the flow from synthesis.
+# ECO on the routed database, in the density-fill step (which on this
+# platform only copies it): threshold swaps on the extracted wires
+# (flow/common/eco.tcl). Its second step, buffers and larger drivers with an
+# incremental route, stays off until it has finished a run: its one trial
+# stopped with DRT-1231 in the router's third pass, after 50 minutes. It
+# stands here, not in config.mk, since every change of config.mk redoes the
+# flow from synthesis.
 TOP_ECO       := POST_DENSITY_FILL_TCL=$(CURDIR)/flow/cranefly_fec/eco.tcl \
-                 ECO_HOLD_MARGIN=5
+                 ECO_HOLD_MARGIN=5 ECO_REROUTE=0
 
 TOP_VIEWS     := $(TOP_WORK)/views
 TOP_CORNERS   := slow typical fast
