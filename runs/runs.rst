@@ -29,4 +29,7 @@ Run    Level         Stage reached               Commit      WNS     TNS     Hol
 008    cranefly_fec  GDS and sign-off            c2638f9     -10.7   -10.7   -23.7  0         0      2,927     008_top_final_and_eco.rst
 009    cranefly_fec  GDS and sign-off            374c65b     +1.5    0       -3.3   0         0      2,997     009_top_register_tree_clusters.rst
 010    cranefly_fec  GDS and sign-off            a97db0f     +1.5    0       -3.3   0         0      2,997     010_top_eco_patches.rst
+011    check_tile    GDS and sign-off            a97db0f     +113.0  0       +11.4  0         0      2,298     011_clean_make_signoff.rst
+011    cranefly_fec  GDS and sign-off            a97db0f     +1.5    0       -3.3   0         0      2,997     011_clean_make_signoff.rst
+012    cranefly_fec  GDS, partial sign-off       a8c4620     +14.7   0       -13.2  0         0      --        012_top_clock_buffers.rst
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  ==========================================
