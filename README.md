@@ -102,7 +102,7 @@ Closed at commit a97db0f, by run 011 unless another run is named:
   estimate, since the memories give their power by Liberty alone).
 - The top's hand-off views (LEF, Liberty and SPEF at three corners, SDC,
   netlist, GDS).
-- CI in parallel lanes (11 min 30 s on commit c077518): model, vectors,
+- CI in parallel lanes (12 min 32 s on commit 7cda2a3): model, vectors,
   benches with coverage, mutants, the tile flow to placement with its
   floorplan and constraint checks, early sign-off of the placed tile and of
   the top's netlist, and the project scripts with their bad cases.
