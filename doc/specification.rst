@@ -484,6 +484,8 @@ Frame rate                                 at most 3,200 cycles a four-iteration
 SLVT share                                 at most 35% of cells at each level
 Tile utilization                           52%
 Channels between tiles                     at most 12 um
+Tile die area                              at most 4,800 um2
+Top die area                               at most 71,000 um2
 Register files                             at most 40% of tile cell area
 Static IR drop                             0.4% in the tile, 1.6% at the top (2% per rail)
 Planned cells                              14,200 a tile, 11,000 at the top
