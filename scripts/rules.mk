@@ -98,12 +98,16 @@ check-regfile-bad: | $(SCRIPTS_WORK)
 check-utilization: | $(SCRIPTS_WORK)
 	CHECK_DB=$(CHECK_TILE_DB) $(CHECK_SESSION) scripts/utilization.tcl | tee $(SCRIPTS_WORK)/utilization.log
 
-# Eight inverters in a core of forty sites
+# Eight inverters in a core of forty sites, and four as a routed tile
 check-utilization-bad: | $(SCRIPTS_WORK)
 	! CHECK_DB=tests/cases/utilization_bad.def \
 	  CHECK_LEF="$(addprefix $(SCRIPTS_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef)" \
 	  $(CHECK_SESSION) scripts/utilization.tcl | tee $(SCRIPTS_WORK)/utilization_bad.log
 	grep -q "^FAIL utilization utilization_bad: 60.0%" $(SCRIPTS_WORK)/utilization_bad.log
+	! CHECK_DB=tests/cases/utilization_sparse.def UTILIZATION_ROUTED=1 \
+	  CHECK_LEF="$(addprefix $(SCRIPTS_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef)" \
+	  $(CHECK_SESSION) scripts/utilization.tcl | tee $(SCRIPTS_WORK)/utilization_sparse.log
+	grep -q "^FAIL utilization utilization_sparse: 30.0%" $(SCRIPTS_WORK)/utilization_sparse.log
 
 check-channels: | $(SCRIPTS_WORK)
 	CHECK_DB=$(CHECK_TOP_DB) $(CHECK_SESSION) scripts/channels.tcl | tee $(SCRIPTS_WORK)/channels.log
@@ -148,7 +152,7 @@ check-regfile-final:
 	$(MAKE) --no-print-directory check-regfile CHECK_TILE_DB=$(FINAL_TILE_DB) CHECK_TILE_SPEF=$(FINAL_TILE_SPEF)
 
 check-utilization-final:
-	$(MAKE) --no-print-directory check-utilization CHECK_TILE_DB=$(FINAL_TILE_DB)
+	$(MAKE) --no-print-directory check-utilization CHECK_TILE_DB=$(FINAL_TILE_DB) UTILIZATION_ROUTED=1
 
 check-channels-final:
 	$(MAKE) --no-print-directory check-channels CHECK_TOP_DB=$(FINAL_TOP_DB)

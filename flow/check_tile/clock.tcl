@@ -9,6 +9,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 estimate_parasitics -placement
 
+source $::env(PROJECT_ROOT)/flow/common/scan_order.tcl
+estimate_parasitics -placement
+
 repair_timing_helper -setup
 repair_timing_helper -hold
 detailed_placement

@@ -13,7 +13,7 @@ export DESIGN_NICKNAME          = check_tile
 # Every stage
 # -----------------------------------------------------------------------------
 
-export NUM_CORES                = 4
+export NUM_CORES                = 6
 export CORNERS                  = slow fast
 export SLOW_LIB_FILES           = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES           = $(BC_NLDM_LIB_FILES)
@@ -51,9 +51,12 @@ export SYNTH_REPEATABLE_BUILD   = 1
 # -----------------------------------------------------------------------------
 
 # Core outline from the synthesized area: routed utilization, growth from the
-# scan netlist to routing, and width over height of the planned 93 x 74 um
+# scan netlist to routing, and width over height of the planned 93 x 74 um.
+# The growth is measured: 2,103 um2 of scan netlist became 2,172 um2 after
+# the tree and its hold repair, with chains cut by clock leaf, and global
+# route added 0.2% more in run 011.
 export TILE_UTILIZATION         = 0.52
-export TILE_GROWTH              = 0.15
+export TILE_GROWTH              = 0.035
 export TILE_ASPECT              = 1.2568
 export TILE_CORE_MARGIN         = 1.08
 

@@ -76,6 +76,7 @@ tile-place-steps:
 tile-cts: tile-place
 	$(STAMP) $(TILE_RESULTS)/4_cts.stamp $(TILE_FLOW_INPUTS) \
 	  --input $(TILE_RESULTS)/3_place.stamp --input flow/check_tile/clock.tcl \
+	  --input flow/common/scan_order.tcl \
 	  $(addprefix --input ,$(TILE_SDC_ALL)) \
 	  --value "$(TILE_DONT_USE)" --output $(TILE_RESULTS)/4_cts.odb -- \
 	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-cts

@@ -3,8 +3,8 @@
 # =============================================================================
 
 # Placed utilization lies below the routed 52%, and above it less the growth
-# of 15% planned to routing and the buffers that placement removes
-set target(utilization)       {40 52}
+# of 3.5% to routing and the buffers that placement removes
+set target(utilization)       {46 52}
 
 set target(keepouts)          0
 set target(pin_edge)          south
