@@ -121,7 +121,9 @@ reason = "the top's flip-flops become scan flip-flops after synthesis and are st
 
 # Each rail's bumps stand on a 50 um grid, VSS offset from VDD by 25 um both
 # ways. A bump feeds the M9 straps of its rail under its 16 um pad, at three
-# points along each.
+# points along each. The [power] table below is generated from the
+# floorplan's M9 straps by scripts/bump_sources.tcl: `make top-bump-sources`
+# writes it, and the top's sign-off target fails while it differs.
 [power]
 sources.VDD = [
   ["M9", 17.740, 17.000],

@@ -123,9 +123,10 @@ foreach entry $::memory_clock_pins {
 # The tree builder hangs a lone register, far from any cluster, on a branch
 # net (the framer's valid flop was 125 um from its driver, 133 ps of slew at
 # TT), and its delay buffers can serve clock gates at both ends of the spine.
-# Each clock pin of a register or clock gate that lies further than 60 um
-# from its driver gets a buffer on the same net, halfway between the two,
-# which halves the wire that either end drives.
+# A clock gate further than 60 um from its driver gets a buffer halfway on
+# the same net, which halves the wire that either end drives and keeps its
+# level. Registers that far away are hung again after the constraints are
+# read, below.
 proc clock_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -155,6 +156,7 @@ proc clock_sinks {net} {
 
 set stray_limit [ord::microns_to_dbu 60]
 set stray 0
+set stray_registers {}
 foreach clock_port {clk hclk} {
   foreach sink [clock_sinks [[$block findBTerm $clock_port] getNet]] {
     lassign $sink net iterm
@@ -162,6 +164,10 @@ foreach clock_port {clk hclk} {
     lassign [$iterm getAvgXY] found x y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$distance <= $stray_limit} continue
+    if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend stray_registers [list $clock_port $iterm $distance]
+      continue
+    }
     set halfway [list [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]]
     sink_buffer clkbuf_stray_$stray $net $iterm $halfway
     incr stray
@@ -180,6 +186,88 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Registers far from their driver
+# -----------------------------------------------------------------------------
+
+# Such a register is hung again on the nearest net of its clock's ungated
+# tree, through as many buffers beside it as bring its arrival at the slow
+# corner to within 15 ps of the mean of the clock's registers. One buffer
+# halfway on the old net made the framer's valid flop 67 ps later than the
+# other port registers (run 012), and one buffer on the net above the
+# nearest leaf made it 120 ps later, on a long wire of that net.
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets {*}[tree_nets [$output getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
+proc slow_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+foreach entry $stray_registers {
+  lassign $entry clock_port iterm distance
+  set port_net [[$block findBTerm $clock_port] getNet]
+
+  set total 0.0
+  set count 0
+  foreach sink [clock_sinks $port_net] {
+    set register [lindex $sink 1]
+    if {[string match ICG* [[[$register getInst] getMaster] getName]]} continue
+    set total [expr {$total + [slow_arrival $register]}]
+    incr count
+  }
+  set mean [expr {$total / $count}]
+
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach net [tree_nets $port_net] {
+    if {$net eq [$iterm getNet]} continue
+    set driver [driver_iterm $net]
+    if {$driver eq ""} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set driver_distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $driver_distance < $best_distance} {
+      set best $net
+      set best_distance $driver_distance
+    }
+  }
+
+  set feed $best
+  for {set stage 0} {$stage < 8} {incr stage} {
+    set buffer [sink_buffer clkbuf_stray_${stray}_$stage $feed $iterm]
+    set feed [[$buffer findITerm Y] getNet]
+    estimate_parasitics -placement
+    set arrival [slow_arrival $iterm]
+    if {$arrival >= $mean - 15} break
+  }
+  incr stray
+  utl::info FLW 935 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName], [ord::dbu_to_microns $distance] um from its driver, hangs on [$best getName] through [expr {$stage + 1}] buffers, [format %.1f $arrival] ps against a mean of [format %.1f $mean] ps"
+}
+global_connect
+estimate_parasitics -placement
+
+source $::env(PROJECT_ROOT)/flow/common/scan_order.tcl
+estimate_parasitics -placement
+
+source $::env(PROJECT_ROOT)/flow/cranefly_fec/hold_margin.tcl
+
+# The port budgets count from the clock of a register near the mean arrival,
+# with the derates on both clock paths, so each of the framer's 513 inputs
+# needs about 40 ps of delay at FF, and BUFx2 gives 9.5 ps. The platform
+# bars the HB delay cells with its weak cells; this repair may use them.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 
 repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent 40

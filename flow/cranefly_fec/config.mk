@@ -101,6 +101,12 @@ export DONT_BUFFER_PORTS      = 1
 export GPL_TIMING_DRIVEN      = 0
 export PRE_RESIZE_TCL         = $(TOP_FLOW)/place.tcl
 
+# Slew and capacitance are repaired 20% and 10% inside their limits, since
+# the routed top broke the slew limit by up to 20% at 22 pins that the global
+# route's estimate had met (run 012).
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 10
+
 # The top's own chains: 64 to 70 on clk and 71 on hclk. Chains 0 to 63 are
 # the tiles', wired port to tile pin by the RTL.
 export SCAN_DOMAINS           = clk 64 7 hclk 71 1
@@ -118,13 +124,20 @@ export PRE_CTS_TCL            = $(TOP_FLOW)/clock_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/clock.tcl
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
-export SETUP_SLACK_MARGIN     = 0
 
-# Hold is repaired 5 ps past zero. The tile keeps 15 ps for flat timing
-# inside it, but the top's own paths are timed here as sign-off times them,
-# and with 15 ps nearly every scan hop took a buffer until repair stopped at
-# its buffer limit (RSZ-0060, 5,252 hold buffers).
+# Setup is repaired 80 ps past zero. On run 011's layout the extracted wires
+# read setup 65 ps worse than the global route's estimate, all of it in the
+# schedule's entry decoder, whose weak drivers on 50 to 190 um nets in the
+# densest part of the spine see 14 to 29% more wire capacitance; over all
+# signal wires the two agree within 1%. Only 24 endpoints lie within 80 ps,
+# so the margin upsizes that decoder alone. Hold is repaired 5 ps past zero,
+# and 10 ps more on the register paths that extraction and flat timing read
+# worse (hold_margin.tcl, TOP_HOLD_ROUTE_MARGIN in rules.mk). A flat 15 ps put
+# 4,324 hold buffers on the 513 framer inputs and other port paths, whose
+# wires are short.
+export SETUP_SLACK_MARGIN     = 80
 export HOLD_SLACK_MARGIN      = 5
+
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -43,6 +43,11 @@ TOP_FILL      := $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_
 TOP_CTS_ARGS  := -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
                  -sink_clustering_size 6 -sink_clustering_max_diameter 30
 
+# Hold margin in ps, over HOLD_SLACK_MARGIN, for register paths fed by no
+# port, in the repair after the tree and at global route only
+# (flow/cranefly_fec/hold_margin.tcl)
+TOP_HOLD_ROUTE_MARGIN := 10
+
 # ECO on the routed database, in the density-fill step (which on this
 # platform only copies it): threshold swaps on the extracted wires
 # (flow/common/eco.tcl). Its second step, buffers and larger drivers with an
@@ -88,9 +93,12 @@ top-place: top-floorplan
 top-cts: top-place
 	$(STAMP) $(TOP_RESULTS)/4_cts.stamp $(TOP_FLOW_INPUTS) \
 	  --input $(TOP_RESULTS)/3_place.stamp --input flow/cranefly_fec/clock_prepare.tcl \
-	  --input flow/cranefly_fec/clock.tcl --input $(TOP_SDC) \
-	  --value "$(TOP_DONT_USE)" --value '$(TOP_CTS_ARGS)' --output $(TOP_RESULTS)/4_cts.odb -- \
-	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" CTS_ARGS='$(TOP_CTS_ARGS)' do-cts
+	  --input flow/cranefly_fec/clock.tcl --input flow/common/scan_order.tcl \
+	  --input flow/cranefly_fec/hold_margin.tcl --input $(TOP_SDC) \
+	  --value "$(TOP_DONT_USE)" --value '$(TOP_CTS_ARGS)' --value "$(TOP_HOLD_ROUTE_MARGIN)" \
+	  --output $(TOP_RESULTS)/4_cts.odb -- \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" CTS_ARGS='$(TOP_CTS_ARGS)' \
+	  HOLD_ROUTE_MARGIN=$(TOP_HOLD_ROUTE_MARGIN) do-cts
 
 top-route: top-cts
 	$(STAMP) $(TOP_RESULTS)/5_route.stamp $(TOP_FLOW_INPUTS) \
@@ -101,7 +109,8 @@ top-route: top-cts
 top-final: top-route
 	$(STAMP) $(TOP_RESULTS)/6_final.stamp $(TOP_FLOW_INPUTS) \
 	  --input $(TOP_RESULTS)/5_route.stamp --input $(TILE_VIEWS)/check_tile.gds \
-	  --input flow/cranefly_fec/eco.tcl --input flow/common/eco.tcl \
+	  --input flow/cranefly_fec/eco.tcl --input flow/cranefly_fec/hold_margin.tcl \
+	  --input flow/common/eco.tcl \
 	  --value "$(TOP_DONT_USE)" --value "$(TOP_FILL)" --value "$(TOP_ECO)" \
 	  --output $(TOP_RESULTS)/6_final.odb --output $(TOP_RESULTS)/6_final.gds -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FILL_CELLS="$(TOP_FILL)" $(TOP_ECO) \
