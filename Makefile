@@ -46,6 +46,7 @@ vectors-check:
 include flow/check_tile/rules.mk
 -include flow/cranefly_fec/rules.mk
 include scripts/rules.mk
+include flow/handoff.mk
 
 # -----------------------------------------------------------------------------
 # Benches, coverage and mutants

@@ -203,6 +203,106 @@ the first estimate of 26,000 cells. The first synthesis gave 14,206 cells at
 depth 4, because one slot is only about 200 cells, and the planned size of
 section 8 is corrected to the measured one.
 
+3.4 Register files
+------------------
+
+The tables of this section are the output of ``make regfile-report``
+(``scripts/regfile_report.tcl``) on the final tile of run 013. A port is
+judged where its data are captured. A write port ends at the row flip-flops
+and at the enables of the row clock gates, and a read port at the register
+that takes the word. The two decision reads of the message file end at the
+extrinsic units' message operands, which the branch registers feed.
+
+The cells of the register files and their share of the tile's cell area
+(2,170.9 um2, taps and fill left out) are listed below, from run 013's
+6_final.odb.
+
+============  ======  ========  ========================
+File          Cells   Area um2  Share of cell area
+============  ======  ========  ========================
+Message file  737     129.9     6.0%
+Metric file   2,509   469.7     21.6%
+Both          3,246   599.6     27.6% (PASS, limit 40%)
+============  ======  ========  ========================
+
+The worst setup slack of each port is listed below, from run 013's
+6_final.odb, in the functional mode at SS (0.63 V, 100 C, 5% OCV, 30 ps
+uncertainty) on the extracted parasitics of check_tile_slow.spef.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Port
+     - Captured at
+     - Pins
+     - Slack ps
+     - Worst path from
+     - Worst path to
+   * - Message file
+     - Write
+     - Row flip-flops, row clock-gate enables
+     - 240
+     - +340.2
+     - ``input_first$_DFF_P_/QN``
+     - ``u_message_file/g_slot[2].g_section[1].u_row_gate/u_icg/ENA``
+   * - Message file
+     - Forward branch read
+     - Forward branch register
+     - 4
+     - +212.6
+     - ``input_first$_DFF_P_/QN``
+     - ``u_forward/message[3]$_DFF_P_/D``
+   * - Message file
+     - Backward branch read
+     - Backward branch register
+     - 4
+     - +170.0
+     - ``input_first$_DFF_P_/QN``
+     - ``u_backward/message[0]$_DFF_P_/D``
+   * - Message file
+     - Decision A read
+     - Unit A message operand, from the forward branch register
+     - 4
+     - +629.0
+     - ``u_forward/message[3]$_DFF_P_/QN``
+     - ``u_extrinsic_a/operand_message[3]$_DFF_P_/D``
+   * - Message file
+     - Decision B read
+     - Unit B message operand, from the backward branch register
+     - 4
+     - +697.5
+     - ``u_backward/message[2]$_DFF_P_/QN``
+     - ``u_extrinsic_b/operand_message[2]$_DFF_P_/D``
+   * - Metric file
+     - Forward write
+     - Forward row flip-flops, forward row clock-gate enables
+     - 485
+     - +521.9
+     - ``u_control/recursion_step[3]$_SDFF_PP0_/QN``
+     - ``u_metric_file/g_row[3].u_forward_gate/u_icg/ENA``
+   * - Metric file
+     - Backward write
+     - Backward row flip-flops, backward row clock-gate enables
+     - 485
+     - +533.4
+     - ``u_control/recursion_step[1]$_SDFF_PP0_/QN``
+     - ``u_metric_file/g_row[1].u_backward_gate/u_icg/ENA``
+   * - Metric file
+     - Forward read (stored alpha)
+     - Unit B stored operand
+     - 96
+     - +398.9
+     - ``u_control/first_pair[1]$_SDFF_PP0_/QN``
+     - ``u_extrinsic_b/stored_operand[84]$_DFF_P_/D``
+   * - Metric file
+     - Backward read (stored beta)
+     - Unit A stored operand
+     - 96
+     - +425.9
+     - ``u_control/first_pair[4]$_SDFF_PP0_/QN``
+     - ``u_extrinsic_a/stored_operand[67]$_DFF_P_/D``
+
 4 Top level
 ===========
 

@@ -27,7 +27,7 @@ CI_TARGETS += check-reset-x check-reset-x-bad check-vt-tile check-vt-bad \
 
 .PHONY: check-reset-x check-reset-x-netlist check-reset-x-bad
 .PHONY: check-vt check-vt-tile check-vt-top check-vt-bad
-.PHONY: check-regfile check-regfile-bad check-utilization check-utilization-bad
+.PHONY: check-regfile check-regfile-bad regfile-report check-utilization check-utilization-bad
 .PHONY: check-channels check-channels-bad
 
 $(SCRIPTS_WORK):
@@ -81,15 +81,34 @@ check-regfile: | $(SCRIPTS_WORK)
 	CHECK_DB=$(CHECK_TILE_DB) CHECK_SPEF=$(CHECK_TILE_SPEF) \
 	  $(CHECK_SESSION) scripts/regfile_report.tcl 2>&1 | grep -v STA-1212 | tee $(SCRIPTS_WORK)/regfile.log
 
+# Tables for the specification from a final tile, for example run 011's:
+#   make regfile-report REGFILE_DB=.../6_final.odb REGFILE_SPEF=.../check_tile_slow.spef REGFILE_RUN="run 011"
+REGFILE_DB     ?= $(SCRIPTS_TILE)/6_final.odb
+REGFILE_SPEF   ?= $(BUILD)/check_tile/views/check_tile_slow.spef
+REGFILE_RUN    ?=
+REGFILE_REPORT ?= $(BUILD)/reports/regfile.rst
+
+# The old report goes first, since the script leaves none when a figure is missing
+regfile-report: | $(SCRIPTS_WORK)
+	mkdir -p $(dir $(REGFILE_REPORT))
+	rm -f $(REGFILE_REPORT)
+	CHECK_DB=$(REGFILE_DB) CHECK_SPEF=$(REGFILE_SPEF) CHECK_REPORT=$(REGFILE_REPORT) CHECK_RUN="$(REGFILE_RUN)" \
+	  $(CHECK_SESSION) scripts/regfile_report.tcl 2>&1 | grep -v STA-1212 | tee $(SCRIPTS_WORK)/regfile_report.log
+	test -s $(REGFILE_REPORT)
+
 # Files of four flip-flops in five cells, one write port with a constant
-# input and no other port
+# input and no other port: the check fails and writes no report
 check-regfile-bad: | $(SCRIPTS_WORK)
+	rm -f $(SCRIPTS_WORK)/regfile_bad.rst
 	! CHECK_DB=tests/cases/regfile_bad.def \
 	  CHECK_LEF="$(addprefix $(SCRIPTS_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef)" \
+	  CHECK_REPORT=$(SCRIPTS_WORK)/regfile_bad.rst \
 	  $(CHECK_SESSION) scripts/regfile_report.tcl 2>&1 | grep -v STA-1212 | tee $(SCRIPTS_WORK)/regfile_bad.log
 	grep -q "^FAIL regfile share: 96.4%" $(SCRIPTS_WORK)/regfile_bad.log
 	grep -q "^FAIL regfile u_message_file write: no timed path" $(SCRIPTS_WORK)/regfile_bad.log
 	grep -q "^FAIL regfile u_metric_file backward_read: no pins" $(SCRIPTS_WORK)/regfile_bad.log
+	grep -q "^FAIL regfile report: .* not written" $(SCRIPTS_WORK)/regfile_bad.log
+	test ! -e $(SCRIPTS_WORK)/regfile_bad.rst
 
 # -----------------------------------------------------------------------------
 # Tile utilization and channels between tiles
@@ -149,7 +168,7 @@ check-vt-final:
 	$(MAKE) --no-print-directory check-vt CHECK_TILE_DB=$(FINAL_TILE_DB) CHECK_TOP_DB=$(FINAL_TOP_DB)
 
 check-regfile-final:
-	$(MAKE) --no-print-directory check-regfile CHECK_TILE_DB=$(FINAL_TILE_DB) CHECK_TILE_SPEF=$(FINAL_TILE_SPEF)
+	$(MAKE) --no-print-directory regfile-report REGFILE_DB=$(FINAL_TILE_DB) REGFILE_SPEF=$(FINAL_TILE_SPEF)
 
 check-utilization-final:
 	$(MAKE) --no-print-directory check-utilization CHECK_TILE_DB=$(FINAL_TILE_DB) UTILIZATION_ROUTED=1

@@ -187,6 +187,19 @@ foreach port [$block getBTerms] {
   }
 }
 lappend first_stage {*}[clock_gates_of $first_stage]
+
+# Each first-stage flop drives the bus through an inverter, which joins the
+# fence too. Left out, the placer pulled it along the bus, 105 um from its
+# flop, whose QN then drove 108.6 um of M2 at 357 ps of slew (run 011).
+foreach flop $first_stage {
+  set output [$flop findITerm QN]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal] && [single_input_cell [$iterm getInst]]} {
+      lappend first_stage [$iterm getInst]
+    }
+  }
+}
 fence framer_first_stage EXCLUSIVE $first_stage [list [list 0 $framer_band]]
 
 set second_stage {}
