@@ -108,19 +108,22 @@ CI_BENCH   := tile-bench top-bench tile-mutants check-reset-x check-reset-x-bad 
 CI_MUTANTS := top-mutants
 CI_LAST     = $(filter-out $(CI_FIRST) $(CI_FLOW) $(CI_PLACED) $(CI_BENCH) $(CI_MUTANTS),$(CI_TARGETS))
 
-# Cores of each lane
-CI_FLOW_CPUS    := 0-3
-CI_BENCH_CPUS   := 4-7
-CI_MUTANTS_CPUS := 8-13
-
+# Cores of each lane, from the cores that this machine has: two sevenths each
+# for the flow and the benches, at least two, and the rest for the mutants.
 # The sign-off command takes every core that it sees, so each lane is pinned
 # with taskset, and the bench and mutant runs get as many jobs as it has
 # cores. tile-early shares the flow's cores because it starts after
 # tile-place, when the flow runs single-threaded checks and synthesis. On a
-# machine with fewer than 14 cores, or without taskset, the targets run one
+# machine with fewer than six cores, or without taskset, the targets run one
 # at a time.
-CI_PINNED := $(shell command -v taskset > /dev/null && [ "$$(nproc)" -ge 14 ] && echo yes)
+CI_CORES  := $(shell nproc)
+CI_PINNED := $(shell command -v taskset > /dev/null && [ $(CI_CORES) -ge 6 ] && echo yes)
 CI_JOBS   := $(if $(CI_PINNED),4,1)
+CI_LANE   := $(shell echo $$(( $(CI_CORES) * 2 / 7 > 2 ? $(CI_CORES) * 2 / 7 : 2 )))
+
+CI_FLOW_CPUS    := 0-$(shell echo $$(( $(CI_LANE) - 1 )))
+CI_BENCH_CPUS   := $(CI_LANE)-$(shell echo $$(( 2 * $(CI_LANE) - 1 )))
+CI_MUTANTS_CPUS := $(shell echo $$(( 2 * $(CI_LANE) )))-$(shell echo $$(( $(CI_CORES) - 1 )))
 
 ci_cpus = $(if $(CI_PINNED),$(firstword \
             $(if $(filter $(1),$(CI_FLOW) $(CI_PLACED)),$(CI_FLOW_CPUS)) \
