@@ -150,9 +150,11 @@ top-views-steps:
 TOP_LEFS = $(TILE_LEFS) $(TILE_VIEWS)/check_tile.lef \
            $(foreach memory,fakeram7_256x32 fakeregfile_128x64 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
 
+# The routed top with each tile's cells drawn in, from the tile's own DEF
 top-picture: top-final
 	klayout -zz -r flow/common/picture.py -rd def_file=$(TOP_RESULTS)/6_final.def \
-	  -rd lef_files="$(TOP_LEFS)" -rd image=$(TOP_WORK)/cranefly_fec_routed.png
+	  -rd lef_files="$(TOP_LEFS)" -rd image=$(TOP_WORK)/cranefly_fec_routed.png \
+	  -rd block="check_tile $(TILE_RESULTS)/6_final.def" -rd metal=0 -rd width=1000
 
 # -----------------------------------------------------------------------------
 # Checks
