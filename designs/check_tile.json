@@ -26,6 +26,7 @@
             "+test=gaps +seed=1",
             "+test=gaps +seed=2",
             "+test=reset +seed=1",
+            "+test=restart +seed=1",
             "+test=release +seed=1",
             "+test=release +seed=2",
             "+test=release +seed=3"

@@ -13,6 +13,7 @@ import channel
 import decoder
 import sections
 import tile
+import trellis_vectors
 
 CASES = sections.ROOT / "tests" / "cases"
 
@@ -132,6 +133,33 @@ def tile_vectors():
     return len(corners)
 
 
+def trellis_file():
+    messages, reached = trellis_vectors.pick()
+    result = tile.decode_modulo(messages)
+    for row, difference in zip(messages, result.difference):
+        if not np.array_equal(tile.decode_exact(row).difference, difference):
+            raise SystemExit(f"modulo and exact tile models differ on {row.tolist()}")
+
+    values = []
+    for row, extrinsic, decision in zip(messages, result.extrinsic, result.decision):
+        value = 0
+        for section in range(tile.SECTIONS):
+            value |= (int(row[section]) & 0xF)       << (4 * section)
+            value |= (int(extrinsic[section]) & 0xF) << (48 + 4 * section)
+            value |= int(decision[section])          << (96 + section)
+        values.append(value)
+
+    pool = trellis_vectors.POOL_SIZE
+    write_hex("tile_trellis.hex", "check tile vectors for trellis corner coverage",
+              [f"{len(values)} of {pool} random constraints (seed {trellis_vectors.TRELLIS_SEED}), picked by",
+               "model/trellis_vectors.py as a greedy cover, in rounds, of these goals: every metric bit",
+               f"at 0 and at 1, every add-compare-select and first max level within {trellis_vectors.NEAR}",
+               f"of a tie, every path sum within {trellis_vectors.NEAR_BEST} of its tree's best and every",
+               f"unscaled extrinsic. The pool reaches {reached} goals. Layout as in tile_constraints.hex."],
+              values, 32)
+    return len(values)
+
+
 # -----------------------------------------------------------------------------
 # Frame vectors
 # -----------------------------------------------------------------------------
@@ -212,6 +240,7 @@ def main():
     table   = sections.write_all()
     corners = tile_vectors()
     print(f"wrote tests/cases/tile_constraints.hex, {TILE_VECTORS} constraints, {corners} corner cases")
+    print(f"wrote tests/cases/tile_trellis.hex, {trellis_file()} constraints")
 
     frames = frame_vectors(table)
     print("wrote tests/cases/frames_llr.hex, frames_dec.hex, frames_info.hex, frames_dec_by_count.hex")
