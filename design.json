@@ -43,7 +43,7 @@
         "inc": [],
         "data": ["tests/cases"],
         "timescale": "1ns/1ps",
-        "seconds": 15,
+        "seconds": 25,
         "plusargs": [
             "+test=workload",
             "+test=status",
@@ -53,10 +53,10 @@
             "+test=framing",
             "+test=framer",
             "+test=registers",
-            "+test=core_reset",
-            "+test=fabric_reset +seed=1",
-            "+test=fabric_reset +seed=2",
-            "+test=both_resets"
+            "+test=core_reset+first_access",
+            "+test=random_start+fabric_reset+crossing_resets +seed=1",
+            "+test=random_start+fabric_reset+crossing_resets +seed=2 +crossing_hclk_ns=4.3",
+            "+test=both_resets+crossing_resets +crossing_hclk_ns=3.7"
         ]
     },
     "spec": "doc/specification.rst",

@@ -65,9 +65,16 @@ review and R2-1 to R2-3 from a second reading of the plan.
        hclk. ``llr_ready`` and ``dec_valid`` are gated by the synchronized
        core reset, and a clock gate in front of flops that must reset has
        the reset in its enable (interface, section 2.3).
-     - Top testbench runs ``core_reset``, ``fabric_reset`` and
-       ``both_resets``, each with an access in the first cycle after the
-       reset; the four-state reset simulation (make check-reset-x).
+     - Top testbench runs ``core_reset+first_access``,
+       ``random_start+fabric_reset+crossing_resets`` (seeds 1 and 2) and
+       ``both_resets+crossing_resets``. An LLR beat, a decision transfer
+       and a CONTROL write come in the first cycle after each of five core
+       resets, an LLR beat, a decision beat and an AHB transfer in the first
+       cycle after fabric resets in mid-traffic, and an AHB transfer in the
+       first cycle after every fabric reset of the sweeps. Each reset is
+       applied alone and both together at their minimum lengths from a
+       random start. The four-state reset simulation (make check-reset-x)
+       covers this finding too.
    * - DR-5
      - Alternating VDD and VSS on one 50 um bump grid gives each rail half
        the feed density, and the drop at the top exceeds its share next to
@@ -115,9 +122,9 @@ review and R2-1 to R2-3 from a second reading of the plan.
      - Every ``llr_last`` returns the count to 0, a buffer is handed over
        only when ``llr_last`` comes with the 384th beat, and short and
        overlong frames are discarded and counted (interface, section 3.1).
-     - Top testbench run ``core_reset`` (a sender that finishes the frame
-       alone, LLR_ERRORS 1, later frames correct) and run ``framing``
-       (short and overlong frames).
+     - Top testbench run ``core_reset+first_access`` (a sender that
+       finishes the frame alone, LLR_ERRORS 1, later frames correct) and
+       run ``framing`` (short and overlong frames).
    * - R2-2
      - A fabric reset that returns the crossing's data register to its
        reset value while the core samples it can give the core an
@@ -127,9 +134,17 @@ review and R2-1 to R2-3 from a second reading of the plan.
        request is outstanding; the request and acknowledge recover on
        their own, and the count is sent again after either reset
        (specification, section 4.5).
-     - Top testbench run ``fabric_reset`` (two seeds): the reset swept
-       over 1 to 14 hclk cycles after a CONTROL write, the frame's count
-       checked from its decisions against the model at every count.
+     - Top testbench runs ``random_start+fabric_reset+crossing_resets``
+       (seeds 1 and 2): the fabric reset swept over 1 to 14 hclk cycles
+       after a CONTROL write, the frame's count checked from its decisions
+       against the model at every count. The same runs and
+       ``both_resets+crossing_resets`` repeat this sweep over 1 to 4 hclk
+       cycles with hclk at 4.0, 4.3 and 3.7 ns, moving hclk 0.3 ns against
+       clk at each point. They also sweep the core reset over every other
+       clk cycle of an ITERATIONS transfer (odd cycles at 4.0 and 3.7 ns,
+       even ones at 4.3 ns), and either reset over a status transfer, where
+       each read must hold a value of the core's counters from the last 64
+       clk cycles.
    * - R2-3
      - An illegal-state boundary metric of -24 lets a forward and a backward
        metric sum span 48, which wraps the 6-bit modulo compare; twelve
