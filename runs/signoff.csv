@@ -1,17 +1,17 @@
 name,figure,value
 check_tile,bench_tile_latency,20
-check_tile,cell_area_um2,2297.52
-check_tile,core_area_um2,4699.72
-check_tile,die_area_um2,5002.4
+check_tile,cell_area_um2,2170.9
+check_tile,core_area_um2,4228.71
+check_tile,die_area_um2,4516.11
 check_tile,excepted_endpoints,0
 check_tile,exceptions,1
-check_tile,hold_slack_ns,0.011389
+check_tile,hold_slack_ns,0.012482
 check_tile,period_ns,1
-check_tile,power_mw,5.64402
-check_tile,setup_slack_ns,0.113027
+check_tile,power_mw,5.64957
+check_tile,setup_slack_ns,0.078742
 check_tile,synth_cells,14206
 check_tile,timed_endpoints,10989
-check_tile,wire_length_um,69498.7
+check_tile,wire_length_um,74944.8
 cranefly_fec,bench_frame_cycles,3072
 cranefly_fec,bench_framer_latency,2
 cranefly_fec,cell_area_um2,2996.48
