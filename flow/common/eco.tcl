@@ -19,11 +19,15 @@
 # net: on the routed tile with one new buffer its first iteration stood at
 # 177,835 violations halfway through.
 #
-# ECO_HOLD_MARGIN  hold margin, ps (setup is repaired to zero)
-# ECO_REROUTE      1 allows buffers and resizing with an incremental route
-# ECO_REPORT       report file (default 6_eco.rpt in REPORTS_DIR)
+# ECO_HOLD_MARGIN   hold margin, ps
+# ECO_SETUP_MARGIN  setup margin, ps (default 0)
+# ECO_SDC           constraints read again on the extracted wires (optional)
+# ECO_CONSTRAINTS   script sourced after them, for margins by class (optional)
+# ECO_REROUTE       1 allows buffers and resizing with an incremental route
+# ECO_REPORT        report file (default 6_eco.rpt in REPORTS_DIR)
 
 set eco_margin $::env(ECO_HOLD_MARGIN)
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set eco_report [expr {[info exists ::env(ECO_REPORT)] ? $::env(ECO_REPORT) : "$::env(REPORTS_DIR)/6_eco.rpt"}]
 set block [ord::get_db_block]
 
@@ -81,13 +85,25 @@ proc eco_slew_pins {} {
 
 set_propagated_clock [all_clocks]
 eco_extract 6_eco $::env(RESULTS_DIR)/5_route.odb
+
+# The stage's SDC holds the port budgets as the tree's placement estimate
+# gave them. Read again on the extracted clocks, they count from the mean
+# arrival as sign-off's do.
+if {[info exists ::env(ECO_SDC)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(ECO_CONSTRAINTS)]} {
+  source $::env(ECO_CONSTRAINTS)
+}
 lassign [eco_slacks before] before_line before_hold before_setup
 
 set out [open $eco_report w]
-puts $out "Threshold-swap ECO on 5_route.odb, hold margin $eco_margin ps, extraction by OpenRCX"
+puts $out "Threshold-swap ECO on 5_route.odb, hold margin $eco_margin ps, setup margin $eco_setup_margin ps, extraction by OpenRCX"
 puts $out $before_line
 
-if {$before_hold >= $eco_margin && $before_setup >= 0 && [eco_slew_pins] eq {}} {
+if {$before_hold >= $eco_margin && $before_setup >= $eco_setup_margin && [eco_slew_pins] eq {}} {
   puts $out "No setup, slew or hold miss, database unchanged"
   close $out
   utl::info FLW 942 "ECO: nothing to repair, database unchanged"
@@ -160,10 +176,10 @@ proc eco_try_swap {inst step check_delay check_slack} {
 
 set swaps {}
 
-# Setup: every cell of each failing path but the capturing flip-flop, one
-# flavour faster a round
+# Setup: every cell of each path short of the margin but the capturing
+# flip-flop, one flavour faster a round
 for {set round 1} {$round <= 3} {incr round} {
-  set short [eco_short_paths max -0.01]
+  set short [eco_short_paths max [expr {$eco_setup_margin - 0.01}]]
   if {$short eq {}} break
   set swapped 0
   set tried [dict create]
@@ -181,7 +197,7 @@ for {set round 1} {$round <= 3} {incr round} {
       }
     }
   }
-  utl::info FLW 943 "ECO setup: round $round, [llength $short] endpoints below 0 ps, $swapped swaps"
+  utl::info FLW 943 "ECO setup: round $round, [llength $short] endpoints below $eco_setup_margin ps, $swapped swaps"
   if {$swapped == 0} break
 }
 

@@ -66,10 +66,20 @@ if block_spec:
         block_boxes.setdefault(module, []).append(instance.dbbox())
     for module in sorted(block_boxes):
         layers[module] = picture.layer(len(layers) + 1, 0, module)
+    # The reader knows the block only as an empty abstract, so a mirrored
+    # instance is turned about its DEF location; the transform is built
+    # again so that the block's die lands with its lower left there.
+    with open(block_def) as text:
+        header = text.read(4096)
+    per_micron = float(re.search(r"UNITS DISTANCE MICRONS\s+(\d+)", header).group(1))
+    corners = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", header).groups()
+    die_box = pya.DBox(*(int(value) / per_micron for value in corners))
     for instance in design.each_inst():
         if instance.cell.name != block_name:
             continue
-        placement = instance.dcplx_trans
+        turn = pya.DCplxTrans(1.0, instance.dcplx_trans.angle, instance.dcplx_trans.is_mirror(), 0.0, 0.0)
+        location = instance.dcplx_trans.disp
+        placement = pya.DCplxTrans(location - (turn * die_box).p1) * turn
         for module, boxes in block_boxes.items():
             for box in boxes:
                 top.shapes(layers[module]).insert(placement * box)

@@ -245,15 +245,17 @@ foreach entry $stray_registers {
   }
 
   set feed $best
-  for {set stage 0} {$stage < 8} {incr stage} {
-    set buffer [sink_buffer clkbuf_stray_${stray}_$stage $feed $iterm]
+  set stages 0
+  while {$stages < 8} {
+    set buffer [sink_buffer clkbuf_stray_${stray}_$stages $feed $iterm]
     set feed [[$buffer findITerm Y] getNet]
+    incr stages
     estimate_parasitics -placement
     set arrival [slow_arrival $iterm]
     if {$arrival >= $mean - 15} break
   }
   incr stray
-  utl::info FLW 935 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName], [ord::dbu_to_microns $distance] um from its driver, hangs on [$best getName] through [expr {$stage + 1}] buffers, [format %.1f $arrival] ps against a mean of [format %.1f $mean] ps"
+  utl::info FLW 935 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName], [ord::dbu_to_microns $distance] um from its driver, hangs on [$best getName] through $stages buffers, [format %.1f $arrival] ps against a mean of [format %.1f $mean] ps"
 }
 global_connect
 estimate_parasitics -placement

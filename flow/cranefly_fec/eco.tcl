@@ -6,10 +6,7 @@
 # could not mend (RSZ-0064 in 5_1_grt.log), and its wires are extracted only
 # now; one round on the routed database repairs hold on the extracted wires.
 
-# -----------------------------------------------------------------------------
-# Registers that capture the tiles' outputs
-# -----------------------------------------------------------------------------
-
-source $::env(PROJECT_ROOT)/flow/cranefly_fec/hold_margin.tcl
-
+# The constraints are read again on the extracted wires, and the registers
+# that capture tile outputs get their margin (hold_margin.tcl), by
+# ECO_SDC and ECO_CONSTRAINTS.
 source $::env(PROJECT_ROOT)/flow/common/eco.tcl

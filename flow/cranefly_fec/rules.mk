@@ -50,13 +50,17 @@ TOP_HOLD_ROUTE_MARGIN := 10
 
 # ECO on the routed database, in the density-fill step (which on this
 # platform only copies it): threshold swaps on the extracted wires
-# (flow/common/eco.tcl). Its second step, buffers and larger drivers with an
-# incremental route, stays off until it has finished a run: its one trial
-# stopped with DRT-1231 in the router's third pass, after 50 minutes. It
+# (flow/common/eco.tcl), with the constraints read again on them. Setup is
+# repaired 35 ps past zero, since sign-off read the schedule's entry decoder
+# 30 ps worse than the ECO's own extraction did in run 014. Its second step,
+# buffers and larger drivers with an incremental route, stays off: in each
+# trial the router walked the whole die in every pass (about 45 minutes on
+# 4 threads at 20 GB) and stopped with DRT-1231 on a pin beside the edit. It
 # stands here, not in config.mk, since every change of config.mk redoes the
 # flow from synthesis.
 TOP_ECO       := POST_DENSITY_FILL_TCL=$(CURDIR)/flow/cranefly_fec/eco.tcl \
-                 ECO_HOLD_MARGIN=5 ECO_REROUTE=0
+                 ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=35 ECO_REROUTE=0 \
+                 ECO_SDC=$(CURDIR)/$(TOP_SDC) ECO_CONSTRAINTS=$(CURDIR)/flow/cranefly_fec/hold_margin.tcl
 
 TOP_VIEWS     := $(TOP_WORK)/views
 TOP_CORNERS   := slow typical fast
