@@ -16,13 +16,12 @@ the top-level logic and a 512-bit framer pipeline. Its ports, registers and
 reset behaviour are defined in the interface document and its limits in the
 specification, section 8.
 
-Every figure below names the run that made it. Runs 003, 006 and 011 built
-the same tile, and runs 010 and 011 the same top, so run 011 (the whole
-build from a clean checkout, runs/011_clean_make_signoff.rst) is quoted for
-both. Figures marked as measured were read from run 011's final databases,
-views and sign-off reports for these notes. Any figure on a path to or from a
-memory is an estimate, because the memories have a typical view only
-(section 8).
+Every figure below names the run that made it. Run 013 built the tile at
+52% utilization (runs/013_tile_at_52_percent.rst), and run 014 the slice on
+that tile (runs/014_top_closure_margins.rst). Figures marked as measured
+were read from the final databases, views and sign-off reports of these two
+runs for these notes. Any figure on a path to or from a memory is an
+estimate, because the memories have a typical view only (section 8).
 
 2 Outline and pins
 ==================
@@ -30,61 +29,62 @@ memory is an estimate, because the memories have a typical view only
 2.1 Outline
 -----------
 
-The outline will change. A rerun with the tile at 52% routed utilization is
-in progress, which makes the tile smaller, and the slice's die is derived
-again from the tile in ``flow/cranefly_fec/setup.tcl``. Run 011's
-outline figures are listed below and must be replaced once the rerun is
-recorded.
+The slice's die is derived from the tile's abstract in
+``flow/cranefly_fec/setup.tcl``. The outline of run 014, built on run 013's
+tile, is listed below.
 
-==================================  ==========================================  ===================
-Item                                Run 011                                     Source
-==================================  ==========================================  ===================
-Slice die                           363.096 x 201.42 um, 73,134.8 um2           sign-off, LEF
-Slice core                          362.016 x 200.34 um                         sign-off
-Tile die                            78.84 x 63.45 um, 5,002.4 um2               sign-off, LEF
-Tile core                           76.68 x 61.29 um                            sign-off
-Tile pitch, channel between tiles   90.72 um, 11.88 um                          floorplan, channels
-Spine between the tile rows         63.72 um high                               floorplan
-Die edge to the tiles               6.048 um west and east, 5.4 um north and    floorplan
+==================================  ================================================  ====  ===================
+Item                                Value                                             Run   Source
+==================================  ================================================  ====  ===================
+Slice die                           347.76 x 194.94 um, 67,792.3 um2                  014   sign-off, LEF
+Slice core                          346.68 x 193.86 um                                014   sign-off
+Tile die                            75.006 x 60.21 um, 4,516.1 um2                    013   sign-off, LEF
+Tile core                           72.846 x 58.05 um                                 013   sign-off
+Tile pitch                          86.928 um at the west channel, 86.88 um at the    014   floorplan
+                                    other two
+Channel between tiles               11.922 um west, 11.874 um centre and east         014   channels
+Spine between the tile rows         63.72 um high, y = 65.61 to 129.33 um             014   floorplan
+Die edge to the tiles               6.048 um west, 6.018 um east, 5.4 um north and    014   floorplan
                                     south
-Memory and tile area                42,627.5 um2 (8 tiles, 8 memories)          sign-off
-Standard-cell area                  2,996.5 um2 at the top, 2,297.5 um2 a tile  sign-off
-==================================  ==========================================  ===================
+Memory and tile area                38,737.2 um2 (8 tiles, 8 memories)                014   sign-off
+Standard-cell area                  2,831.6 um2 at the top, 2,170.9 um2 a tile        014   sign-off
+                                    (run 013)
+==================================  ================================================  ====  ===================
 
-Run 011 exceeds both die area goals of the specification (tile at most
-4,800 um2, slice at most 71,000 um2), which joined its limits after the
-run. The
-tiles stand in two rows of four, the north row in R0 and the south row in
+Both outlines meet the die area goals of the specification, the tile with
+4,516 um2 against at most 4,800 um2 and the slice with 67,792 um2 against
+at most 71,000 um2. The tiles stand in two rows of four, the north row
+(y = 129.33 to 189.54 um) in R0 and the south row (y = 5.4 to 65.61 um) in
 MX, with the memories and the top-level logic in the spine between them
 (specification, section 7).
 
 2.2 Pins
 --------
 
-Every signal pin lies on the die edge. The pins of run 011's LEF abstract
+Every signal pin lies on the die edge. The pins of run 014's LEF abstract
 are listed below by edge (measured).
 
 ======  ===================================================  =====  ==============  ==========================
 Edge    Ports                                                Pins   Layers          Span along the edge
 ======  ===================================================  =====  ==============  ==========================
-West    ``llr_*``, ``fbus_in_*``                             548    M4 326, M6 222  y 70.1 to 131.2 um
-East    ``dec_*``, ``fbus_out_*``                            548    M4 333, M6 215  y 70.2 to 131.3 um
-North   ``hclk``, ``hresetn`` and AHB-Lite                   84     M5 77, M7 7     x 154.4 to 211.6 um
-South   ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,        147    M5 101, M7 46   x 28.1 to 346.4 um
+West    ``llr_*``, ``fbus_in_*``                             548    M4 324, M6 224  y 67.0 to 128.0 um
+East    ``dec_*``, ``fbus_out_*``                            548    M4 334, M6 214  y 67.0 to 127.9 um
+North   ``hclk``, ``hresetn`` and AHB-Lite                   84     M5 76, M7 8     x 147.5 to 203.9 um
+South   ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,        147    M5 99, M7 48    x 27.0 to 331.2 um
         ``scan_out``
 ======  ===================================================  =====  ==============  ==========================
 
 The stream and framer pins stay within the spine's height. On the south
-edge, ``clk`` is at x = 151.55 um, ``scan_en`` at 157.88 um and ``rst_n``
-at 211.45 um, with the chains of the top level (64 to 71) near the centre
+edge, ``clk`` is at x = 143.96 um, ``scan_en`` at 146.27 um and ``rst_n``
+at 203.87 um, with the chains of the top level (64 to 71) near the centre
 and each tile column's chains below that column. ``hclk`` is at
-x = 207.52 um on the north edge.
+x = 199.84 um on the north edge.
 
 The abstract blocks every metal layer from M1 to M9 over the whole die, so
 the chip can route nothing across a slice. The slice routes its signals on
 M2 to M7 and its supply on M1, M2 and M5 to M9 (sign-off ``routing``, run
-011). Inside it, each tile blocks M1 to M5 and has its 37 signal pins on
-M5 along its south edge and its supply pins on M5.
+014). Inside it, each tile blocks M1 to M5 and has its 37 signal pins on
+M5 along its south edge and its supply pins on M5 (LEF of run 013).
 
 3 Power
 =======
@@ -93,8 +93,8 @@ M5 along its south edge and its supply pins on M5.
 ---------------
 
 The slice has one supply, VDD with VSS, and no power switch. Its supply
-pins are the M9 straps of its grid: 43 VDD and 43 VSS straps, 1.6 um wide,
-running north to south from y = 0.531 to 200.889 um (LEF of run 011). A VDD
+pins are the M9 straps of its grid: 42 VDD and 43 VSS straps, 1.6 um wide,
+running north to south from y = 0.531 to 194.409 um (LEF of run 014). A VDD
 and VSS pair lies every 10.8 um, and every 5.4 um over the memory columns
 (``flow/cranefly_fec/pdn.tcl``). M8 carries the same pattern east to west,
 dense over the spine. Below it, the M7 and M6 straps reach the tiles' M5
@@ -106,26 +106,29 @@ supply pins, and the M5 straps the memories' M4 pins.
 The IR-drop analysis assumes bumps on a 50 um grid for each rail, counted
 from the slice's origin: VDD bumps at (25 + 50i, 25 + 50j) um and VSS bumps
 25 um further in both directions. A bump feeds every strap of its rail that
-runs under its 16 um pad. On run 011's die this gives 28 bumps per rail, and
-192 VDD and 154 VSS feed points (``scripts/bump_sources.tcl``). The limit of
-2% per rail is shared as 0.4% in the tile and 1.6% at the top
-(specification, section 7). The static drop of run 011 at TT (0.70 V),
-from sign-off, is listed below.
+runs under its 16 um pad. On run 014's die this gives 28 VDD bumps and
+18 VSS bumps, with 180 VDD and 108 VSS feed points
+(``scripts/bump_sources.tcl``). VSS has fewer bumps because its sites at
+x = 350 um and y = 200 um now lie outside the die. The limit of 2% per rail
+is shared as 0.4% in the tile and 1.6% at the top (specification,
+section 7). The static drop at TT (0.70 V), from the sign-off runs of the
+tile (run 013) and the slice (run 014), is listed below.
 
-=======  ======  ================  ======  ========================================
+=======  ======  ================  ======  =================================================
 Level    Rail    Drop              Limit   Worst point
-=======  ======  ================  ======  ========================================
-Tile     VDD     0.21%, 1.47 mV    0.4%    clock buffer of the forward recursion
-Tile     VSS     0.20%, 1.42 mV    0.4%    buffer of the register clock tree
-Slice    VDD     1.45%, 10.1 mV    1.6%    extrinsic bank 1 (``u_extrinsic_bank_1``)
-Slice    VSS     1.07%, 7.49 mV    1.6%    tile 4 (``u_tile_4``)
-=======  ======  ================  ======  ========================================
+=======  ======  ================  ======  =================================================
+Tile     VDD     0.28%, 1.95 mV    0.4%    XNOR gate of extrinsic unit A at the east edge
+Tile     VSS     0.31%, 2.16 mV    0.4%    clock buffer of a stage clock of extrinsic unit B
+Slice    VDD     1.25%, 8.73 mV    1.6%    extrinsic bank 1 (``u_extrinsic_bank_1``)
+Slice    VSS     1.36%, 9.50 mV    1.6%    extrinsic bank 0 (``u_extrinsic_bank_0``)
+=======  ======  ================  ======  =================================================
 
 The slice's figures are estimates, since each memory's power is only what
 its Liberty view and the 3 mW at 1 GHz of the sign-off configuration give.
-Power at TT on the top-level workload is 118.3 mW a slice, of which 5.64 mW
-is each tile's (run 011, estimate). The whole 2% is spent between
-the bump sites and the cells, so no drop above the bumps is budgeted here.
+Power at TT on the top-level workload is 117.7 mW a slice (run 014), of
+which 5.65 mW is each tile's (run 013, estimate). The whole 2% is spent
+between the bump sites and the cells, so no drop above the bumps is
+budgeted here.
 
 4 Clocks
 ========
@@ -136,23 +139,26 @@ the bump sites and the cells, so no drop above the bumps is budgeted here.
 ``clk`` (1.0 GHz) clocks the decoder, the tiles and the framer, and
 ``hclk`` (250 MHz, asynchronous to ``clk``) clocks the AHB-Lite registers.
 Both run at 100 MHz in the scan shift mode. The delays from each clock pin
-to the clock pins of run 011's sinks, measured on the slice's extracted
-parasitics, are listed below (late arrival of the rising edge, in ps).
+to the clock pins of the sinks of run 014, measured on the slice's
+extracted parasitics with run 013's tile views, are listed below (late
+arrival of the rising edge, in ps). The register files of the extrinsic
+store have a write and a read clock pin each, so the eight memories have
+11 clock pins.
 
 ======================================  ==========  =============  =============  =============
 Sinks                                   Count       SS             TT             FF
 ======================================  ==========  =============  =============  =============
-``clk`` at the top's registers          2,348       406 to 552     304 to 420     248 to 347
-``clk`` at the tiles' clock pins        8           192 to 237     153 to 182     131 to 158
-``clk`` inside a tile, from its view    2,146       171 to 250     127 to 179     103 to 143
-``clk`` at the memories' clock pins     8           459 to 563     345 to 431     283 to 358
-``hclk`` at the top's registers         82          157 to 167     116 to 120     93 to 95
+``clk`` at the top's registers          2,348       432 to 555     318 to 432     254 to 371
+``clk`` at the tiles' clock pins        8           186 to 237     141 to 187     118 to 165
+``clk`` inside a tile, from its view    2,146       163 to 251     121 to 180     97 to 144
+``clk`` at the memories' clock pins     11          460 to 494     346 to 379     282 to 314
+``hclk`` at the top's registers         82          157 to 167     117 to 120     92 to 95
 ======================================  ==========  =============  =============  =============
 
 The slice's Liberty views carry the insertion delay as their clock-tree
-paths: 151 to 533 ps for ``clk`` and 115 to 133 ps for ``hclk`` at SS, and
-110 to 340 ps and 73 to 80 ps at FF (run 011). The registers to which the
-port budgets refer are clocked about 420 ps after the ``clk`` pin at SS
+paths: 142 to 527 ps for ``clk`` and 115 to 133 ps for ``hclk`` at SS, and
+98 to 365 ps and 72 to 81 ps at FF (run 014). The registers to which the
+port budgets refer are clocked about 443 ps after the ``clk`` pin at SS
 (section 4.2).
 
 4.2 Reference of the port budgets
@@ -162,27 +168,27 @@ Every port budget of the specification, section 8, counts from the mean
 arrival of the port's clock at the slice's own registers, not from the clock
 pin. The SDC files take this point from the built tree and write it as the
 clock pin of the register nearest the mean at every corner. The means of
-run 011, from sign-off, are listed below.
+run 014, from sign-off, are listed below.
 
 =======  ============  ============  ============  ====================================================
 Clock    SS            TT            FF            Reference register in the SDC view
 =======  ============  ============  ============  ====================================================
-clk      418.5 ps      315.8 ps      259.0 ps      ``u_feeder.read_bank[0]$_DFF_P_/CLK``
-hclk     150.9 ps      110.0 ps      87.2 ps       ``u_status_crossing.fabric_status[28]$_SDFF_PN0_/CLK``
+clk      442.6 ps      333.6 ps      273.4 ps      ``u_write_back.lower_fields[5][10]$_DFFE_PP_/CLK``
+hclk     150.8 ps      109.9 ps      87.1 ps       ``u_status_crossing.fabric_status[37]$_SDFF_PN0_/CLK``
 =======  ============  ============  ============  ====================================================
 
 At the pins, this shows as negative setup and large hold requirements on the
 ``clk`` inputs. The requirements of the slice's Liberty views, worst over
 each group and relative to the rising edge at the clock pin, are listed
-below (run 011).
+below (run 014).
 
 ===========================================  ===========  ==========  ==========
 Pins                                         Setup at SS  Hold at SS  Hold at FF
 ===========================================  ===========  ==========  ==========
-``llr_data``, ``llr_valid``, ``llr_last``    -66.0 ps     239.4 ps    186.4 ps
-``fbus_in_data``, ``fbus_in_valid``          -28.6 ps     249.5 ps    174.7 ps
-``dec_ready``                                46.8 ps      253.0 ps    190.2 ps
-AHB-Lite inputs and ``hresetn`` (hclk)       130.2 ps     67.0 ps     45.7 ps
+``llr_data``, ``llr_valid``, ``llr_last``    -147.1 ps    317.7 ps    207.8 ps
+``fbus_in_data``, ``fbus_in_valid``          -154.0 ps    310.2 ps    199.2 ps
+``dec_ready``                                -15.6 ps     311.0 ps    221.1 ps
+AHB-Lite inputs and ``hresetn`` (hclk)       127.3 ps     74.7 ps     52.0 ps
 ===========================================  ===========  ==========  ==========
 
 The delays from the clock pin to the outputs in the same views, at a load
@@ -191,16 +197,16 @@ of 5.76 fF, are listed below.
 ===========================================  =====================  =====================
 Outputs                                      Clock to output at SS  Clock to output at FF
 ===========================================  =====================  =====================
-``llr_ready``                                727 ps                 448 ps
-``dec_data``, ``dec_valid``, ``dec_last``    802 ps                 504 ps
-``fbus_out_data``, ``fbus_out_valid``        590 ps                 361 ps
-``hrdata``, ``hreadyout``, ``hresp``         464 ps                 263 ps
+``llr_ready``                                766 ps                 471 ps
+``dec_data``, ``dec_valid``, ``dec_last``    755 ps                 454 ps
+``fbus_out_data``, ``fbus_out_valid``        649 ps                 420 ps
+``hrdata``, ``hreadyout``, ``hresp``         468 ps                 265 ps
 ===========================================  =====================  =====================
 
 A chip register that exchanges data with a slice must therefore be clocked
 at about the time of the slice's own registers, as the top level does for
 its tiles. ``hresetn`` also reaches ``hrdata``, ``hresp`` and ``hreadyout``
-without a register, by up to 364 ps at SS, because the port answers OKAY
+without a register, by up to 358 ps at SS, because the port answers OKAY
 while in reset.
 
 5 Resets
@@ -243,8 +249,8 @@ scan_in       72      Chain inputs
 scan_out      72      Chain outputs
 ============  ======  ============================================================
 
-The chains of run 011 are listed below (scan shift simulation on the final
-netlists, 19,598 flip-flops).
+The chains of run 014 are listed below (scan shift simulation on the final
+netlists of runs 013 and 014, 19,598 flip-flops).
 
 ==========  =========  ===========  ==============================
 Chains      Clock      Length       Owner
@@ -259,25 +265,26 @@ in the shift mode, counted as in section 4.2. ``scan_en`` is timed against
 ``clk`` alone and reaches chain 71 within ``hclk``'s 10 ns cycle. Every
 stage of every chain inverts, because the kit's scan flip-flop has an
 inverting output only, so a chain of odd length returns its data inverted.
-The chain lengths change with the rerun, since the tile's chains are now cut
-by clock leaf.
+Cutting the chains again by clock leaf after the tree (runs 013 and 014)
+kept every chain's length.
 
 7 Framer pipeline
 =================
 
 The framer bus passes 512 data bits and a valid through two register stages
-on ``clk``, with a latency of exactly two cycles (top testbench, run 011).
+on ``clk``, with a latency of exactly two cycles (top testbench, run 014).
 It enters on the west edge and leaves on the east edge within the spine's
 height. The first stage sits in a 16.2 um band at the west end of the spine
-and the second in one at the east end, so the 513 wires cross about 330 um
+and the second in one at the east end, so the 513 wires cross about 315 um
 of the slice with repeaters in between. Each stage's data flip-flops are
 clock-gated by the valid that the stage captures, and the valid flip-flops
 have no reset. The bus has no ready.
 
-The budgets are 550 ps in and 500 ps out. The slice's worst setup path
-in run 011 is on this bus, from ``fbus_in_valid`` to the first stage's clock
-gate, at +1.5 ps at SS. Its inputs need up to 250 ps of hold after the edge
-at the ``clk`` pin at SS (section 4.2).
+The budgets are 550 ps in and 500 ps out. In run 014 the bus's worst setup
+path at SS runs from ``fbus_in_data[137]`` to its first-stage flip-flop,
+with +103.6 ps, and its outputs keep +226.0 ps (measured with sign-off's
+settings). Its inputs need up to 310 ps of hold after the edge at the
+``clk`` pin at SS (section 4.2).
 
 8 Memories
 ==========
@@ -300,7 +307,7 @@ drop. Their GDS cells are empty. The slice's GDS holds the memories as
 named cells with no layout, and its DRC and LVS took them as their LEF pins,
 so the chip must merge real memory layouts and check the slice again with
 them. The decision store's minimum period passes at 843 ps of slack at SS
-on the typical view (run 011).
+on the typical view (run 014).
 
 9 Hand-off views
 ================
@@ -309,8 +316,8 @@ The hand-off views are built by ``make handoff`` into
 ``build/handoff/<level>/``, one folder for ``check_tile`` and one for
 ``cranefly_fec``. It reads each set back as a new user would, and writes a
 manifest only when the set passes, so a set without a manifest has failed.
-That target is new and has not yet run on record. Run
-011's views were written by ``make tile-views`` and ``make top-views`` into
+That target has not yet run on record. The views of runs 013 and 014 were
+written by ``make tile-views`` and ``make top-views`` into
 ``build/<level>/views/`` and are listed below.
 
 ===============  ================================  ===========================================================
@@ -326,7 +333,7 @@ SPEF             SS, TT, FF                        One set of extraction rules, 
 SDC              func                              Written at SS on the extracted parasitics
 ===============  ================================  ===========================================================
 
-``make handoff`` adds an SDC for each mode (func and shift). Run 011's only
+``make handoff`` adds an SDC for each mode (func and shift). Run 014's only
 SDC view was read without sign-off's setting of the functional mode, so it
 leaves ``scan_en`` free under the flow's 10-cycle multicycle instead of
 holding it at 0. A chip that times with it sees the scan enable paths, which
@@ -339,11 +346,11 @@ sign-off does not.
 ------------
 
 Slices cannot abut. Their abstracts block M1 to M9 over the whole die, and
-pins lie on all four edges. Measured on run 011's LEF, abutting one slice's
-east edge to the next one's west edge would short 110 pairs of pins that
+pins lie on all four edges. Measured on run 014's LEF, abutting one slice's
+east edge to the next one's west edge would short 104 pairs of pins that
 carry different signals on the same layer and height, and north to south 5
-pairs. Only 10 of the 512 framer bits leave at the same layer and height at
-which the bit enters (offsets up to 2.58 um), so a framer bus chained from
+pairs. Only 15 of the 512 framer bits leave at the same layer and height at
+which the bit enters (offsets up to 3.54 um), so a framer bus chained from
 slice to slice needs jogs in a channel too. Each slice is therefore placed with
 a routing channel on every side, wide enough for the chip's wires to 548
 pins on each of the west and east edges, 84 on the north and 147 on the
@@ -356,8 +363,8 @@ The IR-drop figures hold only where the chip's bumps stand where section
 3.2 assumes them, on each slice's own 50 um grids. Slices placed at pitches
 that are multiples of 50 um in both directions keep every slice's bumps at
 the same places. Otherwise, the drop must be judged again with the chip's
-bump map. Sixty-four slices draw 64 x 118.3 mW, about 7.6 W at TT on the
-workload (estimate, run 011).
+bump map. Sixty-four slices draw 64 x 117.7 mW, about 7.5 W at TT on the
+workload (estimate, run 014).
 
 10.3 Clock and reset distribution
 ---------------------------------
@@ -392,24 +399,28 @@ The following stay with the chip:
 11 Open items
 =============
 
-The slice is not signed off. The items below are open for run 011. All but
-the die area goals have their rows in ``signoff/pending``. The goals joined
-the limits after run 011, and the rerun of section 2.1 is to meet them.
+The slice is not signed off. Both die area goals are met (section 2.1).
+Run 014's whole sign-off run ended in SIGNOFF FAIL, because slew and
+capacitance now pass and the open row kept for them in ``signoff/pending``
+has nothing left to cover. The items below are open.
 
 =============================  ==============================================================
-Item                           Figure (run 011 unless named)
+Item                           Figure (run 014 unless named)
 =============================  ==============================================================
-Hold at FF, top                -3.3 ps at 3 endpoints (TNS -7.0 ps), both modes
-Slew at SS, top                7 pins over 0.32 ns, worst 0.357 ns
-Port skew at SS, top           98 ps against 50 ps at 4 of 1,114 port registers
-Clock slew at TT, top          133.5 ps against 60 ps at 8 pins
-Flat timing                    Hold -3.7 ps at FF from ``u_tile_5`` into the write-back
-Tile mutants                   23 of 30 caught against a bar of 26
-Die area goals                 Tile 5,002.4 um2 against 4,800, slice 73,134.8 um2 against 71,000
+Setup at SS, top               -18.8 ps at 1 endpoint in the functional mode, ``u_schedule.index[1]`` to ``u_schedule.entry[3]``
+Hold, top                      -3.5 ps at FF at 4 endpoints (TNS -7.2 ps) from ``dec_ready``, -1.2 ps at TT and -0.5 ps at SS from ``scan_in[67]``, both modes
+Port skew, top                 61.0 ps at SS against 50 ps at 5 of 1,115 port registers (``u_framer_pipeline.fbus_out_valid``), 65.4 ps at TT, 69.2 ps at FF
+Flat timing                    Setup -19.8 ps at SS on the schedule path above, hold -20.5 ps at FF from ``dec_ready`` and -6.8 ps from ``scan_in[32]`` into ``u_tile_4`` (runs 013 and 014)
+Tile mutants                   23 of 30 caught against a bar of 26 (runs 011 and 013)
 =============================  ==============================================================
 
-Run 012 (commit a8c4620) passed clock slew and cut port skew to 66.5 ps,
-but missed hold by 13.2 ps at FF and had 22 pins over the slew limit, so run
-011's layout remains the best. DRC ran on 156 of the slice's 777 windows.
-``make handoff`` has not run, and the slice has not been checked with real
-memories.
+The top's ``levels`` check stays open while the tile's own verdict is
+OPEN. Against run 011, slew passes (worst 0.299 ns against 0.32 ns), clock
+slew passes (40.8 ps against 60 ps at TT) and port skew falls from 98 ps to
+61.0 ps, but setup at SS, met by 1.5 ps in run 011, now misses. Flat timing
+takes its port budgets from a mean that includes the tiles' registers
+(237.0 ps at FF against 273.4 ps over the top's own), so its hold on paths
+from the ports reads worse than sign-off's. Paths out of the tiles, 3.7 ps
+short in run 011, have 13.1 ps of hold margin. DRC ran on 140 of the
+slice's 700 windows. ``make handoff`` has not run, and the slice has not
+been checked with real memories.

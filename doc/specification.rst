@@ -478,16 +478,26 @@ last flip-flop of a chain would be a synchronizer's first stage, that stage
 moves one place up the chain. Every stage inverts, because the kit's scan
 flip-flop has only an inverting output.
 
+Once the clock tree is built, and before hold repair, the chains are cut
+again along it. Each domain's flip-flops are taken leaf by leaf from west to
+east and cut into chains of the same lengths, and each chain runs from its
+latest clock arrival at FF to its earliest, so that no hop captures later
+than it launches. Scan hops between leaves had carried 1,838 of the tile's
+1,983 hold buffers. The routed tile of run 013 has 247, and its chains change
+leaf 257 times in place of 1,561.
+
 The core clock enters on the south edge below the channel between the two
 middle tiles of the south row. The tree builder puts the tiles and the clock
 gates on one tree, which it balances with each tile's own insertion delay
-(171 to 250 ps at SS, from the tile's timing view), and the ungated
-registers on another. The memories' clock pins leave the clock net before
+(163 to 251 ps at SS, from the timing view of run 013's tile), and the
+ungated registers on another. The memories' clock pins leave the clock net before
 the tree is built. Each then gets a buffer of its own, fed from the net
 above the nearest leaf of the register tree, so that each memory is clocked
 with the registers around it and no leaf carries a memory's 25 fF. A clock
-pin of a register or clock gate that lies more than 60 um from its driver
-gets a buffer halfway between them. hclk enters on the
+gate that lies more than 60 um from its driver gets a buffer halfway
+between them. A register that far away is hung on the nearest net of its
+clock's ungated tree through as many buffers beside it as bring its arrival
+at SS within 15 ps of the mean of the clock's registers. hclk enters on the
 north edge beside the AHB registers. Port delays count from the mean clock
 arrival at the registers, so the constraints are read again once the tree is
 built and before timing repair.
@@ -554,13 +564,16 @@ directions), fed over the area of a 16 um pad on the M9 straps. The limit of
 2% per rail is shared as 0.4% in the tile and 1.6% at the top, and each
 memory counts 3 mW at 1 GHz.
 
-The tile's core is sized from its scan netlist's cell area with 15% growth to
-routing, so that the routed tile stands at 52% utilization. The first scan
-netlist (2,103 um2) gives a core of 76.68 x 61.29 um in a die of
-78.84 x 63.45 um, which the routed tile fills to 49.4% once 1,983 hold buffers
-are in. The top's die is derived in its floorplan script from the tile's
-abstract, with channels between tiles of 11.88 um (at most 12 um), and is
-363.10 x 201.42 um.
+The tile's core is sized from its scan netlist's cell area and the growth
+to routing that was measured on it, so that the routed tile stands at 52%
+utilization. The scan netlist of 2,103 um2 grew by 3.5% through the clock
+tree, its hold repair and global routing, with the scan chains cut again by
+clock leaf after the tree (runs 011 and 013). This gives a core of
+72.85 x 58.05 um in a die of 75.01 x 60.21 um (4,516 um2, goal at most
+4,800 um2), which the routed tile of run 013 fills to 51.8%. The top's die
+is derived in its floorplan script from the tile's abstract, with channels
+between tiles of 11.92 um (at most 12 um), and is 347.76 x 194.94 um
+(67,792 um2, goal at most 71,000 um2) in run 014.
 
 8 Limits and budgets
 ====================

@@ -150,27 +150,39 @@ sources.VDD = [
   ["M9", 28.540, 167.000],
   ["M9", 28.540, 175.000],
   ["M9", 28.540, 183.000],
-  ["M9", 71.740, 17.000],
-  ["M9", 71.740, 25.000],
-  ["M9", 71.740, 33.000],
+  ["M9", 69.040, 17.000],
+  ["M9", 69.040, 25.000],
+  ["M9", 69.040, 33.000],
+  ["M9", 74.440, 17.000],
+  ["M9", 74.440, 25.000],
+  ["M9", 74.440, 33.000],
   ["M9", 79.840, 17.000],
   ["M9", 79.840, 25.000],
   ["M9", 79.840, 33.000],
-  ["M9", 71.740, 67.000],
-  ["M9", 71.740, 75.000],
-  ["M9", 71.740, 83.000],
+  ["M9", 69.040, 67.000],
+  ["M9", 69.040, 75.000],
+  ["M9", 69.040, 83.000],
+  ["M9", 74.440, 67.000],
+  ["M9", 74.440, 75.000],
+  ["M9", 74.440, 83.000],
   ["M9", 79.840, 67.000],
   ["M9", 79.840, 75.000],
   ["M9", 79.840, 83.000],
-  ["M9", 71.740, 117.000],
-  ["M9", 71.740, 125.000],
-  ["M9", 71.740, 133.000],
+  ["M9", 69.040, 117.000],
+  ["M9", 69.040, 125.000],
+  ["M9", 69.040, 133.000],
+  ["M9", 74.440, 117.000],
+  ["M9", 74.440, 125.000],
+  ["M9", 74.440, 133.000],
   ["M9", 79.840, 117.000],
   ["M9", 79.840, 125.000],
   ["M9", 79.840, 133.000],
-  ["M9", 71.740, 167.000],
-  ["M9", 71.740, 175.000],
-  ["M9", 71.740, 183.000],
+  ["M9", 69.040, 167.000],
+  ["M9", 69.040, 175.000],
+  ["M9", 69.040, 183.000],
+  ["M9", 74.440, 167.000],
+  ["M9", 74.440, 175.000],
+  ["M9", 74.440, 183.000],
   ["M9", 79.840, 167.000],
   ["M9", 79.840, 175.000],
   ["M9", 79.840, 183.000],
@@ -210,114 +222,90 @@ sources.VDD = [
   ["M9", 128.440, 167.000],
   ["M9", 128.440, 175.000],
   ["M9", 128.440, 183.000],
-  ["M9", 174.340, 17.000],
-  ["M9", 174.340, 25.000],
-  ["M9", 174.340, 33.000],
-  ["M9", 174.340, 67.000],
-  ["M9", 174.340, 75.000],
-  ["M9", 174.340, 83.000],
-  ["M9", 174.340, 117.000],
-  ["M9", 174.340, 125.000],
-  ["M9", 174.340, 133.000],
-  ["M9", 174.340, 167.000],
-  ["M9", 174.340, 175.000],
-  ["M9", 174.340, 183.000],
-  ["M9", 217.540, 17.000],
-  ["M9", 217.540, 25.000],
-  ["M9", 217.540, 33.000],
+  ["M9", 168.940, 17.000],
+  ["M9", 168.940, 25.000],
+  ["M9", 168.940, 33.000],
+  ["M9", 179.740, 17.000],
+  ["M9", 179.740, 25.000],
+  ["M9", 179.740, 33.000],
+  ["M9", 168.940, 67.000],
+  ["M9", 168.940, 75.000],
+  ["M9", 168.940, 83.000],
+  ["M9", 179.740, 67.000],
+  ["M9", 179.740, 75.000],
+  ["M9", 179.740, 83.000],
+  ["M9", 168.940, 117.000],
+  ["M9", 168.940, 125.000],
+  ["M9", 168.940, 133.000],
+  ["M9", 179.740, 117.000],
+  ["M9", 179.740, 125.000],
+  ["M9", 179.740, 133.000],
+  ["M9", 168.940, 167.000],
+  ["M9", 168.940, 175.000],
+  ["M9", 168.940, 183.000],
+  ["M9", 179.740, 167.000],
+  ["M9", 179.740, 175.000],
+  ["M9", 179.740, 183.000],
+  ["M9", 220.240, 17.000],
+  ["M9", 220.240, 25.000],
+  ["M9", 220.240, 33.000],
   ["M9", 225.640, 17.000],
   ["M9", 225.640, 25.000],
   ["M9", 225.640, 33.000],
-  ["M9", 231.040, 17.000],
-  ["M9", 231.040, 25.000],
-  ["M9", 231.040, 33.000],
-  ["M9", 217.540, 67.000],
-  ["M9", 217.540, 75.000],
-  ["M9", 217.540, 83.000],
+  ["M9", 220.240, 67.000],
+  ["M9", 220.240, 75.000],
+  ["M9", 220.240, 83.000],
   ["M9", 225.640, 67.000],
   ["M9", 225.640, 75.000],
   ["M9", 225.640, 83.000],
-  ["M9", 231.040, 67.000],
-  ["M9", 231.040, 75.000],
-  ["M9", 231.040, 83.000],
-  ["M9", 217.540, 117.000],
-  ["M9", 217.540, 125.000],
-  ["M9", 217.540, 133.000],
+  ["M9", 220.240, 117.000],
+  ["M9", 220.240, 125.000],
+  ["M9", 220.240, 133.000],
   ["M9", 225.640, 117.000],
   ["M9", 225.640, 125.000],
   ["M9", 225.640, 133.000],
-  ["M9", 231.040, 117.000],
-  ["M9", 231.040, 125.000],
-  ["M9", 231.040, 133.000],
-  ["M9", 217.540, 167.000],
-  ["M9", 217.540, 175.000],
-  ["M9", 217.540, 183.000],
+  ["M9", 220.240, 167.000],
+  ["M9", 220.240, 175.000],
+  ["M9", 220.240, 183.000],
   ["M9", 225.640, 167.000],
   ["M9", 225.640, 175.000],
   ["M9", 225.640, 183.000],
-  ["M9", 231.040, 167.000],
-  ["M9", 231.040, 175.000],
-  ["M9", 231.040, 183.000],
   ["M9", 268.840, 17.000],
   ["M9", 268.840, 25.000],
   ["M9", 268.840, 33.000],
-  ["M9", 274.240, 17.000],
-  ["M9", 274.240, 25.000],
-  ["M9", 274.240, 33.000],
   ["M9", 279.640, 17.000],
   ["M9", 279.640, 25.000],
   ["M9", 279.640, 33.000],
   ["M9", 268.840, 67.000],
   ["M9", 268.840, 75.000],
   ["M9", 268.840, 83.000],
-  ["M9", 274.240, 67.000],
-  ["M9", 274.240, 75.000],
-  ["M9", 274.240, 83.000],
   ["M9", 279.640, 67.000],
   ["M9", 279.640, 75.000],
   ["M9", 279.640, 83.000],
   ["M9", 268.840, 117.000],
   ["M9", 268.840, 125.000],
   ["M9", 268.840, 133.000],
-  ["M9", 274.240, 117.000],
-  ["M9", 274.240, 125.000],
-  ["M9", 274.240, 133.000],
   ["M9", 279.640, 117.000],
   ["M9", 279.640, 125.000],
   ["M9", 279.640, 133.000],
   ["M9", 268.840, 167.000],
   ["M9", 268.840, 175.000],
   ["M9", 268.840, 183.000],
-  ["M9", 274.240, 167.000],
-  ["M9", 274.240, 175.000],
-  ["M9", 274.240, 183.000],
   ["M9", 279.640, 167.000],
   ["M9", 279.640, 175.000],
   ["M9", 279.640, 183.000],
-  ["M9", 320.140, 17.000],
-  ["M9", 320.140, 25.000],
-  ["M9", 320.140, 33.000],
-  ["M9", 330.940, 17.000],
-  ["M9", 330.940, 25.000],
-  ["M9", 330.940, 33.000],
-  ["M9", 320.140, 67.000],
-  ["M9", 320.140, 75.000],
-  ["M9", 320.140, 83.000],
-  ["M9", 330.940, 67.000],
-  ["M9", 330.940, 75.000],
-  ["M9", 330.940, 83.000],
-  ["M9", 320.140, 117.000],
-  ["M9", 320.140, 125.000],
-  ["M9", 320.140, 133.000],
-  ["M9", 330.940, 117.000],
-  ["M9", 330.940, 125.000],
-  ["M9", 330.940, 133.000],
-  ["M9", 320.140, 167.000],
-  ["M9", 320.140, 175.000],
-  ["M9", 320.140, 183.000],
-  ["M9", 330.940, 167.000],
-  ["M9", 330.940, 175.000],
-  ["M9", 330.940, 183.000],
+  ["M9", 325.540, 17.000],
+  ["M9", 325.540, 25.000],
+  ["M9", 325.540, 33.000],
+  ["M9", 325.540, 67.000],
+  ["M9", 325.540, 75.000],
+  ["M9", 325.540, 83.000],
+  ["M9", 325.540, 117.000],
+  ["M9", 325.540, 125.000],
+  ["M9", 325.540, 133.000],
+  ["M9", 325.540, 167.000],
+  ["M9", 325.540, 175.000],
+  ["M9", 325.540, 183.000],
 ]
 sources.VSS = [
   ["M9", 44.740, 42.000],
@@ -338,10 +326,6 @@ sources.VSS = [
   ["M9", 55.540, 142.000],
   ["M9", 55.540, 150.000],
   ["M9", 55.540, 158.000],
-  ["M9", 44.740, 192.000],
-  ["M9", 44.740, 200.000],
-  ["M9", 55.540, 192.000],
-  ["M9", 55.540, 200.000],
   ["M9", 93.340, 42.000],
   ["M9", 93.340, 50.000],
   ["M9", 93.340, 58.000],
@@ -369,109 +353,67 @@ sources.VSS = [
   ["M9", 104.140, 142.000],
   ["M9", 104.140, 150.000],
   ["M9", 104.140, 158.000],
-  ["M9", 93.340, 192.000],
-  ["M9", 93.340, 200.000],
-  ["M9", 98.740, 192.000],
-  ["M9", 98.740, 200.000],
-  ["M9", 104.140, 192.000],
-  ["M9", 104.140, 200.000],
-  ["M9", 147.340, 42.000],
-  ["M9", 147.340, 50.000],
-  ["M9", 147.340, 58.000],
-  ["M9", 147.340, 92.000],
-  ["M9", 147.340, 100.000],
-  ["M9", 147.340, 108.000],
-  ["M9", 147.340, 142.000],
-  ["M9", 147.340, 150.000],
-  ["M9", 147.340, 158.000],
-  ["M9", 147.340, 192.000],
-  ["M9", 147.340, 200.000],
-  ["M9", 201.340, 42.000],
-  ["M9", 201.340, 50.000],
-  ["M9", 201.340, 58.000],
-  ["M9", 201.340, 92.000],
-  ["M9", 201.340, 100.000],
-  ["M9", 201.340, 108.000],
-  ["M9", 201.340, 142.000],
-  ["M9", 201.340, 150.000],
-  ["M9", 201.340, 158.000],
-  ["M9", 201.340, 192.000],
-  ["M9", 201.340, 200.000],
+  ["M9", 152.740, 42.000],
+  ["M9", 152.740, 50.000],
+  ["M9", 152.740, 58.000],
+  ["M9", 152.740, 92.000],
+  ["M9", 152.740, 100.000],
+  ["M9", 152.740, 108.000],
+  ["M9", 152.740, 142.000],
+  ["M9", 152.740, 150.000],
+  ["M9", 152.740, 158.000],
+  ["M9", 195.940, 42.000],
+  ["M9", 195.940, 50.000],
+  ["M9", 195.940, 58.000],
+  ["M9", 206.740, 42.000],
+  ["M9", 206.740, 50.000],
+  ["M9", 206.740, 58.000],
+  ["M9", 195.940, 92.000],
+  ["M9", 195.940, 100.000],
+  ["M9", 195.940, 108.000],
+  ["M9", 206.740, 92.000],
+  ["M9", 206.740, 100.000],
+  ["M9", 206.740, 108.000],
+  ["M9", 195.940, 142.000],
+  ["M9", 195.940, 150.000],
+  ["M9", 195.940, 158.000],
+  ["M9", 206.740, 142.000],
+  ["M9", 206.740, 150.000],
+  ["M9", 206.740, 158.000],
   ["M9", 244.540, 42.000],
   ["M9", 244.540, 50.000],
   ["M9", 244.540, 58.000],
-  ["M9", 249.940, 42.000],
-  ["M9", 249.940, 50.000],
-  ["M9", 249.940, 58.000],
   ["M9", 255.340, 42.000],
   ["M9", 255.340, 50.000],
   ["M9", 255.340, 58.000],
   ["M9", 244.540, 92.000],
   ["M9", 244.540, 100.000],
   ["M9", 244.540, 108.000],
-  ["M9", 249.940, 92.000],
-  ["M9", 249.940, 100.000],
-  ["M9", 249.940, 108.000],
   ["M9", 255.340, 92.000],
   ["M9", 255.340, 100.000],
   ["M9", 255.340, 108.000],
   ["M9", 244.540, 142.000],
   ["M9", 244.540, 150.000],
   ["M9", 244.540, 158.000],
-  ["M9", 249.940, 142.000],
-  ["M9", 249.940, 150.000],
-  ["M9", 249.940, 158.000],
   ["M9", 255.340, 142.000],
   ["M9", 255.340, 150.000],
   ["M9", 255.340, 158.000],
-  ["M9", 244.540, 192.000],
-  ["M9", 244.540, 200.000],
-  ["M9", 249.940, 192.000],
-  ["M9", 249.940, 200.000],
-  ["M9", 255.340, 192.000],
-  ["M9", 255.340, 200.000],
   ["M9", 293.140, 42.000],
   ["M9", 293.140, 50.000],
   ["M9", 293.140, 58.000],
   ["M9", 298.540, 42.000],
   ["M9", 298.540, 50.000],
   ["M9", 298.540, 58.000],
-  ["M9", 303.940, 42.000],
-  ["M9", 303.940, 50.000],
-  ["M9", 303.940, 58.000],
   ["M9", 293.140, 92.000],
   ["M9", 293.140, 100.000],
   ["M9", 293.140, 108.000],
   ["M9", 298.540, 92.000],
   ["M9", 298.540, 100.000],
   ["M9", 298.540, 108.000],
-  ["M9", 303.940, 92.000],
-  ["M9", 303.940, 100.000],
-  ["M9", 303.940, 108.000],
   ["M9", 293.140, 142.000],
   ["M9", 293.140, 150.000],
   ["M9", 293.140, 158.000],
   ["M9", 298.540, 142.000],
   ["M9", 298.540, 150.000],
   ["M9", 298.540, 158.000],
-  ["M9", 303.940, 142.000],
-  ["M9", 303.940, 150.000],
-  ["M9", 303.940, 158.000],
-  ["M9", 293.140, 192.000],
-  ["M9", 293.140, 200.000],
-  ["M9", 298.540, 192.000],
-  ["M9", 298.540, 200.000],
-  ["M9", 303.940, 192.000],
-  ["M9", 303.940, 200.000],
-  ["M9", 347.140, 42.000],
-  ["M9", 347.140, 50.000],
-  ["M9", 347.140, 58.000],
-  ["M9", 347.140, 92.000],
-  ["M9", 347.140, 100.000],
-  ["M9", 347.140, 108.000],
-  ["M9", 347.140, 142.000],
-  ["M9", 347.140, 150.000],
-  ["M9", 347.140, 158.000],
-  ["M9", 347.140, 192.000],
-  ["M9", 347.140, 200.000],
 ]
