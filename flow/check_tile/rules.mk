@@ -64,6 +64,7 @@ tile-floorplan: tile-synth
 tile-place: tile-floorplan
 	$(STAMP) $(TILE_RESULTS)/3_place.stamp $(TILE_FLOW_INPUTS) \
 	  --input $(TILE_RESULTS)/2_floorplan.stamp --input flow/common/scan_stitch.tcl \
+	  --input flow/common/scan_common.tcl \
 	  --value "$(TILE_DONT_USE)" --output $(TILE_PLACED) -- \
 	  $(MAKE) --no-print-directory tile-place-steps
 
@@ -76,7 +77,7 @@ tile-place-steps:
 tile-cts: tile-place
 	$(STAMP) $(TILE_RESULTS)/4_cts.stamp $(TILE_FLOW_INPUTS) \
 	  --input $(TILE_RESULTS)/3_place.stamp --input flow/check_tile/clock.tcl \
-	  --input flow/common/scan_order.tcl \
+	  --input flow/common/scan_order.tcl --input flow/common/scan_common.tcl \
 	  $(addprefix --input ,$(TILE_SDC_ALL)) \
 	  --value "$(TILE_DONT_USE)" --output $(TILE_RESULTS)/4_cts.odb -- \
 	  $(TILE_ORFS) DONT_USE_CELLS="$(TILE_DONT_USE)" do-cts

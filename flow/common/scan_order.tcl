@@ -11,36 +11,11 @@
 
 set block [ord::get_db_block]
 
-if {[info exists ::env(SCAN_DOMAINS)]} {
-  set domains $::env(SCAN_DOMAINS)
-} else {
-  set domains [list * 0 $::env(SCAN_CHAINS)]
-}
+source [file join [file dirname [info script]] scan_common.tcl]
 
 # -----------------------------------------------------------------------------
 # Clock leaf and arrival of each flip-flop
 # -----------------------------------------------------------------------------
-
-# The database escapes brackets in names and the timer does not
-
-proc scan_clock_root {net} {
-  foreach port [$net getBTerms] {
-    if {[$port getIoType] eq "INPUT"} {
-      return [$port getName]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    foreach pin {CLK A} {
-      set input [$inst findITerm $pin]
-      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-        return [scan_clock_root [$input getNet]]
-      }
-    }
-  }
-  return ""
-}
 
 proc scan_driver {net} {
   if {$net eq "NULL"} {
@@ -54,6 +29,7 @@ proc scan_driver {net} {
   return ""
 }
 
+# The database escapes brackets in names and the timer does not
 set arrival [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
   set name [get_full_name $pin]
@@ -67,7 +43,7 @@ foreach inst [$block getInsts] {
   set clock_net [[$inst findITerm CLK] getNet]
   set clock *
   if {[lindex $domains 0] ne "*"} {
-    set clock [scan_clock_root $clock_net]
+    set clock [clock_source $clock_net]
   }
   set leaf [scan_driver $clock_net]
   set box [$inst getBBox]
@@ -77,7 +53,7 @@ foreach inst [$block getInsts] {
 
   # Leaf changes along the chains as stitched at placement
   set source [scan_driver [[$inst findITerm SI] getNet]]
-  while {$source ne "" && [string match BUF* [[$source getMaster] getName]]} {
+  while {$source ne "" && [regexp {^(BUF|HB)} [[$source getMaster] getName]]} {
     set source [scan_driver [[$source findITerm A] getNet]]
   }
   if {$source ne "" && [string match SDFH* [[$source getMaster] getName]] &&
@@ -89,10 +65,6 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 # Chains of whole leaves
 # -----------------------------------------------------------------------------
-
-proc first_stage {inst} {
-  return [string match *sync.first_stage* [$inst getName]]
-}
 
 set chains [dict create]
 set leaf_changes_after 0
@@ -139,16 +111,7 @@ foreach {clock first count} $domains {
     }
     incr leaf_changes_after [expr {[dict size $parts] - 1}]
 
-    # A chain must not end on a synchronizer's first stage
-    set end [expr {[llength $order] - 1}]
-    while {$end > 0 && [first_stage [lindex $order $end]]} {
-      incr end -1
-    }
-    if {[first_stage [lindex $order $end]]} {
-      utl::error FLW 916 "Chain [expr {$first + $index}] holds only synchronizer first stages"
-    }
-    set order [concat [lrange $order 0 [expr {$end - 1}]] [lrange $order [expr {$end + 1}] end] [list [lindex $order $end]]]
-    dict set chains [expr {$first + $index}] $order
+    dict set chains [expr {$first + $index}] [chain_end_clear $order [expr {$first + $index}]]
   }
 }
 
@@ -170,7 +133,7 @@ dict for {chain order} $chains {
       set master [[$iterm getInst] getMaster]
       if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
         set head $net
-      } elseif {[string match BUF* [$master getName]] && ![$iterm isOutputSignal]} {
+      } elseif {[regexp {^(BUF|HB)} [$master getName]] && ![$iterm isOutputSignal]} {
         set next [[[$iterm getInst] findITerm Y] getNet]
       }
     }
@@ -185,7 +148,7 @@ dict for {chain order} $chains {
   set tail ""
   set buffer [scan_driver [[$block findBTerm "scan_out\[$chain\]"] getNet]]
   for {set step 0} {$step < 20 && $buffer ne ""} {incr step} {
-    if {![string match BUF* [[$buffer getMaster] getName]]} break
+    if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} break
     set input [$buffer findITerm A]
     set source [scan_driver [$input getNet]]
     if {$source ne "" && [string match SDFH* [[$source getMaster] getName]]} {
@@ -238,7 +201,7 @@ set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
     odb::dbInst_destroy $inst

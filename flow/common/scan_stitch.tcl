@@ -9,38 +9,7 @@
 
 set block [ord::get_db_block]
 
-# SCAN_DOMAINS lists clock port, first chain and chain count for each clock.
-# Without it every scan flip-flop shares chains 0 to SCAN_CHAINS-1.
-if {[info exists ::env(SCAN_DOMAINS)]} {
-  set domains $::env(SCAN_DOMAINS)
-} else {
-  set domains [list * 0 $::env(SCAN_CHAINS)]
-}
-
-# -----------------------------------------------------------------------------
-# Clock of each flip-flop
-# -----------------------------------------------------------------------------
-
-# Before the tree, a clock pin is driven by its port or by a clock gate, or
-# by a buffer that buffer_ports put after the port.
-proc clock_source {net} {
-  foreach port [$net getBTerms] {
-    if {[$port getIoType] eq "INPUT"} {
-      return [$port getName]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    foreach pin {CLK A} {
-      set input [$inst findITerm $pin]
-      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
-        return [clock_source [$input getNet]]
-      }
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] scan_common.tcl]
 
 # -----------------------------------------------------------------------------
 # Scan flip-flops by location
@@ -68,12 +37,6 @@ foreach clock [dict keys $flops_by_clock] {
 # Chain order
 # -----------------------------------------------------------------------------
 
-# A chain must not end on a synchronizer's first stage, whose data input the
-# capture of its chain would otherwise bring straight to scan_out.
-proc first_stage {inst} {
-  return [string match *sync.first_stage* [$inst getName]]
-}
-
 set chains [dict create]
 foreach {clock first count} $domains {
   if {![dict exists $flops_by_clock $clock]} {
@@ -94,15 +57,7 @@ foreach {clock first count} $domains {
     set downward [lsort -integer -decreasing -index 2 [lrange $stripe $middle end]]
     set order [lmap entry [concat $upward $downward] {lindex $entry 0}]
 
-    set end [expr {[llength $order] - 1}]
-    while {$end > 0 && [first_stage [lindex $order $end]]} {
-      incr end -1
-    }
-    if {[first_stage [lindex $order $end]]} {
-      utl::error FLW 914 "Chain [expr {$first + $index}] holds only synchronizer first stages"
-    }
-    set order [concat [lrange $order 0 [expr {$end - 1}]] [lrange $order [expr {$end + 1}] end] [list [lindex $order $end]]]
-    dict set chains [expr {$first + $index}] $order
+    dict set chains [expr {$first + $index}] [chain_end_clear $order [expr {$first + $index}]]
   }
 }
 

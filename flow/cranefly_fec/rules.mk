@@ -90,7 +90,7 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(STAMP) $(TOP_RESULTS)/3_place.stamp $(TOP_FLOW_INPUTS) \
 	  --input $(TOP_RESULTS)/2_floorplan.stamp --input flow/cranefly_fec/place.tcl \
-	  --input flow/common/scan_stitch.tcl --value "$(TOP_DONT_USE)" \
+	  --input flow/common/scan_stitch.tcl --input flow/common/scan_common.tcl --value "$(TOP_DONT_USE)" \
 	  --output $(TOP_PLACED) -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" do-place
 
@@ -98,6 +98,7 @@ top-cts: top-place
 	$(STAMP) $(TOP_RESULTS)/4_cts.stamp $(TOP_FLOW_INPUTS) \
 	  --input $(TOP_RESULTS)/3_place.stamp --input flow/cranefly_fec/clock_prepare.tcl \
 	  --input flow/cranefly_fec/clock.tcl --input flow/common/scan_order.tcl \
+	  --input flow/common/scan_common.tcl \
 	  --input flow/cranefly_fec/hold_margin.tcl --input $(TOP_SDC) \
 	  --value "$(TOP_DONT_USE)" --value '$(TOP_CTS_ARGS)' --value "$(TOP_HOLD_ROUTE_MARGIN)" \
 	  --output $(TOP_RESULTS)/4_cts.odb -- \
