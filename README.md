@@ -181,5 +181,7 @@ Open (each with its figure in signoff/pending):
   about 1,700 repair buffers; running it over the tile rows on M6 with
   repeaters in the channels is proposed and not tried.
 
-The figures above come from commits 8c49d43, 70e2ac7 and c05e769; the later
-commits change records and documents only.
+The figures above come from commits 8c49d43, 70e2ac7 and c05e769. The later
+commits change records and documents, and commit 6ee56fd moves the scan
+scripts' shared rules into one file; in scratch sessions on runs 013 and 014
+it gives the same chains, but no flow has run through it.
