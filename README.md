@@ -64,7 +64,7 @@ from a memory, and the IR and power figures, are estimates.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and table checks, both benches with coverage, mutants, the tile flow to placement with its checks, early sign-off and the project scripts, in parallel lanes sized from the machine's cores (about 13 minutes on 15 cores) |
+| `make ci` | The test command: model and table checks, both benches with coverage, mutants, the tile flow to placement with its checks, early sign-off and the project scripts, in parallel lanes sized from the machine's cores (13 to 16 minutes on 15 cores) |
 | `make vectors` | Regenerates the section table, its ROM and the test vectors from the reference model |
 | `make bench` | Runs both testbenches through the sign-off command |
 | `make tile-views` | Builds the tile to GDS and writes its views (build/check_tile/views) |
@@ -148,8 +148,8 @@ Closed, by runs 013 and 014 unless another run is named:
   its bad case.
 - The hand-off target with its read-back check (tried on run 011's build),
   the integration notes and the register-file report per port.
-- CI in lanes sized from the machine's cores: 22 passed, 13 min 14 s on
-  commit f376ed8 with other runs beside it.
+- CI in lanes sized from the machine's cores: 22 passed, 15 min 56 s on a
+  clean clone of commit 906c4b2, with a sign-off run beside it.
 
 Open (each with its figure in signoff/pending):
 
