@@ -136,6 +136,13 @@ and 51 hold swaps, and slack passed in both modes at all three corners:
    pass setup/func/SS 0.011418 ns (at least 0), u_schedule.index[2]$_SDFFE_PP0P_/QN to u_schedule.entry[2]$_DFF_P_/D
    pass hold/func/FF 0.00098 ns (at least 0), scan_in[67] to u_write_back.lower_fields[3][7]$_DFFE_PP_/SI
 
+A whole sign-off run of run 014b with ``--record`` at commit 906c4b2 then
+gave the verdict below; runs/signoff.csv holds its figures.
+
+.. code-block:: text
+
+   SIGNOFF OPEN cranefly_fec (not signed off): 27 passed; open: clocks, levels
+
 Port skew is the top's last physical miss: the framer's second-stage valid
 flop, which is never gated, arrives 61 ps after the mean at SS. The fix
 that served the first stage's valid flop (hung at the leaves' arrival) needs

@@ -20,7 +20,7 @@ slew, the benches, coverage, mutants and gate-level simulation; its whole
 sign-off run missed setup by 18.8 ps at one endpoint, hold by 3.5 ps at FF,
 and port skew (61 ps against 50 ps at 5 port registers). The ECO of commit
 c05e769 then met setup and hold at every corner on the same routed database
-(run 014b, sign-off of slack, clocks and electrical only). Port skew at the
+(run 014b), whose whole sign-off run printed SIGNOFF OPEN with 27 checks passed. Port skew at the
 framer's second-stage valid flop stays open, and so does the top's `levels`
 check while the tile is OPEN. The RTL is frozen (commit 7efbc26).
 
@@ -162,9 +162,8 @@ Open (each with its figure in signoff/pending):
 - Flat timing: setup -19.8 ps on the decoder path that run 014b then met,
   hold -20.5 ps on a port path whose budget the script counts from a mean
   over the tiles' registers too, and -6.8 ps into a tile.
-- Run 014b was signed off for slack, clocks and electrical only, and `make
-  signoff` has not run from a clean checkout of the current commit; its
-  layouts would be run 014b's. Release 1.0 waits for that run.
+- `make signoff` has not run from a clean checkout of the current commit;
+  its layouts would be run 014b's. Release 1.0 waits for that run.
 - `make handoff` has run only as `handoff-steps` on run 011's build.
 - The ECO's incremental-route step stays off: in each trial the router
   walked the whole die in every pass (about 45 minutes on 4 threads,
