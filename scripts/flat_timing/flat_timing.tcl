@@ -229,11 +229,53 @@ if {[llength $faults]} {
 # Constraints
 # -----------------------------------------------------------------------------
 
+# Sign-off times the top with the tiles as macros, whose registers the mean
+# clock arrival leaves out, so here too the port budgets count from the
+# register nearest the mean over the top's own registers. Over all registers
+# the tiles' earlier clocks moved the reference by 36 ps (runs 013 and 014).
+# The SDC's at_mean_arrival is therefore read as top_mean_arrival.
+proc top_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {[dict size $means] != 1} {
+    fail "clock $clock has no propagated tree at one corner"
+  }
+  set own [dict create]
+  dict for {pin corners} $pins {
+    if {[owner [get_full_name $pin]] eq ""} {
+      dict set own $pin [lindex [dict values $corners] 0]
+    }
+  }
+  if {![dict size $own]} {
+    fail "clock $clock reaches no register of the top"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $own]] / [dict size $own]}]
+  set best ""
+  dict for {pin time} $own {
+    set off [expr {abs($time - $mean)}]
+    if {$best eq "" || $off < $best_off} {
+      set best $pin
+      set best_off $off
+    }
+  }
+  set ::clock_arrival::chosen($name,[get_full_name $best]) $best
+  puts [format "%s: %s mean arrival %.1f ps over %d registers of the top" \
+          $::label $name [sta::time_sta_ui $mean] [dict size $own]]
+  return [list -clock $name -reference_pin $best]
+}
+
 # at_mean_arrival measures the propagated tree only once the tree is declared
 # built, so the ports' budgets start from the registers' mean clock arrival.
 set ::clock_tree_built 1
 foreach file $constraints {
-  read_sdc $file
+  set input [open $file]
+  set text [read $input]
+  close $input
+  set rewritten [regsub -all {\mat_mean_arrival\M} $text top_mean_arrival]
+  set output [file tempfile copy /tmp/flat_timing.sdc]
+  puts -nonewline $output $rewritten
+  close $output
+  read_sdc $copy
+  file delete $copy
 }
 set_propagated_clock [all_clocks]
 
