@@ -260,6 +260,133 @@ foreach entry $stray_registers {
 global_connect
 estimate_parasitics -placement
 
+# -----------------------------------------------------------------------------
+# Port registers on late leaves
+# -----------------------------------------------------------------------------
+
+# Port registers must stand within 50 ps of the clock's mean arrival. The
+# builder fed the leaf of the framer's second-stage valid and three of the
+# output streamer's beat registers from a branch buffer 118 um away, 61 ps
+# late at SS on the routed top (run 014b), and that leaf was 110 ps late on
+# this estimate. A leaf with a port register more than 30 ps late at the
+# slow corner is therefore fed from the nearest tree net early enough to
+# make up the difference, through buffers beside the leaf's own if that
+# makes it early. The arrivals are those of the constraints' mean, midway
+# between early and late.
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {clk hclk scan_en} || [string match scan_in* $name]} continue
+    lappend inputs $port
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set registers [dict create]
+  foreach path_end [find_timing_paths -from $inputs -path_delay min \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    set cell [get_cells -of_objects [get_property $path_end endpoint]]
+    dict set registers [get_full_name $cell] $cell
+  }
+  foreach path_end [find_timing_paths -to $outputs -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_property $path_end startpoint]
+    if {![get_property $start is_port]} {
+      set cell [get_cells -of_objects $start]
+      dict set registers [get_full_name $cell] $cell
+    }
+  }
+  return $registers
+}
+
+# Latency of each register's clock pin at the slow corner, and their mean, in ps
+proc slow_latencies {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set latencies [dict create]
+  dict for {pin corners} $pins {
+    dict set latencies [get_full_name $pin] [sta::time_sta_ui [dict get $corners slow]]
+  }
+  return [list $latencies [sta::time_sta_ui [dict get $means slow]]]
+}
+
+set port_limit 30
+lassign [slow_latencies clk] latencies mean
+set late_leaves [dict create]
+dict for {register cell} [port_registers] {
+  if {![dict exists $latencies $register/CLK]} continue
+  set late [expr {[dict get $latencies $register/CLK] - $mean}]
+  if {$late <= $port_limit} continue
+  set iterm [[sta::sta_to_db_inst $cell] findITerm CLK]
+  set leaf [$iterm getNet]
+  set driver [driver_iterm $leaf]
+  if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    utl::warn FLW 936 "$register is [format %.1f $late] ps late on [$leaf getName], which no buffer drives"
+    continue
+  }
+  if {![dict exists $late_leaves [$leaf getName]] || [dict get $late_leaves [$leaf getName] late] < $late} {
+    dict set late_leaves [$leaf getName] [dict create late $late register $register]
+  }
+}
+
+set port_net [[$block findBTerm clk] getNet]
+set moved 0
+dict for {leaf_name entry} $late_leaves {
+  set register [dict get $entry register]
+  set late [dict get $entry late]
+  set leaf_buffer [[driver_iterm [$block findNet $leaf_name]] getInst]
+  set input [$leaf_buffer findITerm A]
+  set old_feed [$input getNet]
+  set need [expr {[get_property [get_pins [$leaf_buffer getName]/A] arrival_max_rise] - $late}]
+  lassign [$leaf_buffer getLocation] leaf_x leaf_y
+
+  set best ""
+  foreach net [tree_nets $port_net] {
+    if {$net eq $old_feed || [$net getName] eq $leaf_name} continue
+    if {[string match clkbuf_* [$net getName]]} continue
+    set driver [driver_iterm $net]
+    if {$driver eq ""} continue
+    set feeds_block 0
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal] && [[[$sink getInst] getMaster] isBlock]} { set feeds_block 1 }
+    }
+    if {$feeds_block} continue
+    set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+    if {$arrival > $need} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $leaf_x) + abs($driver_y - $leaf_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 937 "No tree net is early enough to feed $leaf_name, [format %.1f $late] ps late at $register"
+    continue
+  }
+
+  $input disconnect
+  $input connect $best
+  set feed $best
+  set stages 0
+  while 1 {
+    estimate_parasitics -placement
+    lassign [slow_latencies clk] latencies mean
+    set now [expr {[dict get $latencies $register/CLK] - $mean}]
+    if {$now >= -15 || $stages == 8} break
+    set buffer [sink_buffer clkbuf_port_${moved}_$stages $feed $input]
+    set feed [[$buffer findITerm Y] getNet]
+    incr stages
+  }
+  incr moved
+  utl::info FLW 938 "$leaf_name, [format %.1f $late] ps late at $register, now fed from [$best getName] [ord::dbu_to_microns $best_distance] um away through $stages buffers, [format %+.1f $now] ps"
+}
+global_connect
+estimate_parasitics -placement
+
 source $::env(PROJECT_ROOT)/flow/common/scan_order.tcl
 estimate_parasitics -placement
 
