@@ -497,8 +497,15 @@ with the registers around it and no leaf carries a memory's 25 fF. A clock
 gate that lies more than 60 um from its driver gets a buffer halfway
 between them. A register that far away is hung on the nearest net of its
 clock's ungated tree through as many buffers beside it as bring its arrival
-at SS within 15 ps of the mean of the clock's registers. hclk enters on the
-north edge beside the AHB registers. Port delays count from the mean clock
+at SS within 15 ps of the mean of the clock's registers. Once the
+constraints are read again, every leaf that clocks a port register more
+than 30 ps later than the mean at SS is fed from the nearest net of the
+tree that is early enough, through buffers beside the leaf's own buffer
+where that makes it early. Run 014's tree fed the leaves of the framer's
+second-stage valid flop and three of the output streamer's beat registers
+from a branch buffer 118 um away, and on the routed top they stood 61 ps
+after the mean against the 50 ps that port registers are allowed. hclk
+enters on the north edge beside the AHB registers. Port delays count from the mean clock
 arrival at the registers, so the constraints are read again once the tree is
 built and before timing repair.
 
