@@ -51,7 +51,8 @@ A core reset clears the following, and leaves the fabric domain running:
 * the frame in decoding, the feeders, the tiles, the write-back, the decision
   packer, the syndrome check and the decision stream (``dec_valid`` falls and
   a frame that was leaving is cut off without ``dec_last``);
-* the status counters of section 5 (they restart from zero);
+* the status counters of section 5 (they restart from zero, and the fabric
+  copies show the old values until the first snapshot after the reset);
 * the core copy of ITERATIONS, which returns to 4 and is then overwritten by
   the value of the CONTROL register through the crossing of section 5.3.
 
@@ -280,7 +281,12 @@ value written, at once.
 
 The status registers are a snapshot of the core's counters, copied to the
 fabric domain as one set, so they always agree with each other.
-A snapshot is at most 64 clk cycles old when it is read.
+Outside a core reset, a snapshot is at most 64 clk cycles old when it is
+read. During a core reset the status registers keep the last snapshot taken
+before it. The first snapshot after the reset arrives within 34 clk cycles
+plus three hclk cycles after ``rst_n`` rises, which is 50 clk cycles for an
+hclk period of up to 5.3 ns. Until then, a snapshot that is read is at most
+62 clk cycles older than the reset is long.
 
 5.3 Clock-domain crossings
 --------------------------

@@ -401,8 +401,17 @@ loads new data. A core reset restarts the transfers from the fabric side's
 value, so the core never keeps a stale count. After its own reset a sender
 waits before its first load (3 hclk cycles on the fabric side, 31 clk cycles
 on the core side), so that a request cut short by the reset has been seen or
-dropped by the receiver before the data register changes. The receiver-reset
-cases rely on the fixed ratio of 4 between clk and hclk.
+dropped by the receiver before the data register changes.
+
+A reset of the receiving side alone is not covered by that wait, and the
+frozen RTL breaks the data-register rule there. The receiver's acknowledge
+returns to zero, so it can take a request that its sender has already
+counted as answered while the sender loads new data. A core reset of 3 to
+10 cycles can let the core take ITERATIONS 0.05 to 1.95 ns after the fabric
+reloads it, and a fabric reset of one hclk cycle just after an acknowledge
+leaves the core reloading its snapshot in every hclk cycle just before the
+fabric copies it, until the next core reset. Both happen at hclk periods of
+3.7, 4.0 and 4.3 ns (``make check-crossing-reset``) and need an RTL change.
 
 4.6 Framer pipeline
 -------------------

@@ -23,7 +23,7 @@ RESET_X = $(PYTHON) scripts/reset_xsim/run.py --work $(SCRIPTS_WORK)/reset_xsim
 
 CI_TARGETS += check-reset-x check-reset-x-bad check-vt-tile check-vt-bad \
               check-regfile check-regfile-bad check-utilization check-utilization-bad \
-              check-channels-bad
+              check-channels-bad check-crossing-reset-bad
 
 .PHONY: check-reset-x check-reset-x-netlist check-reset-x-bad
 .PHONY: check-vt check-vt-tile check-vt-top check-vt-bad
@@ -144,6 +144,7 @@ check-channels-bad: | $(SCRIPTS_WORK)
 
 -include scripts/scan_shift/rules.mk
 -include scripts/flat_timing/rules.mk
+-include scripts/crossing_reset/rules.mk
 
 # -----------------------------------------------------------------------------
 # Final layouts, for make signoff
@@ -156,7 +157,8 @@ FINAL_TOP_DB     := $(SCRIPTS_TOP)/6_final.odb
 SIGNOFF_SCRIPTS := check-reset-x check-reset-x-final check-vt-final check-regfile-final \
                    check-utilization-final check-channels-final \
                    check-scan-shift-tile check-scan-shift-top check-scan-shift-bad \
-                   check-flat-timing check-flat-timing-bad
+                   check-flat-timing check-flat-timing-bad \
+                   check-crossing-reset check-crossing-reset-bad
 
 .PHONY: check-reset-x-final check-vt-final check-regfile-final check-utilization-final check-channels-final
 

@@ -1,0 +1,49 @@
+# =============================================================================
+# rules.mk : resets against the clock crossings in a unit bench
+# =============================================================================
+
+CROSSING_WORK    := $(BUILD)/scripts/crossing_reset
+CROSSING_TIMEOUT ?= 120
+CROSSING_KIT     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CROSSING_BENCH   := rtl/top/cranefly_pkg.sv tb/crossing_reset_tb.sv rtl/common/sync_bit.sv \
+                    rtl/common/clock_gate.sv $(CROSSING_KIT)
+CROSSING_RTL     := rtl/top/control_crossing.sv rtl/top/status_crossing.sv
+CROSSING_BAD     := tests/cases/crossing_reset_control_bad.sv tests/cases/crossing_reset_status_bad.sv
+
+# The kit's cell models print notes on their specify paths, so the compiler's
+# output goes to a log that is shown only when the build fails.
+crossing_build = iverilog -g2012 -s crossing_reset_tb -o $(CROSSING_WORK)/$(1).vvp $(CROSSING_BENCH) $(2) \
+                   > $(CROSSING_WORK)/$(1)_compile.log 2>&1 || { cat $(CROSSING_WORK)/$(1)_compile.log; exit 1; }
+crossing_run   = timeout $(CROSSING_TIMEOUT) vvp -n $(CROSSING_WORK)/$(1).vvp $(2) | tee $(CROSSING_WORK)/$(1).log
+crossing_last  = grep "^CROSSING " $(CROSSING_WORK)/$(1).log | tail -n 1
+
+.PHONY: check-crossing-reset check-crossing-reset-bad
+
+$(CROSSING_WORK):
+	mkdir -p $@
+
+# -----------------------------------------------------------------------------
+# Core and fabric resets swept over the traffic of both crossings
+# -----------------------------------------------------------------------------
+
+check-crossing-reset: | $(CROSSING_WORK)
+	$(call crossing_build,rtl,$(CROSSING_RTL))
+	$(call crossing_run,rtl)
+	$(call crossing_last,rtl) | grep -q "^CROSSING PASS"
+
+# -----------------------------------------------------------------------------
+# Bad case
+# -----------------------------------------------------------------------------
+
+# Both receivers take the request without a synchronizer, so every transfer
+# breaks the rule, from the first one before the swept reset. Then the first
+# snapshot after a core reset, held to 40 clk cycles in place of 50.
+check-crossing-reset-bad: | $(CROSSING_WORK)
+	$(call crossing_build,bad,$(CROSSING_BAD))
+	$(call crossing_run,bad,+part=fabric_reset)
+	grep -q "^CROSSING FAIL .*: control crossing takes before the swept reset" $(CROSSING_WORK)/bad.log
+	grep -q "^CROSSING FAIL .*: status crossing takes before the swept reset" $(CROSSING_WORK)/bad.log
+	$(call crossing_last,bad) | grep -Eq "^CROSSING FAIL ([0-9]+) of \1 cases"
+	$(call crossing_build,bound,$(CROSSING_RTL))
+	$(call crossing_run,bound,+part=core_reset +after_reset_limit=40)
+	grep -q "^CROSSING FAIL .*: first new snapshot .* after rst_n rises, limit 40.0" $(CROSSING_WORK)/bound.log

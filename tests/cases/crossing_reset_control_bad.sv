@@ -1,0 +1,86 @@
+// =============================================================================
+// crossing_reset_control_bad.sv : control crossing without its request synchronizer
+// =============================================================================
+
+module control_crossing
+    import cranefly_pkg::*;
+(
+    // Fabric side
+    input  logic       hclk,
+    input  logic       hresetn,
+    input  logic [3:0] fabric_iterations,
+
+    // Core side
+    input  logic       clk,
+    input  logic       reset_n,
+    output logic [3:0] core_iterations
+);
+
+    logic       request;
+    logic       request_synced;
+    logic       acknowledge;
+    logic       acknowledge_synced;
+    logic [3:0] hold;
+
+    // -------------------------------------------------------------------------
+    // Fabric side
+    // -------------------------------------------------------------------------
+
+    // After a fabric reset the first load waits three cycles, so that the core
+    // has answered any request toggle that the reset cut short before the
+    // hold register may change.
+    logic [1:0] settle;
+    logic       settled;
+    logic       send;
+
+    assign settled = settle == 2'd3;
+    assign send    = settled & (request == acknowledge_synced);
+
+    always_ff @(posedge hclk) begin
+        if (!hresetn) begin
+            settle  <= 2'd0;
+            request <= 1'b0;
+        end else begin
+            if (!settled) begin
+                settle <= settle + 2'd1;
+            end
+            if (send) begin
+                request <= !request;
+            end
+        end
+    end
+
+    always_ff @(posedge hclk) begin
+        if (send) begin
+            hold <= fabric_iterations;
+        end
+    end
+
+    sync_bit u_acknowledge_sync (
+        .clk      (hclk),
+        .async_in (acknowledge),
+        .sync_out (acknowledge_synced)
+    );
+
+    // -------------------------------------------------------------------------
+    // Core side
+    // -------------------------------------------------------------------------
+
+    logic take;
+
+    // Bad case: the request is taken at the first clk edge after it toggles,
+    // just after the hold register has changed
+    assign request_synced = request;
+    assign take           = request_synced != acknowledge;
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            acknowledge     <= 1'b0;
+            core_iterations <= ITERATIONS_RESET;
+        end else if (take) begin
+            acknowledge     <= !acknowledge;
+            core_iterations <= hold;
+        end
+    end
+
+endmodule
