@@ -46,6 +46,7 @@ vectors-check:
 include flow/check_tile/rules.mk
 -include flow/cranefly_fec/rules.mk
 include scripts/rules.mk
+include eco/rules.mk
 include flow/handoff.mk
 
 # -----------------------------------------------------------------------------
@@ -104,7 +105,8 @@ CI_FLOW    := tile-place tile-check-flow tile-check-flow-bad tile-check-floorpla
 CI_PLACED  := tile-early
 CI_READERS := check-vt-tile check-regfile check-utilization
 CI_BENCH   := tile-bench top-bench tile-mutants check-reset-x check-reset-x-bad \
-              check-vt-bad check-regfile-bad check-utilization-bad check-channels-bad $(CI_READERS)
+              check-vt-bad check-regfile-bad check-utilization-bad check-channels-bad \
+              check-crossing-reset-bad check-crossing-reset-eco $(CI_READERS)
 CI_MUTANTS := top-mutants
 CI_LAST     = $(filter-out $(CI_FIRST) $(CI_FLOW) $(CI_PLACED) $(CI_BENCH) $(CI_MUTANTS),$(CI_TARGETS))
 

@@ -412,6 +412,11 @@ reloads it, and a fabric reset of one hclk cycle just after an acknowledge
 leaves the core reloading its snapshot in every hclk cycle just before the
 fabric copies it, until the next core reset. Both happen at hclk periods of
 3.7, 4.0 and 4.3 ns (``make check-crossing-reset``) and need an RTL change.
+The change in ``eco/crossing_reset.patch`` lets each receiver's acknowledge
+follow its synchronized request while it is in reset, so that it never
+takes a request that was already answered. On a patched copy of the RTL the
+same sweep passes in all 8,760 cases (``make check-crossing-reset-eco``).
+It has not been made on the routed database.
 
 4.6 Framer pipeline
 -------------------
