@@ -512,8 +512,10 @@ gate that lies more than 60 um from its driver gets a buffer halfway
 between them. A register that far away is hung on the nearest net of its
 clock's ungated tree through as many buffers beside it as bring its arrival
 at SS within 15 ps of the mean of the clock's registers. Once the
-constraints are read again, every leaf that clocks a port register more
-than 30 ps later than the mean at SS is fed from the nearest net of the
+constraints are read again, every leaf that clocks a port register (the
+first and last flip-flop of each scan chain among them, since the
+functional mode times the scan ports too) more than 30 ps later than the
+mean at SS is fed from the nearest net of the
 tree that is early enough, through buffers beside the leaf's own buffer
 where that makes it early. Run 014's tree fed the leaves of the framer's
 second-stage valid flop and three of the output streamer's beat registers
@@ -527,7 +529,11 @@ The top's register sinks are clustered by six within 30 um, which gives the
 register tree 70 leaves under an H-tree of three levels. With the builder's
 own clusters of ten within 50 um, each first-level buffer drove a dozen
 leaves over about 100 um, and once routed the leaves of one branch arrived
-up to 52 ps apart.
+up to 52 ps apart. The builder places each branch buffer on the grid of its
+H-tree. At the east end of the spine that left one buffer 95 um west of the
+13 leaf buffers that it drives, whose leaves then arrived last on the die,
+so a branch buffer that drives four buffers or more and lies more than
+40 um from their centroid is moved to it.
 
 In shift mode, ``scan_en`` is driven against clk alone and reaches the
 fabric chain as a crossing timed inside hclk's 10 ns cycle.

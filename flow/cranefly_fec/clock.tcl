@@ -84,6 +84,58 @@ proc sink_buffer {name feed iterm {point {}}} {
 }
 
 set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Branch buffers off their sinks
+# -----------------------------------------------------------------------------
+
+# The builder places each branch buffer of its H-tree on the tree's grid,
+# not among the buffers that it drives. At the east end of the spine one
+# branch buffer stood 95 um west of its 13 leaf buffers, whose wire of up to
+# 124 um made them the latest leaves of the die, and routed around the buffers
+# that the rule for late leaves below then added, it broke the slew limit at
+# two leaves (run 015). A branch buffer that drives four buffers or more,
+# and nothing else, and lies more than 40 um from their centroid is moved to
+# it, so that its one input wire is long and its many outputs are short. The
+# two-way branches above them are left where the builder balanced them.
+set branch_limit [ord::microns_to_dbu 40]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 4} continue
+  if {![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+  set buffers_only 1
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    if {![regexp {^BUF} [[[$sink getInst] getMaster] getName]]} {
+      set buffers_only 0
+      break
+    }
+    lassign [[$sink getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {!$buffers_only} continue
+  set centroid_x [expr {$sum_x / [llength $sinks]}]
+  set centroid_y [expr {$sum_y / [llength $sinks]}]
+  set branch [$driver getInst]
+  lassign [$branch getLocation] x y
+  set offset [expr {abs($centroid_x - $x) + abs($centroid_y - $y)}]
+  if {$offset <= $branch_limit} continue
+  $branch setLocation $centroid_x $centroid_y
+  $branch setPlacementStatus PLACED
+  utl::info FLW 939 "[$branch getName] moves [ord::dbu_to_microns $offset] um to the centroid of the [llength $sinks] buffers on [$net getName]"
+}
+
 set memory 0
 foreach entry $::memory_clock_pins {
   lassign $entry iterm net_name
@@ -273,19 +325,17 @@ estimate_parasitics -placement
 # make up the difference, through buffers beside the leaf's own if that
 # makes it early. The arrivals are those of the constraints' mean, midway
 # between early and late.
+# The scan ports count too, because the functional mode times them on
+# their chain's clock like the streams, and each chain's first and last
+# flip-flop is a port register there.
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs] {
-    set name [get_full_name $port]
-    if {$name in {clk hclk scan_en} || [string match scan_in* $name]} continue
-    lappend inputs $port
-  }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {![string match scan_out* [get_full_name $port]]} {
-      lappend outputs $port
+    if {[get_full_name $port] ni {clk hclk scan_en}} {
+      lappend inputs $port
     }
   }
+  set outputs [all_outputs]
   set registers [dict create]
   foreach path_end [find_timing_paths -from $inputs -path_delay min \
                       -group_path_count 100000 -endpoint_path_count 1] {
