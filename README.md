@@ -72,6 +72,8 @@ from a memory, and the IR and power figures, are estimates.
 | `make handoff` | Builds both levels' views and writes the checked hand-off sets with their manifests (build/handoff) |
 | `make regfile-report` | Writes the register files' area share and slack per port of a final tile (build/reports/regfile.rst) |
 | `make top-picture` | Draws the routed top with each tile's cells (build/cranefly_fec/cranefly_fec_routed.png) |
+| `make check-crossing-reset` | Sweeps each receiver reset of both clock crossings over their traffic in a unit bench at three hclk periods and ten phases; it fails on the frozen RTL (listed in signoff/pending) |
+| `make check-crossing-reset-eco` | Applies eco/crossing_reset.patch to a copy of the RTL and runs the same sweep on it |
 | `make signoff` | Rebuilds every level from its sources, runs the sign-off command on the tile (beside the top's flow) and then on the top (beside the top's views and the project's scripts on the final layouts), and counts the verdicts |
 
 `make handoff` writes into build/handoff/check_tile/ and
@@ -101,11 +103,12 @@ Stages rerun when the content of their inputs changes.
 | doc/ | Specification, interface, design review table, integration notes |
 | rtl/ | SystemVerilog: tile, top, wrappers, memory models |
 | model/ | Reference model, section table generator and check, vector writer |
-| tb/ | Tile and top testbenches |
+| tb/ | Tile and top testbenches, and the crossing reset bench |
 | tests/cases/ | Vectors and bad inputs written by the project |
 | constraints/ | SDC by level and mode |
 | flow/ | Tcl and make rules for each level |
 | scripts/ | The project's own checks of what the sign-off command does not measure |
+| eco/ | RTL changes proposed as ECOs, with the make rules that try them on a copy |
 | signoff/ | Sign-off configurations, locked limits, open items |
 | runs/ | Run table and records |
 
