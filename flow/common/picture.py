@@ -66,9 +66,10 @@ if block_spec:
         block_boxes.setdefault(module, []).append(instance.dbbox())
     for module in sorted(block_boxes):
         layers[module] = picture.layer(len(layers) + 1, 0, module)
-    # The reader knows the block only as an empty abstract, so a mirrored
-    # instance is turned about its DEF location; the transform is built
-    # again so that the block's die lands with its lower left there.
+    # A mirrored instance is turned about its DEF location, and the transform
+    # is built again so that the block's die lands with its lower left
+    # there. That location is the placed box's corner where the reader has
+    # the block's abstract, and the bare displacement where it has none.
     with open(block_def) as text:
         header = text.read(4096)
     per_micron = float(re.search(r"UNITS DISTANCE MICRONS\s+(\d+)", header).group(1))
@@ -79,6 +80,8 @@ if block_spec:
             continue
         turn = pya.DCplxTrans(1.0, instance.dcplx_trans.angle, instance.dcplx_trans.is_mirror(), 0.0, 0.0)
         location = instance.dcplx_trans.disp
+        if not instance.cell.dbbox().empty():
+            location = pya.DVector(instance.dbbox().p1)
         placement = pya.DCplxTrans(location - (turn * die_box).p1) * turn
         for module, boxes in block_boxes.items():
             for box in boxes:
