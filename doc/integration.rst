@@ -408,8 +408,8 @@ The following stay with the chip:
 
 The slice is not signed off. Both die area goals are met (section 2.1).
 Run 016's whole sign-off run ended in SIGNOFF FAIL with 27 checks passed,
-because ``slack`` failed on one hold path at FF that ``signoff/pending``
-does not list, and ``levels`` was open. The items below are open, or were
+because ``slack`` failed on one hold path at FF, which ``signoff/pending``
+now lists, and ``levels`` was open. The items below are open, or were
 open in run 014.
 
 =============================  ==============================================================

@@ -36,4 +36,6 @@ Run    Level         Stage reached               Commit      WNS     TNS     Hol
 014    cranefly_fec  GDS and sign-off            70e2ac7     -18.8   -18.8   -3.5   0         0      2,832     014_top_closure_margins.rst
 014b   cranefly_fec  ECO and sign-off            c05e769     +11.4   0       +1.0   0         0      2,832     014_top_closure_margins.rst
 015    cranefly_fec  GDS, partial sign-off       c0a8158     +8.9    0       -9.2   0         0      --        015_top_late_leaves.rst
+016    check_tile    GDS and sign-off            c0a8158     +78.7   0       +12.5  0         0      2,171     016_clean_make_signoff.rst
+016    cranefly_fec  GDS and sign-off            d899f23     +19.1   0       -3.4   0         0      2,839     016_clean_make_signoff.rst
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  ==========================================
