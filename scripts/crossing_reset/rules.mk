@@ -8,7 +8,8 @@ CROSSING_KIT     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ
 CROSSING_BENCH   := rtl/top/cranefly_pkg.sv tb/crossing_reset_tb.sv rtl/common/sync_bit.sv \
                     rtl/common/clock_gate.sv $(CROSSING_KIT)
 CROSSING_RTL     := rtl/top/control_crossing.sv rtl/top/status_crossing.sv
-CROSSING_BAD     := tests/cases/crossing_reset_control_bad.sv tests/cases/crossing_reset_status_bad.sv
+CROSSING_BAD_RTL := $(CROSSING_WORK)/bad/rtl/top
+CROSSING_BAD     := $(CROSSING_BAD_RTL)/control_crossing.sv $(CROSSING_BAD_RTL)/status_crossing.sv
 
 # The kit's cell models print notes on their specify paths, so the compiler's
 # output goes to a log that is shown only when the build fails.
@@ -35,10 +36,15 @@ check-crossing-reset: | $(CROSSING_WORK)
 # Bad case
 # -----------------------------------------------------------------------------
 
-# Both receivers take the request without a synchronizer, so every transfer
+# A copy of both crossings whose receivers take the request without a
+# synchronizer (tests/cases/crossing_reset_bad.patch), so every transfer
 # breaks the rule, from the first one before the swept reset. Then the first
 # snapshot after a core reset, held to 40 clk cycles in place of 50.
 check-crossing-reset-bad: | $(CROSSING_WORK)
+	rm -rf $(CROSSING_WORK)/bad
+	mkdir -p $(CROSSING_BAD_RTL)
+	cp $(CROSSING_RTL) $(CROSSING_BAD_RTL)
+	patch -p1 -d $(CROSSING_WORK)/bad --no-backup-if-mismatch < tests/cases/crossing_reset_bad.patch
 	$(call crossing_build,bad,$(CROSSING_BAD))
 	$(call crossing_run,bad,+part=fabric_reset)
 	grep -q "^CROSSING FAIL .*: control crossing takes before the swept reset" $(CROSSING_WORK)/bad.log
