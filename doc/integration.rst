@@ -429,5 +429,6 @@ from 98 ps to 31.2 ps and setup at SS, met by 1.5 ps in run 011, is met by
 19.1 ps. Flat timing takes its port budgets from the mean over the top's own
 registers, as sign-off does, and finds the same hold miss. Paths out of the
 tiles, 3.7 ps short in run 011, have 7.2 ps of hold margin. DRC ran on 140
-of the slice's 700 windows (run 016). ``make handoff`` has not run, and the
-slice has not been checked with real memories.
+of the slice's 700 windows (run 016). ``make handoff`` built and checked
+both sets from run 016's build, and the slice has not been checked with
+real memories.

@@ -109,3 +109,20 @@ runs/images/016_cranefly_fec_routed.png.
 DRC ran on the sign-off command's sample of windows. The tile's GDS was
 not checked again, since it is run 013's. ``make handoff`` ran after the
 sign-off on the same build (section 5).
+
+5 Hand-off
+==========
+
+``make handoff`` then ran in the same clone, brought to commit e9a17e8 (a
+change of records alone), in 5 min 29 s. Every stage and view was kept by
+its stamp, and both sets were collected and checked:
+
+.. code-block:: text
+
+   PASS handoff check_tile: 11 files in build/handoff/check_tile
+   PASS handoff cranefly_fec: 11 files in build/handoff/cranefly_fec
+   checked    cranefly_fec places 8 check_tile, whose cell and the 94 cells below it match check_tile.gds (cranefly_fec.gds)
+   checked    netlist, LEF and Liberty read back in openroad and sta at SS, TT, FF, 1327 port bits alike
+
+The manifests note that the Liberty views declare VDD and VSS as plain
+input pins, not as supply pins, and that the memories are empty cells.
