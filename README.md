@@ -146,8 +146,8 @@ Closed, by run 016 unless another run is named:
   register files, utilization and channels pass, each failing on its bad
   case. Flat timing now counts its port budgets from the mean over the
   top's own registers, as sign-off does, and agrees with sign-off.
-- CI in lanes sized from the machine's cores: 24 passed, 18 min 30 s on a
-  clean clone of commit 4ee58ab, with the flow running beside it.
+- CI in lanes sized from the machine's cores: 24 passed, 12 min 52 s on a
+  clean clone of commit d4f98e1.
 
 Open (each with its figure in signoff/pending):
 
