@@ -538,6 +538,17 @@ so a branch buffer that drives four buffers or more and lies more than
 In shift mode, ``scan_en`` is driven against clk alone and reaches the
 fabric chain as a crossing timed inside hclk's 10 ns cycle.
 
+Hold is repaired before routing to 5 ps past the clocks' 8 ps of
+uncertainty, and three classes of register are held to 10 ps more. Those
+that capture the tiles' outputs keep it in every repair, since flat timing
+reads their paths up to 9 ps shorter than the tile's timing view does.
+Those fed by no port, and those fed by a port through a net longer than
+50 um (half-perimeter of its pins), keep it until routing, since the
+extracted wires read such paths up to 12.5 ps (run 009) and 8 ps (run 016,
+``scan_in[67]`` through a 179 um net) shorter than the global route's
+estimate. The other port paths have short wires and keep 5 ps: a flat 15 ps
+put 4,324 hold buffers on the 513 framer inputs.
+
 Timing that routing leaves short is repaired on the routed database by an
 ECO in two steps. The first only exchanges threshold flavours of the same
 footprint, so no wire changes. Cells on setup misses and drivers of pins

@@ -11,6 +11,11 @@
 #   every other register fed by no port, before routing only (HOLD_ROUTE_MARGIN
 #   set), since the extracted wires read such paths up to 12.5 ps worse than
 #   the global route's estimate (run 009)
+#   registers fed by a port through a net longer than 50 um (half-perimeter
+#   of its pins), before routing only, since such a wire is not short: run
+#   016's one hold miss (-3.4 ps at FF) was scan_in[67] through a 179 um net
+#   that the estimate read 8 ps faster than extraction, and of the 740
+#   port-fed endpoints 174 have such a net, the rest none over 50 um
 set block [ord::get_db_block]
 
 # A stage's SDC carries the margins of the stage before it, so every
@@ -45,6 +50,27 @@ foreach path_end [find_timing_paths -from $tile_outputs -path_delay min \
 set_clock_uncertainty -hold 18 [dict values $tile_capture]
 utl::info FLW 948 "[dict size $tile_capture] registers that capture tile outputs get 18 ps of hold uncertainty"
 
+# Half-perimeter of a net's pins in um, by its timer name
+proc hold_margin_net_span {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 951 "hold margin: net $name is not in the database"
+  }
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} { return 0 }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) \
+                  / [$block getDbUnitsPerMicron]}]
+}
+
 if {[info exists ::env(HOLD_ROUTE_MARGIN)]} {
   # scan_en reaches every flip-flop, but only under its multicycle path
   set port_capture [dict create]
@@ -54,20 +80,30 @@ if {[info exists ::env(HOLD_ROUTE_MARGIN)]} {
       lappend inputs $port
     }
   }
+  set long_wire 50
+  set long_ports [dict create]
   foreach path_end [find_timing_paths -from $inputs -path_delay min \
                       -group_path_count 100000 -endpoint_path_count 1] {
     set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]/CLK]
-    if {$clock_pin ne ""} {
-      dict set port_capture [get_full_name $clock_pin] 1
+    if {$clock_pin eq ""} continue
+    set name [get_full_name $clock_pin]
+    dict set port_capture $name 1
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+      if {[hold_margin_net_span [get_full_name [get_nets -of_objects $pin]]] > $long_wire} {
+        dict set long_ports $name $clock_pin
+        break
+      }
     }
   }
 
-  set internal {}
+  set route_margin {}
   dict for {name pin} $registers {
-    if {[dict exists $port_capture $name] || [dict exists $tile_capture $name]} continue
-    lappend internal $pin
+    if {[dict exists $tile_capture $name]} continue
+    if {[dict exists $port_capture $name] && ![dict exists $long_ports $name]} continue
+    lappend route_margin $pin
   }
   set uncertainty [expr {8 + $::env(HOLD_ROUTE_MARGIN)}]
-  set_clock_uncertainty -hold $uncertainty $internal
-  utl::info FLW 950 "[llength $internal] registers fed by no port get $uncertainty ps of hold uncertainty until routing, [dict size $port_capture] fed by ports keep 8 ps"
+  set_clock_uncertainty -hold $uncertainty $route_margin
+  utl::info FLW 950 "[llength $route_margin] registers get $uncertainty ps of hold uncertainty until routing: [dict size $long_ports] of [dict size $port_capture] fed by ports over a net longer than $long_wire um, and all fed by no port; the other port-fed registers keep 8 ps"
 }

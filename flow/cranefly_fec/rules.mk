@@ -44,8 +44,8 @@ TOP_CTS_ARGS  := -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_AS
                  -sink_clustering_size 6 -sink_clustering_max_diameter 30
 
 # Hold margin in ps, over HOLD_SLACK_MARGIN, for register paths fed by no
-# port, in the repair after the tree and at global route only
-# (flow/cranefly_fec/hold_margin.tcl)
+# port and for port paths through a net longer than 50 um, in the repair
+# after the tree and at global route only (flow/cranefly_fec/hold_margin.tcl)
 TOP_HOLD_ROUTE_MARGIN := 10
 
 # ECO on the routed database, in the density-fill step (which on this
