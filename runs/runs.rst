@@ -38,4 +38,6 @@ Run    Level         Stage reached               Commit      WNS     TNS     Hol
 015    cranefly_fec  GDS, partial sign-off       c0a8158     +8.9    0       -9.2   0         0      --        015_top_late_leaves.rst
 016    check_tile    GDS and sign-off            c0a8158     +78.7   0       +12.5  0         0      2,171     016_clean_make_signoff.rst
 016    cranefly_fec  GDS and sign-off            d899f23     +19.1   0       -3.4   0         0      2,839     016_clean_make_signoff.rst
+017    check_tile    GDS and sign-off            141c289     +78.7   0       +12.5  0         0      2,171     017_clean_make_signoff.rst
+017    cranefly_fec  GDS and sign-off            abecf6b     +8.4    0       +5.1   0         0      2,826     017_clean_make_signoff.rst
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  ==========================================
