@@ -17,16 +17,14 @@ reset behaviour are defined in the interface document and its limits in the
 specification, section 8.
 
 Every figure below names the run that made it. Run 013 built the tile at
-52% utilization (runs/013_tile_at_52_percent.rst). Run 016 is a clean build
-of both levels at commit d899f23 (runs/016_clean_make_signoff.rst). Its
-tile came out with run 013's final database and views, so the tile's
-figures keep run 013's name. Its top differs from run 014's
-(runs/014_top_closure_margins.rst) only in the clock tree, where the branch
-buffer that run 015 found 95 um from its leaves
-(runs/015_top_late_leaves.rst) is moved to their centroid, and therefore in
-its routing, its ECO and every timing figure. Figures marked as measured
-were read from the final databases, views and sign-off reports of runs 013
-and 016 for these notes. Any figure on a path to or from a memory is an
+52% utilization (runs/013_tile_at_52_percent.rst). Run 017 is the clean
+build of release 1.0 (runs/017_clean_make_signoff.rst, doc/release.rst).
+Its tile came out with run 013's final database and views, so the tile's
+figures keep run 013's name. Its top has run 016's floorplan, placement,
+clock tree and LEF abstract, and differs from it in the hold buffers added
+before routing, and therefore in its routing, its ECO and every timing
+figure. Figures marked as measured were read from the final databases,
+views and sign-off reports of runs 013 and 017 for these notes. Any figure on a path to or from a memory is an
 estimate, because the memories have a typical view only (section 8).
 
 2 Outline and pins
@@ -36,24 +34,24 @@ estimate, because the memories have a typical view only (section 8).
 -----------
 
 The slice's die is derived from the tile's abstract in
-``flow/cranefly_fec/setup.tcl``. The outline of run 016, built on run 013's
+``flow/cranefly_fec/setup.tcl``. The outline of run 017, built on run 013's
 tile, is listed below.
 
 ==================================  ================================================  ====  ===================
 Item                                Value                                             Run   Source
 ==================================  ================================================  ====  ===================
-Slice die                           347.76 x 194.94 um, 67,792.3 um2                  016   sign-off, LEF
-Slice core                          346.68 x 193.86 um                                016   sign-off
+Slice die                           347.76 x 194.94 um, 67,792.3 um2                  017   sign-off, LEF
+Slice core                          346.68 x 193.86 um                                017   sign-off
 Tile die                            75.006 x 60.21 um, 4,516.1 um2                    013   sign-off, LEF
 Tile core                           72.846 x 58.05 um                                 013   sign-off
-Tile pitch                          86.928 um at the west channel, 86.88 um at the    016   floorplan
+Tile pitch                          86.928 um at the west channel, 86.88 um at the    017   floorplan
                                     other two
-Channel between tiles               11.922 um west, 11.874 um centre and east         016   channels
-Spine between the tile rows         63.72 um high, y = 65.61 to 129.33 um             016   floorplan
-Die edge to the tiles               6.048 um west, 6.018 um east, 5.4 um north and    016   floorplan
+Channel between tiles               11.922 um west, 11.874 um centre and east         017   channels
+Spine between the tile rows         63.72 um high, y = 65.61 to 129.33 um             017   floorplan
+Die edge to the tiles               6.048 um west, 6.018 um east, 5.4 um north and    017   floorplan
                                     south
-Memory and tile area                38,737.2 um2 (8 tiles, 8 memories)                016   sign-off
-Standard-cell area                  2,838.7 um2 at the top, 2,170.9 um2 a tile        016   sign-off
+Memory and tile area                38,737.2 um2 (8 tiles, 8 memories)                017   sign-off
+Standard-cell area                  2,825.6 um2 at the top, 2,170.9 um2 a tile        017   sign-off
                                     (run 013)
 ==================================  ================================================  ====  ===================
 
@@ -67,8 +65,9 @@ MX, with the memories and the top-level logic in the spine between them
 2.2 Pins
 --------
 
-Every signal pin lies on the die edge. The pins of run 016's LEF abstract,
-which is the same file as run 014's, are listed below by edge (measured).
+Every signal pin lies on the die edge. The pins of run 017's LEF abstract,
+which is the same file as runs 014 and 016, are listed below by edge
+(measured).
 
 ======  ===================================================  =====  ==============  ==========================
 Edge    Ports                                                Pins   Layers          Span along the edge
@@ -89,7 +88,7 @@ x = 199.84 um on the north edge.
 The abstract blocks every metal layer from M1 to M9 over the whole die, so
 the chip can route nothing across a slice. The slice routes its signals on
 M2 to M7 and its supply on M1, M2 and M5 to M9 (sign-off ``routing`` and
-the final database, run 016). Inside it, each tile blocks M1 to M5 and has
+the final database, run 017). Inside it, each tile blocks M1 to M5 and has
 its 37 signal pins on M5 along its south edge and its supply pins on M5
 (LEF of run 013).
 
@@ -101,7 +100,7 @@ its 37 signal pins on M5 along its south edge and its supply pins on M5
 
 The slice has one supply, VDD with VSS, and no power switch. Its supply
 pins are the M9 straps of its grid: 42 VDD and 43 VSS straps, 1.6 um wide,
-running north to south from y = 0.531 to 194.409 um (LEF of run 016). A VDD
+running north to south from y = 0.531 to 194.409 um (LEF of run 017). A VDD
 and VSS pair lies every 10.8 um, and every 5.4 um over the memory columns
 (``flow/cranefly_fec/pdn.tcl``). M8 carries the same pattern east to west,
 dense over the spine. Below it, the M7 and M6 straps reach the tiles' M5
@@ -113,26 +112,26 @@ supply pins, and the M5 straps the memories' M4 pins.
 The IR-drop analysis assumes bumps on a 50 um grid for each rail, counted
 from the slice's origin: VDD bumps at (25 + 50i, 25 + 50j) um and VSS bumps
 25 um further in both directions. A bump feeds every strap of its rail that
-runs under its 16 um pad. On run 016's die this gives 28 VDD bumps and
+runs under its 16 um pad. On run 017's die this gives 28 VDD bumps and
 18 VSS bumps, with 180 VDD and 108 VSS feed points
 (``scripts/bump_sources.tcl``). VSS has fewer bumps because its sites at
 x = 350 um and y = 200 um now lie outside the die. The limit of 2% per rail
 is shared as 0.4% in the tile and 1.6% at the top (specification,
 section 7). The static drop at TT (0.70 V), from the sign-off runs of the
-tile (run 013) and the slice (run 016), is listed below.
+tile (run 013) and the slice (run 017), is listed below.
 
 =======  ======  ================  ======  =================================================
 Level    Rail    Drop              Limit   Worst point
 =======  ======  ================  ======  =================================================
 Tile     VDD     0.28%, 1.95 mV    0.4%    XNOR gate of extrinsic unit A at the east edge
 Tile     VSS     0.31%, 2.16 mV    0.4%    clock buffer of a stage clock of extrinsic unit B
-Slice    VDD     1.25%, 8.74 mV    1.6%    extrinsic bank 1 (``u_extrinsic_bank_1``)
-Slice    VSS     1.36%, 9.51 mV    1.6%    extrinsic bank 0 (``u_extrinsic_bank_0``)
+Slice    VDD     1.25%, 8.73 mV    1.6%    extrinsic bank 1 (``u_extrinsic_bank_1``)
+Slice    VSS     1.36%, 9.50 mV    1.6%    extrinsic bank 0 (``u_extrinsic_bank_0``)
 =======  ======  ================  ======  =================================================
 
 The slice's figures are estimates, since each memory's power is only what
 its Liberty view and the 3 mW at 1 GHz of the sign-off configuration give.
-Power at TT on the top-level workload is 117.7 mW a slice (run 016), of
+Power at TT on the top-level workload is 117.6 mW a slice (run 017), of
 which 5.65 mW is each tile's (run 013, estimate). The whole 2% is spent
 between the bump sites and the cells, so no drop above the bumps is
 budgeted here.
@@ -146,7 +145,7 @@ budgeted here.
 ``clk`` (1.0 GHz) clocks the decoder, the tiles and the framer, and
 ``hclk`` (250 MHz, asynchronous to ``clk``) clocks the AHB-Lite registers.
 Both run at 100 MHz in the scan shift mode. The delays from each clock pin
-to the clock pins of the sinks of run 016, measured on the slice's
+to the clock pins of the sinks of run 017, measured on the slice's
 extracted parasitics with run 013's tile views, are listed below (late
 arrival of the rising edge, in ps). The register files of the extrinsic
 store have a write and a read clock pin each, so the eight memories have
@@ -155,17 +154,17 @@ store have a write and a read clock pin each, so the eight memories have
 ======================================  ==========  =============  =============  =============
 Sinks                                   Count       SS             TT             FF
 ======================================  ==========  =============  =============  =============
-``clk`` at the top's registers          2,348       438 to 555     324 to 419     260 to 343
-``clk`` at the tiles' clock pins        8           189 to 232     146 to 189     123 to 167
+``clk`` at the top's registers          2,348       429 to 545     315 to 410     252 to 334
+``clk`` at the tiles' clock pins        8           177 to 223     133 to 174     110 to 153
 ``clk`` inside a tile, from its view    2,146       163 to 251     121 to 180     97 to 144
-``clk`` at the memories' clock pins     11          456 to 496     343 to 379     280 to 313
-``hclk`` at the top's registers         82          158 to 167     117 to 121     92 to 95
+``clk`` at the memories' clock pins     11          458 to 489     345 to 373     281 to 309
+``hclk`` at the top's registers         82          158 to 167     117 to 120     93 to 95
 ======================================  ==========  =============  =============  =============
 
 The slice's Liberty views carry the insertion delay as their clock-tree
-paths: 145 to 519 ps for ``clk`` and 115 to 134 ps for ``hclk`` at SS, and
-103 to 331 ps and 72 to 81 ps at FF (run 016). The registers to which the
-port budgets refer are clocked about 437 ps after the ``clk`` pin at SS
+paths: 134 to 508 ps for ``clk`` and 115 to 133 ps for ``hclk`` at SS, and
+90 to 321 ps and 72 to 81 ps at FF (run 017). The registers to which the
+port budgets refer are clocked about 433 ps after the ``clk`` pin at SS
 (section 4.2).
 
 4.2 Reference of the port budgets
@@ -175,27 +174,27 @@ Every port budget of the specification, section 8, counts from the mean
 arrival of the port's clock at the slice's own registers, not from the clock
 pin. The SDC files take this point from the built tree and write it as the
 clock pin of the register nearest the mean at every corner. The means of
-run 016, from sign-off, are listed below.
+run 017, from sign-off, are listed below.
 
 =======  ============  ============  ============  ====================================================
 Clock    SS            TT            FF            Reference register in the SDC view
 =======  ============  ============  ============  ====================================================
-clk      437.1 ps      329.0 ps      269.0 ps      ``u_feeder.read_rotation[2]$_DFF_P_/CLK``
-hclk     151.1 ps      110.1 ps      87.3 ps       ``u_status_crossing.fabric_status[37]$_SDFF_PN0_/CLK``
+clk      433.0 ps      324.9 ps      265.0 ps      ``u_status_crossing.hold[38]$_DFF_P_/CLK``
+hclk     151.0 ps      110.1 ps      87.3 ps       ``u_status_crossing.fabric_status[37]$_SDFF_PN0_/CLK``
 =======  ============  ============  ============  ====================================================
 
 At the pins, this shows as large hold requirements on the ``clk`` inputs,
 and as negative setup requirements on all of them but ``dec_ready``. The
 requirements of the slice's Liberty views, worst over each group and
-relative to the rising edge at the clock pin, are listed below (run 016).
+relative to the rising edge at the clock pin, are listed below (run 017).
 
 ===========================================  ===========  ==========  ==========
 Pins                                         Setup at SS  Hold at SS  Hold at FF
 ===========================================  ===========  ==========  ==========
-``llr_data``, ``llr_valid``, ``llr_last``    -161.3 ps    323.4 ps    209.0 ps
-``fbus_in_data``, ``fbus_in_valid``          -158.7 ps    316.0 ps    206.2 ps
-``dec_ready``                                24.4 ps      278.7 ps    211.3 ps
-AHB-Lite inputs and ``hresetn`` (hclk)       129.1 ps     75.0 ps     52.2 ps
+``llr_data``, ``llr_valid``, ``llr_last``    -38.4 ps     300.8 ps    194.4 ps
+``fbus_in_data``, ``fbus_in_valid``          -152.7 ps    307.5 ps    197.0 ps
+``dec_ready``                                10.6 ps      289.7 ps    205.9 ps
+AHB-Lite inputs and ``hresetn`` (hclk)       184.7 ps     52.5 ps     41.0 ps
 ===========================================  ===========  ==========  ==========
 
 The delays from the clock pin to the outputs in the same views, at a load
@@ -204,16 +203,16 @@ of 5.76 fF, are listed below.
 ===========================================  =====================  =====================
 Outputs                                      Clock to output at SS  Clock to output at FF
 ===========================================  =====================  =====================
-``llr_ready``                                772 ps                 471 ps
-``dec_data``, ``dec_valid``, ``dec_last``    779 ps                 474 ps
-``fbus_out_data``, ``fbus_out_valid``        584 ps                 344 ps
-``hrdata``, ``hreadyout``, ``hresp``         469 ps                 265 ps
+``llr_ready``                                770 ps                 470 ps
+``dec_data``, ``dec_valid``, ``dec_last``    776 ps                 473 ps
+``fbus_out_data``, ``fbus_out_valid``        589 ps                 349 ps
+``hrdata``, ``hreadyout``, ``hresp``         468 ps                 266 ps
 ===========================================  =====================  =====================
 
 A chip register that exchanges data with a slice must therefore be clocked
 at about the time of the slice's own registers, as the top level does for
 its tiles. ``hresetn`` also reaches ``hrdata``, ``hresp`` and ``hreadyout``
-without a register, by up to 360 ps at SS, because the port answers OKAY
+without a register, by up to 405 ps at SS, because the port answers OKAY
 while in reset.
 
 5 Resets
@@ -256,8 +255,8 @@ scan_in       72      Chain inputs
 scan_out      72      Chain outputs
 ============  ======  ============================================================
 
-The chains of run 016 are listed below (scan shift simulation on the final
-netlists of runs 013 and 016, 19,598 flip-flops).
+The chains of run 017 are listed below (scan shift simulation on the final
+netlists of runs 013 and 017, 19,598 flip-flops).
 
 ==========  =========  ===========  ==============================
 Chains      Clock      Length       Owner
@@ -272,14 +271,14 @@ in the shift mode, counted as in section 4.2. ``scan_en`` is timed against
 ``clk`` alone and reaches chain 71 within ``hclk``'s 10 ns cycle. Every
 stage of every chain inverts, because the kit's scan flip-flop has an
 inverting output only, so a chain of odd length returns its data inverted.
-Cutting the chains again by clock leaf after the tree (runs 013 and 016)
+Cutting the chains again by clock leaf after the tree (runs 013 and 017)
 kept every chain's length.
 
 7 Framer pipeline
 =================
 
 The framer bus passes 512 data bits and a valid through two register stages
-on ``clk``, with a latency of exactly two cycles (top testbench, run 016).
+on ``clk``, with a latency of exactly two cycles (top testbench, run 017).
 It enters on the west edge and leaves on the east edge within the spine's
 height. The first stage sits in a 16.2 um band at the west end of the spine
 and the second in one at the east end, so the 513 wires cross about 315 um
@@ -287,10 +286,10 @@ of the slice with repeaters in between. Each stage's data flip-flops are
 clock-gated by the valid that the stage captures, and the valid flip-flops
 have no reset. The bus has no ready.
 
-The budgets are 550 ps in and 500 ps out. In run 016 the bus's worst setup
-path at SS runs from ``fbus_in_data[29]`` to its first-stage flip-flop,
-with +114.8 ps, and its outputs keep +287.9 ps (measured with sign-off's
-settings). Its inputs need up to 316 ps of hold after the edge at the
+The budgets are 550 ps in and 500 ps out. In run 017 the bus's worst setup
+path at SS runs from ``fbus_in_data[137]`` to its first-stage flip-flop,
+with +109.5 ps, and its outputs keep +280.8 ps (measured with sign-off's
+settings). Its inputs need up to 308 ps of hold after the edge at the
 ``clk`` pin at SS (section 4.2).
 
 8 Memories
@@ -314,7 +313,7 @@ drop. Their GDS cells are empty. The slice's GDS holds the memories as
 named cells with no layout, and its DRC and LVS took them as their LEF pins,
 so the chip must merge real memory layouts and check the slice again with
 them. The decision store's minimum period passes at 843 ps of slack at SS
-on the typical view (run 016).
+on the typical view (run 017).
 
 9 Hand-off views
 ================
@@ -323,9 +322,10 @@ The hand-off views are built by ``make handoff`` into
 ``build/handoff/<level>/``, one folder for ``check_tile`` and one for
 ``cranefly_fec``. It reads each set back as a new user would, and writes a
 manifest only when the set passes, so a set without a manifest has failed.
-That target has not yet run on record. The views of run 016 were written
-by ``make tile-views`` and ``make top-views`` into ``build/<level>/views/``
-(the tile's are run 013's) and are listed below.
+For release 1.0 it ran on run 017's build, and its manifests name commit
+a1d66a5. The sets hold the views that ``make tile-views`` and ``make
+top-views`` write into ``build/<level>/views/`` (the tile's are run 013's),
+listed below, and the SDC of each mode.
 
 ===============  ================================  ===========================================================
 View             Corners or modes                  Notes
@@ -340,11 +340,11 @@ SPEF             SS, TT, FF                        One set of extraction rules, 
 SDC              func                              Written at SS on the extracted parasitics
 ===============  ================================  ===========================================================
 
-``make handoff`` adds an SDC for each mode (func and shift). Run 016's only
-SDC view, like run 014's, was read without sign-off's setting of the
-functional mode, so it leaves ``scan_en`` free under the flow's 10-cycle
-multicycle instead of holding it at 0. A chip that times with it sees the
-scan enable paths, which sign-off does not.
+``make handoff`` adds an SDC for each mode (func and shift), written with
+sign-off's setting of the mode. The single SDC among the views is read
+without it, so it leaves ``scan_en`` free under the flow's 10-cycle
+multicycle instead of holding it at 0. A chip that times with that file
+sees the scan enable paths, which sign-off does not.
 
 10 Placing 64 slices
 ====================
@@ -353,7 +353,7 @@ scan enable paths, which sign-off does not.
 ------------
 
 Slices cannot abut. Their abstracts block M1 to M9 over the whole die, and
-pins lie on all four edges. Measured on run 016's LEF, abutting one slice's
+pins lie on all four edges. Measured on run 017's LEF, abutting one slice's
 east edge to the next one's west edge would short 104 pairs of pins that
 carry different signals on the same layer and height, and north to south 5
 pairs. Only 15 of the 512 framer bits leave at the same layer and height at
@@ -370,8 +370,8 @@ The IR-drop figures hold only where the chip's bumps stand where section
 3.2 assumes them, on each slice's own 50 um grids. Slices placed at pitches
 that are multiples of 50 um in both directions keep every slice's bumps at
 the same places. Otherwise, the drop must be judged again with the chip's
-bump map. Sixty-four slices draw 64 x 117.7 mW, about 7.5 W at TT on the
-workload (estimate, run 016).
+bump map. Sixty-four slices draw 64 x 117.6 mW, about 7.5 W at TT on the
+workload (estimate, run 017).
 
 10.3 Clock and reset distribution
 ---------------------------------
@@ -407,28 +407,25 @@ The following stay with the chip:
 =============
 
 The slice is not signed off. Both die area goals are met (section 2.1).
-Run 016's whole sign-off run ended in SIGNOFF FAIL with 27 checks passed,
-because ``slack`` failed on one hold path at FF, which ``signoff/pending``
-now lists, and ``levels`` was open. The items below are open, or were
-open in run 014.
+Run 017's sign-off gave the slice SIGNOFF OPEN with 28 checks passed, and
+only ``levels`` open, since the tile's own verdict is OPEN on its mutants.
+The items below were open in run 016 or stay open.
 
 =============================  ==============================================================
-Item                           Figure (run 016 unless named)
+Item                           Figure (run 017 unless named)
 =============================  ==============================================================
-Setup at SS, top               Met, +19.1 ps in the functional mode and +834.3 ps in the shift mode (run 014: -18.8 ps at 1 endpoint, ``u_schedule.index[1]`` to ``u_schedule.entry[3]``)
-Hold, top                      -3.4 ps at FF at 1 endpoint in both modes, ``scan_in[67]`` to ``u_write_back.lower_fields[3][7]``, which has +0.3 ps at TT and +9.0 ps at SS (run 014: -3.5 ps at FF at 4 endpoints)
-Port skew, top                 Met, 31.2 ps at SS against 50 ps at the worst of 1,116 port registers (``u_framer_pipeline.first_data[452]``), 30.0 ps at TT, 30.1 ps at FF (run 014: 61.0 ps at 5 of 1,115)
-Flat timing                    Setup +18.1 ps at SS in the functional mode, hold -3.4 ps at FF on the hold path above in both modes, +17.7 ps into the tiles and +7.2 ps out of them (runs 013 and 016)
-Tile mutants                   23 of 30 caught against a bar of 26 (runs 011 and 013)
+Setup at SS, top               Met, +8.4 ps in the functional mode (``u_schedule.index[5]`` to ``u_schedule.entry[3]``) and +834.1 ps in the shift mode (run 016: +19.1 ps)
+Hold, top                      Met, +5.1 ps at FF, +14.2 ps at TT and +24.0 ps at SS in both modes (run 016: -3.4 ps at FF on ``scan_in[67]``)
+Port skew, top                 Met, 34.8 ps at SS against 50 ps at the worst of 1,116 port registers (``u_framer_pipeline.first_data[452]``), 31.9 ps at TT, 30.3 ps at FF (run 014: 61.0 ps at 5 of 1,115)
+Flat timing                    Met, setup +7.3 ps at SS and hold +5.1 ps at FF, +15.1 ps of hold into the tiles and +11.8 ps out of them (runs 013 and 017)
+Tile mutants                   Open, 23 of 30 caught against a bar of 26 (runs 011, 013 and 017)
+Crossing resets                Open, 497 of 8,760 cases of ``make check-crossing-reset`` fail on the frozen RTL; eco/crossing_reset.patch passes all of them on a copy, and the ECO on the database has not been made
 =============================  ==============================================================
 
-The top's ``levels`` check stays open while the tile's own verdict is
-OPEN. Against run 011, run 016's slew passes (worst 0.300 ns against
-0.32 ns), clock slew passes (42.8 ps against 60 ps at TT), port skew falls
-from 98 ps to 31.2 ps and setup at SS, met by 1.5 ps in run 011, is met by
-19.1 ps. Flat timing takes its port budgets from the mean over the top's own
-registers, as sign-off does, and finds the same hold miss. Paths out of the
-tiles, 3.7 ps short in run 011, have 7.2 ps of hold margin. DRC ran on 140
-of the slice's 700 windows (run 016). ``make handoff`` built and checked
-both sets from run 016's build, and the slice has not been checked with
-real memories.
+Against run 011, run 017's slew passes (worst 0.291 ns against 0.32 ns),
+clock slew passes (41.8 ps against 60 ps at TT) and port skew falls from
+98 ps to 34.8 ps. Run 016's one hold miss came through a 179 um port wire
+that the estimate before routing read 8 ps short, and run 017 holds such
+port paths to the route margin. DRC ran on 140 of the slice's 700 windows
+(run 017). ``make handoff`` built and checked both sets from run 017's
+build, and the slice has not been checked with real memories.

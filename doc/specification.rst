@@ -611,7 +611,7 @@ clock leaf after the tree (runs 011 and 013). This gives a core of
 4,800 um2), which the routed tile of run 013 fills to 51.8%. The top's die
 is derived in its floorplan script from the tile's abstract, with channels
 between tiles of 11.92 um (at most 12 um), and is 347.76 x 194.94 um
-(67,792 um2, goal at most 71,000 um2) in runs 014 and 016.
+(67,792 um2, goal at most 71,000 um2) in runs 014, 016 and 017.
 
 8 Limits and budgets
 ====================

@@ -80,7 +80,6 @@ Top detailed route (8 threads)             07:37        1 h 42 min
 Top ECO, fill and GDS                      09:19        10 min
 Top sign-off (12 jobs)                     09:29        34 min
 Top views and the project's scripts        09:29        beside it
-``make handoff`` (stamps kept every view)  10:07        4 min 40 s
 =========================================  ===========  ==============
 
 The closing lines were:
@@ -143,3 +142,21 @@ The tile's GDS was not checked again, since it is run 013's. The hold-margin
 rule's comment in flow/cranefly_fec/hold_margin.tcl counts 174 port-fed
 endpoints with a long net, where section 1 counts 175; it was left as built,
 since any edit of that file redoes the top from its clock tree.
+
+7 Hand-off
+==========
+
+``make handoff`` then ran in the same clone, brought to commit a1d66a5 (the
+run's records), in 4 min 51 s. Every stage and view was kept by its stamp,
+and both sets were collected, read back and listed:
+
+.. code-block:: text
+
+   PASS handoff check_tile manifest: 11 files at a1d66a5, build/handoff/check_tile/manifest.txt
+   PASS handoff cranefly_fec read-back: netlist, LEF and Liberty read back in openroad and sta at SS, TT, FF, 1327 port bits alike
+   PASS handoff cranefly_fec manifest: 11 files at a1d66a5, build/handoff/cranefly_fec/manifest.txt
+
+A first ``make handoff`` before that commit wrote manifests marked
+``3299663-dirty``, because the sign-off command's ``--record`` had rewritten
+runs/signoff.csv in the clone. These sets are release 1.0's hand-off views
+(doc/release.rst).

@@ -1,0 +1,94 @@
+.. ============================================================================
+.. release.rst : release notes of the hard macro
+.. ============================================================================
+
+==========================
+Cranefly-FEC Release Notes
+==========================
+
+1 Release 1.0
+=============
+
+Release 1.0 is the design of commit 3299663, built from its sources by run
+017 (runs/017_clean_make_signoff.rst): ``make signoff SIGNOFF_ARGS=--record``
+in a clean clone with an empty build folder, followed by ``make handoff`` on
+the same build, whose manifests name commit a1d66a5 (records only after
+3299663). The RTL is frozen since commit 7efbc26. The sign-off command's
+verdicts are listed below.
+
+============  ============  =============  ==========================================
+Level         Verdict       Checks passed  Not passed
+============  ============  =============  ==========================================
+check_tile    SIGNOFF OPEN  26             ``mutants``: 23 of 30 caught, bar 26
+cranefly_fec  SIGNOFF OPEN  28             ``levels``: waits for the tile's verdict
+============  ============  =============  ==========================================
+
+Neither level is signed off, because SIGNOFF PASS is the only verdict that
+signs a level off. ``signoff run --release`` was not run, since it requires
+a level with nothing open.
+
+2 Hand-off Views
+================
+
+``make handoff`` writes one set a level into ``build/handoff/check_tile/``
+and ``build/handoff/cranefly_fec/``. Each set holds the files below and a
+manifest with each file's corner or mode, size, SHA-256 checksum and
+commit. Before the manifest is written, the netlist, LEF and Liberty are
+read back in OpenSTA and OpenROAD at every corner with their ports
+compared, and the top's GDS is checked to hold the tile's layout.
+
+===================  ==================================  =======================================
+File                 Corners or modes                    Notes
+===================  ==================================  =======================================
+GDS                  one                                 Final layout, the top's with the tile's merged in, memory cells empty
+LEF abstract         one                                 Signal pins on the die edge, VDD and VSS on M9
+Liberty              SS, TT, FF                          One corner a session, from an SDC without a driving cell
+Netlist              one                                 Final netlist with scan chains
+SPEF                 SS, TT, FF                          OpenRCX on the final database
+SDC                  func, shift                         The modes as sign-off applies them
+===================  ==================================  =======================================
+
+The Liberty views declare VDD and VSS as plain input pins, not as supply
+pins. The memories have no layout and a typical-only Liberty view in the
+kit, so every figure on a memory path is an estimate, and an integration
+takes the memories' own views from the kit. doc/integration.rst is the
+integrator's datasheet.
+
+3 Measured Results
+==================
+
+The main figures of run 017 are listed below, from the sign-off command.
+
+======================================  =====================  =====================
+Figure                                  check_tile             cranefly_fec
+======================================  =====================  =====================
+Setup at SS (1.0 GHz)                   +78.7 ps               +8.4 ps
+Hold at FF                              +12.5 ps               +5.1 ps
+Port skew at SS, limit 50 ps            --                     34.8 ps
+Clock slew at TT, limit 60 ps           --                     41.8 ps
+Static IR drop, VDD and VSS             0.28% and 0.31%        1.25% and 1.36%
+Power at TT                             5.65 mW                117.6 mW
+Standard-cell area                      2,170.9 um2            2,825.6 um2
+Die                                     75.01 x 60.21 um       347.76 x 194.94 um
+Routing, DRC, LVS                       clean                  clean
+======================================  =====================  =====================
+
+IR drop and power rest on the memories' typical-only views and are
+estimates. The tile's figures equal run 013's, whose tile is the same byte
+for byte.
+
+4 Open Items
+============
+
+The open items below stand in ``signoff/pending`` with their figures.
+
+* Tile mutants: 23 of 30 caught against a bar of 26. The seven survivors
+  change logic that no legal input reaches, and three further bench
+  attempts caught none. The top's ``levels`` check waits for the tile.
+* Clock crossings after a receiver reset: ``make check-crossing-reset``
+  fails in 497 of 8,760 cases on the frozen RTL. eco/crossing_reset.patch
+  passes every case on a copy of the RTL, and the ECO on the routed
+  database has not been made.
+* The Liberty views declare VDD and VSS as plain input pins.
+* The memories have no layout and a typical-only view, so a chip
+  integration must check the slice again with real memory macros.

@@ -8,25 +8,26 @@ the write-back, a syndrome check of the output word, two 32-bit streams, a
 512-bit framer pipeline and AHB-Lite registers on a fabric clock. The tile is
 hardened once and placed eight times.
 
-![Routed top of run 016, each tile's cells drawn in from its own layout](runs/images/016_cranefly_fec_routed.png)
+![Routed top of run 017, each tile's cells drawn in from its own layout](runs/images/017_cranefly_fec_routed.png)
 
-The design is **not signed off**, and release 1.0 has not been made. Run
-016, `make signoff` of commit d899f23 from a clean clone (its record says
-how the run was restarted from the clock tree), gave these verdicts. The
-check tile prints SIGNOFF OPEN with 26 checks passed and only `mutants`
-open (23 of 30 against a bar of 26; the seven survivors change nothing
-that a legal input reaches, and three further bench attempts caught none).
-The top prints SIGNOFF FAIL with 27 checks passed: setup, port skew, clock
-slew, slew and capacitance, routing, DRC, LVS and IR drop pass, and hold
-misses by 3.4 ps at FF at one endpoint, the scan input `scan_in[67]`. Its
-`levels` check stays open while the tile is OPEN. The RTL is frozen
-(commit 7efbc26). Both clock crossings break their data-register rule
-after a receiver reset (`make check-crossing-reset`), and the fix waits
-for an ECO.
+Release 1.0 is the design of commit 3299663, built by run 017: `make
+signoff` from a clean clone with an empty build folder, and `make handoff`
+on the same build (doc/release.rst). The design is **not signed off**,
+because SIGNOFF PASS is the only verdict that signs a level off. The check
+tile prints SIGNOFF OPEN with 26 checks passed and only `mutants` open (23
+of 30 against a bar of 26; the seven survivors change nothing that a legal
+input reaches, and three further bench attempts caught none). The top
+prints SIGNOFF OPEN with 28 checks passed: setup, hold, port skew, clock
+slew, slew and capacitance, routing, DRC, LVS and IR drop pass, and only
+its `levels` check is open, since it waits for the tile's verdict. Of the
+project's 18 scripts on the final layouts, 17 pass. The one that fails,
+`make check-crossing-reset`, shows that both clock crossings break their
+data-register rule after a receiver reset, and its fix waits for an ECO.
+The RTL is frozen (commit 7efbc26).
 
 ## Targets and results
 
-The figures below come from run 016 (tile and top) unless another run is
+The figures below come from run 017 (tile and top) unless another run is
 named. Its tile is byte for byte run 013's (commit 8c49d43), so tile
 figures name run 013 too. Figures are the sign-off command's unless another
 source is named. Slack is at the slow corner with 5% OCV and 30 ps
@@ -34,27 +35,27 @@ uncertainty, and hold at the fast corner. runs/runs.rst lists every run.
 
 | Target | Limit | Measured | Run, source |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS | WNS +78.7 ps, TNS 0 | 013, 016 |
-| Hold, tile | met at FF | +12.5 ps | 013, 016 |
-| Core clock, top | 1.0 GHz at SS | WNS +19.1 ps in both modes | 016 |
-| Hold, top | met at FF | -3.4 ps at FF at 1 endpoint (`scan_in[67]`), +0.3 ps at TT, +9.0 ps at SS; open | 016 |
-| Port skew, top | at most 50 ps | 31.2 ps at SS, 30.0 ps at TT, 30.1 ps at FF (run 014: 61.0 ps) | 016 |
-| Clock slew, top | at most 60 ps at TT | 42.8 ps | 016 |
-| Slew and capacitance | within Liberty limits | met at both levels (worst 0.300 ns against 0.32 ns at the top) | 013, 016 |
+| Core clock, tile | 1.0 GHz at SS | WNS +78.7 ps, TNS 0 | 013, 017 |
+| Hold, tile | met at FF | +12.5 ps | 013, 017 |
+| Core clock, top | 1.0 GHz at SS | WNS +8.4 ps in the functional mode, +834.1 ps in the shift mode | 017 |
+| Hold, top | met at FF | +5.1 ps at FF, +14.2 ps at TT, +24.0 ps at SS (run 016: -3.4 ps at FF) | 017 |
+| Port skew, top | at most 50 ps | 34.8 ps at SS, 31.9 ps at TT, 30.3 ps at FF | 017 |
+| Clock slew, top | at most 60 ps at TT | 41.8 ps | 017 |
+| Slew and capacitance | within Liberty limits | met at both levels (worst 0.291 ns against 0.32 ns at the top) | 013, 017 |
 | Tile latency | at most 20 cycles | 20 | tile bench, FIGURE tile_latency |
 | Frame rate, four iterations | at most 3,200 cycles | 3,072 | top bench, FIGURE frame_cycles |
 | Framer bus latency | exactly 2 cycles | 2 | top bench, FIGURE framer_latency |
 | Register files | at most 40% of tile cell area | 27.6% (message file 6.0%, metric file 21.6%) | 013, make regfile-report |
 | Register-file slack per port | reported at SS | worst +170.0 ps (backward branch read); table in the specification, section 3.4 | 013, make regfile-report |
-| SLVT share | at most 35% at each level | tile 0.5%, top 0.6% | 016, scripts/vt_share.tcl |
-| Tile utilization | 52% | 51.8% routed | 016, scripts/utilization.tcl |
-| Tile die area | at most 4,800 um2 | 4,516 um2 (75.01 x 60.21 um) | 013, 016 |
-| Top die area | at most 71,000 um2 | 67,792 um2 (347.76 x 194.94 um) | 016 |
-| Channels between tiles | at most 12 um | 11.874 to 11.922 um | 016, scripts/channels.tcl |
-| Static IR drop | 0.4% tile, 1.6% top | tile 0.31%; top 1.25% VDD, 1.36% VSS (estimate) | 016 |
-| Power at TT | reported | tile 5.65 mW, top 117.7 mW (estimate) | 016 |
-| DRC, LVS | clean | clean at both levels | 016 |
-| Coverage | 90% of lines and branches | tile 100%, top 100% | 016 |
+| SLVT share | at most 35% at each level | tile 0.5%, top 0.5% | 017, scripts/vt_share.tcl |
+| Tile utilization | 52% | 51.8% routed | 017, scripts/utilization.tcl |
+| Tile die area | at most 4,800 um2 | 4,516 um2 (75.01 x 60.21 um) | 013, 017 |
+| Top die area | at most 71,000 um2 | 67,792 um2 (347.76 x 194.94 um) | 017 |
+| Channels between tiles | at most 12 um | 11.874 to 11.922 um | 017, scripts/channels.tcl |
+| Static IR drop | 0.4% tile, 1.6% top | tile 0.31%; top 1.25% VDD, 1.36% VSS (estimate) | 017 |
+| Power at TT | reported | tile 5.65 mW, top 117.6 mW (estimate) | 017 |
+| DRC, LVS | clean | clean at both levels | 017 |
+| Coverage | 90% of lines and branches | tile 100%, top 100% | 017 |
 | Tile cells | planned 26,000, corrected to 14,200 | 14,206 synthesized, 14,185 routed | 001, 013 |
 
 The memories have a typical-only Liberty view, so every figure on a path to or
@@ -100,7 +101,7 @@ Stages rerun when the content of their inputs changes.
 
 | Folder | Contents |
 |---|---|
-| doc/ | Specification, interface, design review table, integration notes |
+| doc/ | Specification, interface, design review table, integration notes, release notes |
 | rtl/ | SystemVerilog: tile, top, wrappers, memory models |
 | model/ | Reference model, section table generator and check, vector writer |
 | tb/ | Tile and top testbenches, and the crossing reset bench |
@@ -114,7 +115,7 @@ Stages rerun when the content of their inputs changes.
 
 ## Closed and open
 
-Closed, by run 016 unless another run is named:
+Closed, by run 017 unless another run is named:
 
 - The specification, interface and design review table, the reference model
   with its tests, the section table and its check, and the RTL of both levels,
@@ -130,34 +131,33 @@ Closed, by run 016 unless another run is named:
 - The outline at the specification's 52%: the routed tile stands at 51.8%,
   and both dies meet their area goals. scripts/utilization.tcl holds the
   routed tile to 51% to 53% and fails on a sparse case.
+- Timing at the top: setup +8.4 ps at SS and hold +5.1 ps at FF in both
+  modes. Hold is repaired before routing with margins by class of path,
+  and a port path through a net longer than 50 um now keeps the route margin
+  (run 016's one miss, -3.4 ps on `scan_in[67]`, came through a 179 um net).
+- Port skew (runs 015 to 017): a branch buffer of the register tree that
+  lies more than 40 um from its leaves is moved to their centroid, and a leaf
+  with a port register more than 30 ps late is fed from an earlier net. All
+  1,116 port registers lie within 34.8 ps of the mean at SS (run 014: 61 ps).
 - Scan chains cut again by clock leaf after the tree at both levels (tile
-  hold buffers 1,983 to 247), the top's margins by class of path, the
-  framer's first-stage inverters fenced with their flops, and the ECO's
-  setup margin with the constraints read again on the extracted wires.
-- Port skew at the top (runs 015 and 016): a branch buffer of the register
-  tree that lies more than 40 um from its leaves is moved to their centroid,
-  and a leaf with a port register more than 30 ps late is fed from an
-  earlier net. The late branch at the east end of the spine had held five
-  port registers 61 ps after the mean; all now lie within 31.2 ps.
-- `make signoff` from a clean clone (run 016, 2 h 32 min after its restart
-  at the clock tree) and `make handoff` on its build.
-- The project's scripts on run 016's layouts: scan shift through all 72
+  hold buffers 1,983 to 247), the framer's first-stage inverters fenced with
+  their flops, and the ECO's threshold swaps with the constraints read again
+  on the extracted wires.
+- `make signoff` from a clean clone (run 017, 4 h 29 min) and `make handoff`
+  on its build: both hand-off sets built, read back and listed in their
+  manifests at commit a1d66a5.
+- The project's scripts on run 017's layouts: scan shift through all 72
   chains (19,598 flip-flops), four-state reset simulation, SLVT share,
-  register files, utilization and channels pass, each failing on its bad
-  case. Flat timing now counts its port budgets from the mean over the
-  top's own registers, as sign-off does, and agrees with sign-off.
+  register files, utilization, channels and flat timing (setup +7.3 ps,
+  hold +5.1 ps, tile boundary +11.8 ps) pass, each failing on its bad case.
 - CI in lanes sized from the machine's cores: 24 passed, 12 min 52 s on a
   clean clone of commit d4f98e1.
 
 Open (each with its figure in signoff/pending):
 
-- Hold at the top: -3.4 ps at FF on `scan_in[67]` to the first flip-flop of
-  chain 67, whose 20 fF port wire the estimate before routing read 8 ps
-  short. Port paths are repaired to 5 ps before routing, and the ECO's swaps
-  find no slower cell. Flat timing finds the same path.
-- The top's `levels` check, while the tile is OPEN on its mutants.
 - Tile mutants: 23 of 30 against a bar of 26 after three further bench
-  attempts; the survivors change logic that no legal input reaches.
+  attempts; the survivors change logic that no legal input reaches. The
+  top's `levels` check stays open while the tile is OPEN.
 - The clock crossings after a receiver reset (`make check-crossing-reset`,
   497 of 8,760 cases fail). A core reset of 3 to 10 cycles lets the core
   take ITERATIONS while the fabric reloads it, and a one-cycle fabric reset
@@ -166,14 +166,15 @@ Open (each with its figure in signoff/pending):
   reset. eco/crossing_reset.patch fixes both on a copy of the RTL (`make
   check-crossing-reset-eco`, all cases pass, and the top bench passes on it
   in a scratch build), and the database ECO has not been made.
-- Release 1.0 waits for a clean `make signoff` without the hold miss.
 - The ECO's incremental-route step stays off: in each trial the router
   walked the whole die in every pass (about 45 minutes on 4 threads,
   20 GB) and stopped on a pin beside the edit.
 - The framer bus is 205 mm of the 447 mm of wire in the spine (run 011), with
   about 1,700 repair buffers; running it over the tile rows on M6 with
   repeaters in the channels is proposed and not tried.
+- The Liberty views declare VDD and VSS as plain input pins, not as supply
+  pins.
 
-The figures above come from commits c0a8158 (tile) and d899f23 (top), run
-016. The later commits change records, documents and the layout picture's
-script.
+The figures above come from run 017: the tile of commit 141c289, whose
+inputs equal those of commit 8c49d43 (run 013), and the top of commits
+abecf6b and 3299663. The later commits change records and documents.
