@@ -19,9 +19,10 @@ of 30 against a bar of 26; the seven survivors change nothing that a legal
 input reaches, and three further bench attempts caught none). The top
 prints SIGNOFF OPEN with 28 checks passed: setup, hold, port skew, clock
 slew, slew and capacitance, routing, DRC, LVS and IR drop pass, and only
-its `levels` check is open, since it waits for the tile's verdict. Of the
-project's 18 scripts on the final layouts, 17 pass. The one that fails,
-`make check-crossing-reset`, shows that both clock crossings break their
+its `levels` check is open, since it waits for the tile's verdict. `make
+signoff` counted 17 of its 18 targets passed (flow stages, both sign-off
+runs, the views and the project's scripts). The one that fails, `make
+check-crossing-reset`, shows that both clock crossings break their
 data-register rule after a receiver reset, and its fix waits for an ECO.
 The RTL is frozen (commit 7efbc26).
 
@@ -150,8 +151,8 @@ Closed, by run 017 unless another run is named:
   chains (19,598 flip-flops), four-state reset simulation, SLVT share,
   register files, utilization, channels and flat timing (setup +7.3 ps,
   hold +5.1 ps, tile boundary +11.8 ps) pass, each failing on its bad case.
-- CI in lanes sized from the machine's cores: 24 passed, 12 min 52 s on a
-  clean clone of commit d4f98e1.
+- CI in lanes sized from the machine's cores: 24 passed, 11 min 32 s on a
+  clean clone of commit 5f3d031.
 
 Open (each with its figure in signoff/pending):
 
