@@ -11,7 +11,10 @@ Cranefly-FEC Release Notes
 
 Release 1.0 is the design of commit 3299663, built from its sources by run
 017 (runs/017_clean_make_signoff.rst): ``make signoff SIGNOFF_ARGS=--record``
-in a clean clone with an empty build folder, followed by ``make handoff`` on
+in a clean clone with an empty build folder, started at commit 141c289 and
+brought forward to commit 3299663 before the stages that the two commits
+between them change (the tile's inputs are the same at all three), followed
+by ``make handoff`` on
 the same build, whose manifests name commit a1d66a5 (records only after
 3299663). The RTL is frozen since commit 7efbc26. The sign-off command's
 verdicts are listed below.

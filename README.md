@@ -11,8 +11,9 @@ hardened once and placed eight times.
 ![Routed top of run 017, each tile's cells drawn in from its own layout](runs/images/017_cranefly_fec_routed.png)
 
 Release 1.0 is the design of commit 3299663, built by run 017: `make
-signoff` from a clean clone with an empty build folder, and `make handoff`
-on the same build (doc/release.rst). The design is **not signed off**,
+signoff` from a clean clone with an empty build folder (its record says how
+the clone was brought forward to that commit before the stages that the
+commit changes), and `make handoff` on the same build (doc/release.rst). The design is **not signed off**,
 because SIGNOFF PASS is the only verdict that signs a level off. The check
 tile prints SIGNOFF OPEN with 26 checks passed and only `mutants` open (23
 of 30 against a bar of 26; the seven survivors change nothing that a legal
