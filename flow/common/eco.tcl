@@ -14,16 +14,15 @@
 #
 # What the swaps cannot mend (a hold path with no slower flavour left, a
 # driver with no faster one) can then get buffers and larger cells from the
-# resizer, with only the nets that they touch routed again. Without global
-# route's incremental mode around the edit, detailed_route rips up every
-# net: on the routed tile with one new buffer its first iteration stood at
-# 177,835 violations halfway through.
+# resizer, with only the nets that they touch routed again, in a session of
+# their own in which every other wire is kept (flow/common/eco_route.tcl).
 #
 # ECO_HOLD_MARGIN   hold margin, ps
 # ECO_SETUP_MARGIN  setup margin, ps (default 0)
 # ECO_SDC           constraints read again on the extracted wires (optional)
 # ECO_CONSTRAINTS   script sourced after them, for margins by class (optional)
 # ECO_REROUTE       1 allows buffers and resizing with an incremental route
+# ECO_FILL_CELLS    filler cells for that round (the stage erases FILL_CELLS)
 # ECO_REPORT        report file (default 6_eco.rpt in REPORTS_DIR)
 
 set eco_margin $::env(ECO_HOLD_MARGIN)
@@ -272,52 +271,15 @@ proc eco_cells {} {
   return $cells
 }
 
-# The router can stop with DRT-1231 on a pin beside the edit whose access
-# points it had not computed again, on a net that the edit did not touch.
-# That net's wire is then destroyed too, and the router runs again. The pin's
-# name is read from this step's log, since the error carries only its code.
-proc eco_detailed_route {} {
-  set block [ord::get_db_block]
-  set log [lindex [lsort [glob -nocomplain $::env(LOG_DIR)/6_1_fill*.log]] end]
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    set offset [expr {$log eq "" ? 0 : [file size $log]}]
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} {
-      return
-    }
-    if {$message ne "DRT-1231" || $log eq ""} {
-      error $message
-    }
-    set file [open $log r]
-    seek $file $offset
-    set text [read $file]
-    close $file
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
-      error "DRT-1231 with no pin name in $log"
-    }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "DRT-1231 on $pin_name, which is not found"
-    }
-    set net [$iterm getNet]
-    utl::info FLW 949 "Router stopped at $pin_name without access point, so [$net getName] is routed again too"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  error "DRT-1231 five times"
-}
-
 set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)}]
+set rerouted 0
 lassign [eco_slacks swapped] swapped_line swapped_hold swapped_setup
 set slew_left [llength [eco_slew_pins]]
 if {$reroute && ($swapped_hold < $eco_margin || $slew_left > 0)} {
   puts $out "\nResizer round on what the swaps left: $swapped_line, $slew_left pins over their slew limit"
+  # The resizer works on the extracted wires, and global routing then runs
+  # afresh for the guides of the nets that it changed
   remove_fillers
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
   set before [eco_cells]
   repair_design -verbose
   repair_timing -hold -hold_margin $eco_margin
@@ -337,7 +299,7 @@ if {$reroute && ($swapped_hold < $eco_margin || $slew_left > 0)} {
     $inst setPlacementStatus PLACED
   }
 
-  # The wires of every net on a new, resized or moved cell are routed again
+  # Every net on a new, resized or moved cell is routed again
   set touched [dict create]
   set changed 0
   foreach inst [$block getInsts] {
@@ -351,27 +313,22 @@ if {$reroute && ($swapped_hold < $eco_margin || $slew_left > 0)} {
       dict set touched [$net getName] $net
     }
   }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
   puts $out "$changed cells new, resized or moved; [dict size $touched] nets routed again"
   utl::info FLW 947 "ECO: $changed cells new, resized or moved, [dict size $touched] nets to route again"
 
-  global_route -end_incremental
-  eco_detailed_route
-  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    eco_detailed_route
-  }
-  filler_placement $::env(FILL_CELLS)
+  filler_placement $::env(ECO_FILL_CELLS)
   global_connect
+  source $::env(FASTROUTE_TCL)
+  global_route
+  pin_access
+  write_db $::env(RESULTS_DIR)/6_eco_grt.odb
 
-  # The new wires are extracted as the old ones were, in a session of its own
-  write_db $::env(RESULTS_DIR)/6_eco_route.odb
+  # The route runs in a session of its own (flow/common/eco_route.tcl), and
+  # its database is extracted in another, as the first was
+  source $::env(PROJECT_ROOT)/flow/common/eco_route.tcl
+  eco_route $::env(RESULTS_DIR)/6_eco_grt.odb [dict values $touched] $::env(RESULTS_DIR)/6_eco_route.odb
   eco_extract 6_eco_route $::env(RESULTS_DIR)/6_eco_route.odb
+  set rerouted 1
 }
 
 # -----------------------------------------------------------------------------
@@ -390,4 +347,11 @@ close $out
 if {$after_setup < min(0, $before_setup) || $after_hold < min($eco_margin, $before_hold)} {
   utl::error FLW 945 "ECO: worse than before (setup $before_setup to $after_setup ps, hold $before_hold to $after_hold ps)"
 }
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# After a route the session's own database lacks the new wires, so the
+# route session's database is the result
+if {$rerouted} {
+  file copy -force $::env(RESULTS_DIR)/6_eco_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
+} else {
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}

@@ -8,6 +8,7 @@ TOP_RTL       ?= rtl/top/cranefly_pkg.sv \
 TOP_CONFIG    := $(CURDIR)/flow/cranefly_fec/config.mk
 TOP_SDC       := constraints/cranefly_fec/func.sdc
 TOP_TOML      := signoff/cranefly_fec.toml
+TOP_SHARED    := signoff/cranefly_fec_shared.toml
 TOP_WORK      := $(BUILD)/cranefly_fec
 TOP_RESULTS   := $(TOP_WORK)/results/asap7/cranefly_fec/base
 TOP_PLACED    := $(TOP_RESULTS)/3_place.odb
@@ -53,11 +54,11 @@ TOP_HOLD_ROUTE_MARGIN := 10
 # (flow/common/eco.tcl), with the constraints read again on them. Setup is
 # repaired 35 ps past zero, since sign-off read the schedule's entry decoder
 # 30 ps worse than the ECO's own extraction did in run 014. Its second step,
-# buffers and larger drivers with an incremental route, stays off: in each
-# trial the router walked the whole die in every pass (about 45 minutes on
-# 4 threads at 20 GB) and stopped with DRT-1231 on a pin beside the edit. It
-# stands here, not in config.mk, since every change of config.mk redoes the
-# flow from synthesis.
+# buffers and larger drivers with an incremental route, stays off: its route
+# keeps every other wire (run 018), but after it the worst tile-capture hold
+# path stood 5.4 ps below what the resizer had reported. It stands here, not
+# in config.mk, since every change of config.mk redoes the flow from
+# synthesis.
 TOP_ECO       := POST_DENSITY_FILL_TCL=$(CURDIR)/flow/cranefly_fec/eco.tcl \
                  ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=35 ECO_REROUTE=0 \
                  ECO_SDC=$(CURDIR)/$(TOP_SDC) ECO_CONSTRAINTS=$(CURDIR)/flow/cranefly_fec/hold_margin.tcl
@@ -182,7 +183,7 @@ top-signoff: top-final top-check-bump-sources
 # Bump feed points
 # -----------------------------------------------------------------------------
 
-# The [power] table closes the top's sign-off configuration and is written
+# The [power] table closes the top's shared sign-off settings and is written
 # from the floorplan's M9 straps by scripts/bump_sources.tcl.
 TOP_BUMPS := $(TOP_WORK)/bump_sources.toml
 
@@ -193,8 +194,8 @@ $(TOP_BUMPS): top-floorplan
 	  openroad -exit -no_splash scripts/bump_sources.tcl
 
 top-bump-sources: $(TOP_BUMPS)
-	sed -i '/^\[power\]/,$$d' $(TOP_TOML)
-	cat $(TOP_BUMPS) >> $(TOP_TOML)
+	sed -i '/^\[power\]/,$$d' $(TOP_SHARED)
+	cat $(TOP_BUMPS) >> $(TOP_SHARED)
 
 top-check-bump-sources: $(TOP_BUMPS)
-	sed -n '/^\[power\]/,$$p' $(TOP_TOML) | diff - $(TOP_BUMPS)
+	sed -n '/^\[power\]/,$$p' $(TOP_SHARED) | diff - $(TOP_BUMPS)
