@@ -4,7 +4,7 @@
 
 ECO_WORK := $(BUILD)/eco
 
-CI_TARGETS += check-crossing-reset-eco
+CI_TARGETS += check-crossing-reset-eco eco-crossing-reset-bench
 
 .PHONY: eco-crossing-reset-rtl check-crossing-reset-eco
 
@@ -15,7 +15,7 @@ CI_TARGETS += check-crossing-reset-eco
 ECO_CROSSING_RTL := $(ECO_WORK)/crossing_reset/rtl
 
 eco-crossing-reset-rtl:
-	rm -rf $(ECO_WORK)/crossing_reset
+	rm -rf $(ECO_CROSSING_RTL)
 	mkdir -p $(ECO_WORK)/crossing_reset
 	cp -r rtl $(ECO_CROSSING_RTL)
 	patch -p1 -d $(ECO_WORK)/crossing_reset --no-backup-if-mismatch < eco/crossing_reset.patch
@@ -26,3 +26,74 @@ check-crossing-reset-eco: eco-crossing-reset-rtl | $(CROSSING_WORK)
 	$(call crossing_build,eco,$(ECO_CROSSING_RTL)/top/control_crossing.sv $(ECO_CROSSING_RTL)/top/status_crossing.sv)
 	$(call crossing_run,eco)
 	$(call crossing_last,eco) | grep -q "^CROSSING PASS"
+
+# -----------------------------------------------------------------------------
+# Crossing receivers in reset, database ECO on the routed top
+# -----------------------------------------------------------------------------
+
+ECO_CROSSING      := $(ECO_WORK)/crossing_reset
+ECO_CROSSING_TOP  := $(ECO_CROSSING)/top
+ECO_CROSSING_RES  := $(ECO_CROSSING_TOP)/results/asap7/cranefly_fec/base
+ECO_CROSSING_SYN  := $(ECO_CROSSING)/synth
+ECO_CROSSING_TOML := signoff/cranefly_fec_eco.toml
+ECO_CROSSING_TOP_RTL = $(patsubst rtl/%,$(ECO_CROSSING_RTL)/%,$(TOP_RTL))
+
+.PHONY: eco-crossing-reset-synth eco-crossing-reset-design eco-crossing-reset-db
+.PHONY: eco-crossing-reset-bench eco-crossing-reset-signoff
+
+# The patched RTL synthesized as the top's own, for the equivalence check
+eco-crossing-reset-synth: eco-crossing-reset-rtl top-synth
+	$(STAMP) $(ECO_CROSSING_SYN)/synth.stamp $(TOP_FLOW_INPUTS) --input eco/crossing_reset.patch \
+	  $(addprefix --input ,$(TOP_RTL) $(TOP_SDC) $(TOP_TILE_VIEWS)) --value "$(TOP_SYNTH_DONT_USE)" \
+	  --output $(ECO_CROSSING_SYN)/results/asap7/cranefly_fec/base/1_2_yosys.v -- \
+	  $(TOP_ORFS) WORK_HOME=$(ECO_CROSSING_SYN) VERILOG_FILES="$(abspath $(ECO_CROSSING_TOP_RTL))" \
+	  DONT_USE_CELLS="$(TOP_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
+
+# The design description with the patched RTL in place of the frozen
+eco-crossing-reset-design: eco-crossing-reset-rtl
+	sed 's#"rtl/#"$(patsubst $(CURDIR)/%,%,$(ECO_CROSSING_RTL))/#' design.json > $(ECO_CROSSING)/design.json
+
+# The ECO script on the frozen top's final database, then the flow's own
+# report and GDS steps on its result in a folder of its own
+eco-crossing-reset-db: top-final
+	$(STAMP) $(ECO_CROSSING_RES)/eco.stamp $(TOP_FLOW_INPUTS) \
+	  --input $(TOP_RESULTS)/6_final.stamp --input eco/crossing_reset.tcl \
+	  --input flow/common/eco_route.tcl --value "$(TOP_FILL)" \
+	  --output $(ECO_CROSSING_RES)/6_final.odb --output $(ECO_CROSSING_RES)/6_final.gds -- \
+	  $(MAKE) --no-print-directory eco-crossing-reset-db-steps
+
+.PHONY: eco-crossing-reset-db-steps
+eco-crossing-reset-db-steps:
+	rm -rf $(ECO_CROSSING_TOP)
+	mkdir -p $(ECO_CROSSING_RES) $(ECO_CROSSING_TOP)/logs/asap7/cranefly_fec/base \
+	  $(ECO_CROSSING_TOP)/reports/asap7/cranefly_fec/base
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc $(ECO_CROSSING_RES)/
+	$(TOP_ORFS) WORK_HOME=$(ECO_CROSSING_TOP) DONT_USE_CELLS="$(TOP_DONT_USE)" FILL_CELLS="$(TOP_FILL)" \
+	  run RUN_SCRIPT=$(CURDIR)/eco/crossing_reset.tcl RUN_LOG_NAME_STEM=6_0_eco_crossing_reset \
+	  ECO_START=$(TOP_RESULTS)/6_final.odb
+	$(TOP_ORFS) WORK_HOME=$(ECO_CROSSING_TOP) DONT_USE_CELLS="$(TOP_DONT_USE)" FILL_CELLS="$(TOP_FILL)" \
+	  do-6_final.sdc do-6_report do-gds
+
+# The top's bench on the patched RTL, in CI
+eco-crossing-reset-bench: eco-crossing-reset-design
+	$(SIGNOFF) run $(ECO_CROSSING_TOML) --only lock,design,bench -j $(MUTANT_CORES) \
+	  --out $(BUILD)/signoff/cranefly_fec_eco.bench
+
+eco-crossing-reset-signoff: eco-crossing-reset-db eco-crossing-reset-synth eco-crossing-reset-design
+	$(SIGNOFF) run $(ECO_CROSSING_TOML) -j 12 $(SIGNOFF_ARGS)
+
+# Hand-off views and set of the ECO database, beside the frozen top's
+.PHONY: eco-crossing-reset-views eco-crossing-reset-handoff
+
+eco-crossing-reset-views: eco-crossing-reset-db
+	$(STAMP) $(ECO_CROSSING_TOP)/views/views.stamp $(TOP_FLOW_INPUTS) \
+	  --input $(ECO_CROSSING_RES)/eco.stamp --input flow/common/views.tcl \
+	  --input flow/common/timing.tcl --input constraints/cranefly_fec/views.sdc \
+	  --input constraints/cranefly_fec/func.sdc --input constraints/cranefly_fec/shift.sdc \
+	  $(foreach corner,$(TOP_CORNERS),--output $(ECO_CROSSING_TOP)/views/cranefly_fec_$(corner).lib) \
+	  --output $(ECO_CROSSING_TOP)/views/cranefly_fec.lef -- \
+	  $(MAKE) --no-print-directory top-views-steps TOP_WORK=$(ECO_CROSSING_TOP)
+
+eco-crossing-reset-handoff: eco-crossing-reset-views tile-views
+	$(MAKE) --no-print-directory handoff-steps HANDOFF_DIR=$(ECO_CROSSING)/handoff \
+	  HANDOFF_TOP_VIEWS=$(ECO_CROSSING_TOP)/views HANDOFF_TOP_RESULTS=$(ECO_CROSSING_RES)
