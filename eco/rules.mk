@@ -97,3 +97,13 @@ eco-crossing-reset-views: eco-crossing-reset-db
 eco-crossing-reset-handoff: eco-crossing-reset-views tile-views
 	$(MAKE) --no-print-directory handoff-steps HANDOFF_DIR=$(ECO_CROSSING)/handoff \
 	  HANDOFF_TOP_VIEWS=$(ECO_CROSSING_TOP)/views HANDOFF_TOP_RESULTS=$(ECO_CROSSING_RES)
+
+# The routed window around both edits, the inverters and the six nets marked
+.PHONY: eco-crossing-reset-picture
+
+eco-crossing-reset-picture: eco-crossing-reset-db
+	klayout -zz -r flow/common/eco_picture.py -rd def_file=$(ECO_CROSSING_RES)/6_final.def \
+	  -rd lef_files="$(TOP_LEFS)" -rd window="186 105 206 128" -rd width=900 \
+	  -rd cells="u_control_crossing_acknowledge_next u_status_crossing_acknowledge_next" \
+	  -rd nets="$$(sed -n 's/^Nets routed again: //p' $(ECO_CROSSING_TOP)/reports/asap7/cranefly_fec/base/eco_crossing_reset.rpt | tr -d ,)" \
+	  -rd image=$(ECO_CROSSING)/cranefly_fec_eco_window.png
