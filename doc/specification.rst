@@ -416,7 +416,18 @@ The change in ``eco/crossing_reset.patch`` lets each receiver's acknowledge
 follow its synchronized request while it is in reset, so that it never
 takes a request that was already answered. On a patched copy of the RTL the
 same sweep passes in all 8,760 cases (``make check-crossing-reset-eco``).
-It has not been made on the routed database.
+
+The change is made as an ECO on the frozen top's final database
+(``eco/crossing_reset.tcl``, ``make eco-crossing-reset-db``). Out of reset
+the acknowledge already takes the synchronized request in every cycle, since
+it toggles exactly when the two differ, so the patched register takes the
+synchronized request in every cycle. In the netlist each acknowledge
+register's D input was a NOR2 of the synchronizer's QN and a reset term; it
+is replaced by an inverter of QN in the same place, and the six nets on the
+two gates' pins are routed again. ``signoff/cranefly_fec_eco.toml`` signs the
+result off against the patched RTL, with a [frozen] table that keeps ports,
+pins, outline, clock tree and placement, and goals on the ECO's size (run
+019).
 
 4.6 Framer pipeline
 -------------------
@@ -559,13 +570,22 @@ outputs are held to 10 ps more hold margin, because flat timing with the
 tiles' own netlists and wires found those paths up to 9 ps shorter than the
 tile's timing view does.
 
-A second step, not yet in use, gives what the swaps leave to the resizer
-for buffers and larger drivers. Global routing runs in its incremental mode
-around this edit, the unchanged cells are locked while the new ones are
-legalized, and only the nets of new, resized or moved cells are routed
-again. Its one trial (50 new or resized cells, 97 nets) stopped with
-DRT-1231 in the router's third pass; the step now routes the named pin's
-net again and retries, which has not yet been run.
+A second step gives what the swaps leave to the resizer for buffers and
+larger drivers, on the extracted wires. The unchanged cells are locked while
+the new ones are legalized, global routing gives guides, and only the nets
+of new, resized or moved cells are routed again. The detailed router would
+otherwise route every net of the die again in its first pass, so the route
+runs in a session of its own in which every other net is made a special
+net: its wire is detached and kept, and within 20 um of an edited net a copy
+of its shapes stands in as special wiring, which the router treats as fixed.
+After the route the wires are attached again, so no other wire changes
+(``flow/common/eco_route.tcl``). The crossing ECO of section 4.5 is routed
+this way (run 019). The resizer round itself stays off in the top's flow:
+on the routed top of run 017 with the hold margin raised to 8 ps, it added
+26 hold buffers, and routing their 52 nets left one M2 short that no pass of
+the router cleared, so the stage stopped (run 018). An earlier trial of
+that round also left the worst tile-capture hold path at +2.6 ps after the
+new extraction, where the resizer had reported +8.0 ps.
 
 7 Floorplan and power
 =====================

@@ -1,5 +1,5 @@
 # =============================================================================
-# rules.mk : RTL changes proposed as ECOs, tried on a copy
+# rules.mk : ECOs on a copy of the RTL and on the routed top
 # =============================================================================
 
 ECO_WORK := $(BUILD)/eco

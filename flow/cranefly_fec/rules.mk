@@ -55,7 +55,8 @@ TOP_HOLD_ROUTE_MARGIN := 10
 # repaired 35 ps past zero, since sign-off read the schedule's entry decoder
 # 30 ps worse than the ECO's own extraction did in run 014. Its second step,
 # buffers and larger drivers with an incremental route, stays off: its route
-# keeps every other wire (run 018), but after it the worst tile-capture hold
+# keeps every other wire, but in its trial (run 018) one short of a new wire
+# was left that the router could not clear, and the worst tile-capture hold
 # path stood 5.4 ps below what the resizer had reported. It stands here, not
 # in config.mk, since every change of config.mk redoes the flow from
 # synthesis.

@@ -1,0 +1,112 @@
+.. ============================================================================
+.. 018_eco_incremental_route.rst : ECO route that keeps every other wire
+.. ============================================================================
+
+==============================================
+Run 018: ECO Route of Named Nets Only
+==============================================
+
+1 Cause
+=======
+
+The ECO's second step (buffers and larger drivers from the resizer) needs
+the nets that it touches routed again on a routed database. Its trials, on
+run 012 and on a copy of run 011, ran the detailed router on the whole
+database: the router
+ripped up and routed again every net of every worker in its first pass,
+which took about 45 minutes a pass at 20 GB on 4 threads at the top, and
+stopped with DRT-1231 on a pin beside the edit.
+
+Experiments on the routed tile of run 017 (``5_route.odb``, 4 threads), with
+the wires of 34 signal nets removed, show where the time goes:
+
+==========================================================  =====================================================
+Other nets                                                  Router's first pass
+==========================================================  =====================================================
+As routed, guides on every net                              10% in 2 min 30 s; every net routed again
+Guides only on the 34 nets                                  same pace
+Wire type FIXED, or do-not-touch                            same pace
+Special nets                                                1 min 55 s, but their wires vanish from the router's
+                                                            view, and writing access points after its own pin
+                                                            access stops with a segmentation fault
+Special, a copy of each wire as special wiring, access      2 passes (23, then 0 violations), 6 min 52 s, but the
+points from the database (``-no_pin_access``)               router writes every net back, so the others lost
+                                                            their wires
+As above, each wire detached before and attached after      2 passes, 6 min 16 s, no other net changed
+As above, 12 nets within one 12 um window                   30 s
+==========================================================  =====================================================
+
+The router leaves special nets alone and treats their special wiring as
+fixed shapes, so the step makes every other net special for one session:
+its wire is detached and kept, and where it runs within 20 um of an edited
+net's guides or pins a copy of its shapes (segments and vias from its
+paths, and the router's patches, which are stored as offsets from the point
+before them) stands in as special wiring. The nets far from the edit have no
+shapes in that session, so the router's workers there have nothing to do.
+
+Two more traps were met at the top. With ``pin_access`` in the same session,
+the router reused the design that ``pin_access`` had read with every net
+ordinary, so it routed the whole die again (20 minutes a pass, 129
+violations after the first); a gcell grid cut down to the edit ran out of
+memory at 30 GB. Access points are therefore computed in the caller's
+session and written with the database, and the route runs in a session of
+its own (``flow/common/eco_route.tcl``). The first version of that file also
+kept the path iterator's shape objects in a list, but the iterator hands out
+one object that each step overwrites, so every copy was the wire's last
+shape. On the crossing ECO of run 019 the router then ran wires over its
+neighbours': ``check_drc`` found 46 shorts in the edited window, and the
+sign-off command's LVS four shorted net groups. The copies are now taken as
+coordinates, and the same window then holds exactly the markers of the
+frozen database (43, none a short).
+
+2 Trial of the Resizer Round
+============================
+
+The resizer round was tried on run 017's routed database in a scratch
+folder, with the hold margin raised from 5 to 8 ps so that the swaps fall
+short:
+
+.. code-block:: text
+
+   [INFO FLW-0941] before  hold WNS     -3.2 ps TNS      -3.2 ps, setup WNS     38.4 ps TNS       0.0 ps
+   [INFO FLW-0944] ECO hold: round 4, 26 endpoints below 8 ps, 0 swaps
+   [INFO FLW-0941] swapped hold WNS      2.6 ps TNS       0.0 ps, setup WNS     38.4 ps TNS       0.0 ps
+   [INFO RSZ-0032] Inserted 26 hold buffers.
+   [INFO FLW-0947] ECO: 26 cells new, resized or moved, 52 nets to route again
+   [INFO FLW-0963] ECO route: 52 nets to route, 11811 nets kept as obstacles, 8632 far away
+   [INFO DRT-0199]   Number of violations = 21.      (first pass)
+   [INFO DRT-0199]   Number of violations = 1.       (passes 4 to 64)
+   [INFO FLW-0964] ECO route: detailed_route took 1088 s, 1 violations
+   [ERROR FLW-0965] ECO route: 1 routing violations left
+
+The one violation is an M2 short between the new wire of
+``tile_extrinsic_a[6]`` and the kept wire of ``_10210_``, near (176.2, 114.4)
+um, which no pass cleared, so the stage stopped as it must. Its cause has
+not been found.
+
+An earlier trial, with the shape-copy fault above, routed the same 52 nets
+in 168 s with no violation in the router's view; after the new extraction
+the worst hold path stood at +2.6 ps (``u_write_back.return_extrinsic_a[4]``,
+fed straight from ``u_tile_1``, with no new buffer), while the resizer had
+reported +8.0 ps at every endpoint. The resizer ran with ``EST-0027`` (no
+estimated parasitics, wire load models), and that gap is not explained
+either.
+
+3 Result
+========
+
+The route step works on the routed top: an edit's nets are routed in
+minutes and no other wire changes (run 019). The resizer round stays off in
+the top's flow (``ECO_REROUTE=0``) until the short above and the hold gap
+are understood. The flow's own ECO, the threshold swaps, is unchanged, so the
+top's final database of run 017 stands.
+
+The route step's cost against the trials before it:
+
+==========================================  ==================  ========================================
+Measure                                     Earlier trials      This run and run 019
+==========================================  ==================  ========================================
+Router's first pass at the top              about 45 min        41 s (6 nets), 84 s (52 nets)
+Peak memory of the route                    20 GB               4.2 GB (6 nets), 5.5 GB (52 nets)
+Other nets' wires changed                   all                 none (run 019, compared net by net)
+==========================================  ==================  ========================================

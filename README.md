@@ -23,9 +23,16 @@ slew, slew and capacitance, routing, DRC, LVS and IR drop pass, and only
 its `levels` check is open, since it waits for the tile's verdict. `make
 signoff` counted 17 of its 18 targets passed (flow stages, both sign-off
 runs, the views and the project's scripts). The one that fails, `make
-check-crossing-reset`, shows that both clock crossings break their
-data-register rule after a receiver reset, and its fix waits for an ECO.
-The RTL is frozen (commit 7efbc26).
+check-crossing-reset`, shows that both clock crossings of the frozen RTL
+break their data-register rule after a receiver reset. The RTL is frozen
+(commit 7efbc26).
+
+That defect is mended by an ECO on the top's routed database (run 019):
+eco/crossing_reset.tcl replaces the D gate of each crossing's acknowledge
+register by an inverter in the same place and routes the six nets on the
+two gates again, with every other wire kept (run 018). Its own sign-off
+configuration, signoff/cranefly_fec_eco.toml, judges it against the patched
+RTL with a [frozen] table; see the closed list below for its verdict.
 
 ## Targets and results
 
@@ -77,7 +84,10 @@ from a memory, and the IR and power figures, are estimates.
 | `make top-picture` | Draws the routed top with each tile's cells (build/cranefly_fec/cranefly_fec_routed.png) |
 | `make check-crossing-reset` | Sweeps each receiver reset of both clock crossings over their traffic in a unit bench at three hclk periods and ten phases; it fails on the frozen RTL (listed in signoff/pending) |
 | `make check-crossing-reset-eco` | Applies eco/crossing_reset.patch to a copy of the RTL and runs the same sweep on it |
-| `make signoff` | Rebuilds every level from its sources, runs the sign-off command on the tile (beside the top's flow) and then on the top (beside the top's views and the project's scripts on the final layouts), and counts the verdicts |
+| `make eco-crossing-reset-db` | Makes the crossing reset ECO on the top's final database and runs the flow's report and GDS steps on the result (build/eco/crossing_reset/top) |
+| `make eco-crossing-reset-signoff` | Signs the ECO database off with signoff/cranefly_fec_eco.toml, against the patched RTL and its own synthesis |
+| `make eco-crossing-reset-handoff` | Builds the ECO database's views and its hand-off set beside the tile's (build/eco/crossing_reset/handoff) |
+| `make signoff` | Rebuilds every level from its sources, runs the sign-off command on the tile (beside the top's flow) and then on the top (beside the top's views and the project's scripts on the final layouts), then the crossing reset ECO with its sign-off, and counts the verdicts |
 
 `make handoff` writes into build/handoff/check_tile/ and
 build/handoff/cranefly_fec/ the final GDS (the top's with the tile's layout
@@ -111,7 +121,7 @@ Stages rerun when the content of their inputs changes.
 | constraints/ | SDC by level and mode |
 | flow/ | Tcl and make rules for each level |
 | scripts/ | The project's own checks of what the sign-off command does not measure |
-| eco/ | RTL changes proposed as ECOs, with the make rules that try them on a copy |
+| eco/ | ECOs: the RTL patch, the script that makes it on the routed database, and their make rules |
 | signoff/ | Sign-off configurations, locked limits, open items |
 | runs/ | Run table and records |
 
