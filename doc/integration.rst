@@ -27,6 +27,15 @@ figure. Figures marked as measured were read from the final databases,
 views and sign-off reports of runs 013 and 017 for these notes. Any figure on a path to or from a memory is an
 estimate, because the memories have a typical view only (section 8).
 
+Release 1.1 (runs/019_crossing_reset_eco.rst) is run 017's top with the
+crossing reset ECO made in its final database: two gates exchanged in
+place and six nets routed again. Its ports, pins, outline, clock tree and
+placement are run 017's (the sign-off command's frozen check), and its
+timing, power and IR figures are within 0.1 ps and 0.1 mW of run 017's,
+except hold at SS on ``scan_in[66]`` (+25.4 ps against +24.0 ps). The
+figures below therefore hold for both releases. Its hand-off set comes from
+``make eco-crossing-reset-handoff``.
+
 2 Outline and pins
 ==================
 

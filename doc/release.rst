@@ -6,7 +6,37 @@
 Cranefly-FEC Release Notes
 ==========================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 is release 1.0's top with the crossing reset ECO made in its
+final database (runs/019_crossing_reset_eco.rst). ``eco/crossing_reset.patch``
+lets each crossing receiver's acknowledge follow its synchronized request
+in reset, and ``eco/crossing_reset.tcl`` makes that change in the routed
+database: the NOR2 gate in front of each acknowledge register is replaced
+by an inverter in the same place, and the six nets on the two gates are
+routed again while every other wire stays as it was. The tile is release
+1.0's. The ECO database is judged by ``signoff/cranefly_fec_eco.toml``
+against the patched RTL and its own synthesis, with a [frozen] table that
+keeps ports, pins, pin order, outline, clock tree and placement.
+
+================  ============  =============  ==========================================
+Level             Verdict       Checks passed  Not passed
+================  ============  =============  ==========================================
+check_tile        SIGNOFF OPEN  26             ``mutants``: 23 of 30 caught, bar 26
+cranefly_fec_eco  SIGNOFF OPEN  29             ``levels``: waits for the tile's verdict
+================  ============  =============  ==========================================
+
+Setup, hold, port skew, clock slew, slew, IR drop, power and area equal
+release 1.0's within 0.1 ps, 0.1 um2 and 0.1 mW, except hold at SS on
+``scan_in[66]`` (+25.4 ps against +24.0 ps). ``make eco-crossing-reset-handoff``
+wrote both hand-off sets into ``build/eco/crossing_reset/handoff/``, with the
+checks of section 3 passed and the manifests at commit 212329a. The frozen
+RTL keeps the defect, so ``make check-crossing-reset`` still fails on it and
+its pending row stays; ``make check-crossing-reset-eco`` passes on the
+patched RTL.
+
+2 Release 1.0
 =============
 
 Release 1.0 is the design of commit 3299663, built from its sources by run
@@ -30,7 +60,7 @@ Neither level is signed off, because SIGNOFF PASS is the only verdict that
 signs a level off. ``signoff run --release`` was not run, since it requires
 a level with nothing open.
 
-2 Hand-off Views
+3 Hand-off Views
 ================
 
 ``make handoff`` writes one set a level into ``build/handoff/check_tile/``
@@ -57,7 +87,7 @@ kit, so every figure on a memory path is an estimate, and an integration
 takes the memories' own views from the kit. doc/integration.rst is the
 integrator's datasheet.
 
-3 Measured Results
+4 Measured Results
 ==================
 
 The main figures of run 017 are listed below, from the sign-off command.
@@ -80,7 +110,7 @@ IR drop and power rest on the memories' typical-only views and are
 estimates. The tile's figures equal run 013's, whose tile is the same byte
 for byte.
 
-4 Open Items
+5 Open Items
 ============
 
 The open items below stand in ``signoff/pending`` with their figures.
@@ -89,9 +119,9 @@ The open items below stand in ``signoff/pending`` with their figures.
   change logic that no legal input reaches, and three further bench
   attempts caught none. The top's ``levels`` check waits for the tile.
 * Clock crossings after a receiver reset: ``make check-crossing-reset``
-  fails in 497 of 8,760 cases on the frozen RTL. eco/crossing_reset.patch
-  passes every case on a copy of the RTL, and the ECO on the routed
-  database has not been made.
+  fails in 497 of 8,760 cases on the frozen RTL of release 1.0. Release 1.1
+  carries the fix (eco/crossing_reset.patch passes every case on the
+  patched RTL).
 * The Liberty views declare VDD and VSS as plain input pins.
 * The memories have no layout and a typical-only view, so a chip
   integration must check the slice again with real memory macros.

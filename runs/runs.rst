@@ -14,7 +14,8 @@ not exist at that stage. Top figures before detailed routing are the flow's
 estimates. Run 004 was placed while the scan swap had left the crossings'
 exceptions on bare clocks (run 005), so its slack is not comparable. From run
 008 on, top figures are sign-off's; the DRC column counts the detailed
-router's violations.
+router's violations. Runs 018 and 019 start from run 017's routed top, and
+run 019's figures are those of the ECO database (``cranefly_fec_eco``).
 
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  ==========================================
 Run    Level         Stage reached               Commit      WNS     TNS     Hold   Overflow  DRC    Area      Record
@@ -40,4 +41,6 @@ Run    Level         Stage reached               Commit      WNS     TNS     Hol
 016    cranefly_fec  GDS and sign-off            d899f23     +19.1   0       -3.4   0         0      2,839     016_clean_make_signoff.rst
 017    check_tile    GDS and sign-off            141c289     +78.7   0       +12.5  0         0      2,171     017_clean_make_signoff.rst
 017    cranefly_fec  GDS and sign-off            abecf6b     +8.4    0       +5.1   0         0      2,826     017_clean_make_signoff.rst
+018    cranefly_fec  ECO trial, stopped          3fa9804     --      --      --     --        1      --        018_eco_incremental_route.rst
+019    cranefly_fec  ECO and sign-off            656b893     +8.4    0       +5.1   --        0      2,826     019_crossing_reset_eco.rst
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  ==========================================

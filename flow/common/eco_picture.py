@@ -7,7 +7,13 @@
 # The window is in um. Cells are grey outlines, the named cells black, wires
 # of other nets light grey and the named nets' wires in a colour by layer.
 
+import os
+import sys
+
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_picture import read_def, save_picture
 
 LAYER_COLOURS = {"M1": 0x8c564b, "M2": 0x1f77b4, "M3": 0x2ca02c, "M4": 0xff7f0e,
                  "M5": 0x9467bd, "M6": 0xd62728, "M7": 0x17becf}
@@ -15,15 +21,7 @@ CELL = 0xb0b0b0
 EDITED_CELL = 0x000000
 OTHER_WIRE = 0xe4e4e4
 
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = lef_files.split()
-config.instance_property_name = "name"
-config.net_property_name = "net"
-config.macro_resolution_mode = 1
-options.lefdef_config = config
-source = pya.Layout()
-source.read(def_file, options)
+source, options = read_def(def_file, lef_files, nets=True)
 design = source.top_cell()
 
 x1, y1, x2, y2 = (float(value) for value in window.split())
@@ -69,39 +67,18 @@ edited_layer = picture.layer(99, 0, "edited cells")
 for edited_box in edited_boxes:
     top.shapes(edited_layer).insert(edited_box)
 
-view = pya.LayoutView()
-view.show_layout(picture, False)
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.set_config("cell-box-visible", "false")
-view.max_hier()
 
-names = {picture.get_info(index).layer: picture.get_info(index).name for index in picture.layer_indexes()}
-layer = view.begin_layers()
-while not layer.at_end():
-    properties = layer.current().dup()
-    name = names[properties.source_layer]
+def style(name):
     if name == "cells":
-        colour = CELL
-    elif name == "edited cells":
-        colour = EDITED_CELL
-    elif name == "other wires":
-        colour = OTHER_WIRE
-    else:
-        colour = LAYER_COLOURS[name.split()[0]]
-    properties.fill_color = colour
-    properties.frame_color = colour
-    properties.dither_pattern = 1 if name == "cells" else 0
-    properties.width = 3 if name.startswith("edited") else 2 if name.endswith("edited nets") else 1
-    properties.name = name
-    view.set_layer_properties(layer, properties)
-    layer.next()
+        return CELL, 1, 1
+    if name == "edited cells":
+        return EDITED_CELL, 0, 3
+    if name == "other wires":
+        return OTHER_WIRE, 0, 1
+    return LAYER_COLOURS[name.split()[0]], 0, 2
 
-width = int(globals().get("width", "1000"))
-height = int(width * box.height() / box.width())
-view.zoom_box(box)
-view.save_image(image, width, height)
+
+save_picture(picture, style, box, int(globals().get("width", "1000")), image)
 for name in sorted(net_layers):
     print(f"picture: {name} #{LAYER_COLOURS[name]:06x}")
 print(f"picture: {image}")

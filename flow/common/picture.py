@@ -7,9 +7,14 @@
 # -rd block="check_tile Y.def"; -rd metal=0 leaves out the M4 and M5 shapes,
 # and -rd width=N sets the picture's width in pixels
 
+import os
 import re
+import sys
 
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_picture import read_def, save_picture
 
 COLOURS = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b,
            0xe377c2, 0x17becf, 0xbcbd22, 0x7f7f7f]
@@ -18,14 +23,7 @@ BLOCK_COLOURS = [0xaec7e8, 0xffbb78, 0x98df8a, 0xff9896, 0xc5b0d5, 0xc49c94,
 TOP_LEVEL = 0xc8c8c8
 SUPPLY = 0x202020
 
-options = pya.LoadLayoutOptions()
-config = options.lefdef_config
-config.lef_files = lef_files.split()
-config.instance_property_name = "name"
-config.macro_resolution_mode = 1
-options.lefdef_config = config
-source = pya.Layout()
-source.read(def_file, options)
+source, options = read_def(def_file, lef_files)
 design = source.top_cell()
 
 # One layer for each top-level module, and one for pins and supply straps.
@@ -96,21 +94,11 @@ if globals().get("metal", "1") != "0":
         if info.name.startswith("M5") or info.name.startswith("M4"):
             top.shapes(metal).insert(design.shapes(index))
 
-view = pya.LayoutView()
-view.show_layout(picture, False)
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "false")
-view.set_config("cell-box-visible", "false")
-view.max_hier()
-
 modules = sorted(name for name in layers if name != "top level" and "/" not in name)
 block_modules = sorted(name for name in layers if "/" in name)
-names = {picture.get_info(index).layer: picture.get_info(index).name for index in picture.layer_indexes()}
-layer = view.begin_layers()
-while not layer.at_end():
-    properties = layer.current().dup()
-    name = names[properties.source_layer]
+
+
+def style(name):
     if name == "top level":
         colour = TOP_LEVEL
     elif name.startswith("M5"):
@@ -119,18 +107,10 @@ while not layer.at_end():
         colour = BLOCK_COLOURS[block_modules.index(name) % len(BLOCK_COLOURS)]
     else:
         colour = COLOURS[modules.index(name) % len(COLOURS)]
-    properties.fill_color = colour
-    properties.frame_color = colour
-    properties.dither_pattern = 0
-    properties.name = name
-    view.set_layer_properties(layer, properties)
-    layer.next()
+    return colour, 0, 1
 
-box = top.dbbox().enlarged(2.0, 2.0)
-width = int(globals().get("width", "1600"))
-height = int(width * box.height() / box.width())
-view.zoom_box(box)
-view.save_image(image, width, height)
+
+save_picture(picture, style, top.dbbox().enlarged(2.0, 2.0), int(globals().get("width", "1600")), image)
 
 for module in modules:
     print(f"picture: {module} #{COLOURS[modules.index(module) % len(COLOURS)]:06x}")

@@ -27,12 +27,14 @@ check-crossing-reset`, shows that both clock crossings of the frozen RTL
 break their data-register rule after a receiver reset. The RTL is frozen
 (commit 7efbc26).
 
-That defect is mended by an ECO on the top's routed database (run 019):
-eco/crossing_reset.tcl replaces the D gate of each crossing's acknowledge
-register by an inverter in the same place and routes the six nets on the
-two gates again, with every other wire kept (run 018). Its own sign-off
-configuration, signoff/cranefly_fec_eco.toml, judges it against the patched
-RTL with a [frozen] table; see the closed list below for its verdict.
+Release 1.1 mends that defect by an ECO on release 1.0's routed top (run
+019): eco/crossing_reset.tcl replaces the D gate of each crossing's
+acknowledge register by an inverter in the same place and routes the six
+nets on the two gates again, with every other wire kept (run 018). Its own
+sign-off configuration, signoff/cranefly_fec_eco.toml, judges it against the
+patched RTL with a [frozen] table and prints SIGNOFF OPEN with 29 checks
+passed and only `levels` open, as for release 1.0's top. It is not signed
+off either.
 
 ## Targets and results
 
@@ -74,7 +76,7 @@ from a memory, and the IR and power figures, are estimates.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and table checks, both benches with coverage, mutants, the tile flow to placement with its checks, early sign-off and the project scripts, in parallel lanes sized from the machine's cores (13 to 19 minutes on 15 cores) |
+| `make ci` | The test command: model and table checks, both benches with coverage, the top bench on the ECO's patched RTL, mutants, the tile flow to placement with its checks, early sign-off and the project scripts, in parallel lanes sized from the machine's cores (13 to 19 minutes on 15 cores) |
 | `make vectors` | Regenerates the section table, its ROM and the test vectors from the reference model |
 | `make bench` | Runs both testbenches through the sign-off command |
 | `make tile-views` | Builds the tile to GDS and writes its views (build/check_tile/views) |
@@ -162,6 +164,15 @@ Closed, by run 017 unless another run is named:
   chains (19,598 flip-flops), four-state reset simulation, SLVT share,
   register files, utilization, channels and flat timing (setup +7.3 ps,
   hold +5.1 ps, tile boundary +11.8 ps) pass, each failing on its bad case.
+- The ECO route step (runs 018 and 019): the nets of an edit are routed in
+  a session of their own in which every other net is special, its wire
+  kept and, near the edit, copied as special wiring. The router's first
+  pass at the top fell from about 45 minutes to 41 s for the crossing ECO,
+  and no other net's wire changes.
+- The crossing reset ECO (run 019): equivalence with the patched RTL's own
+  synthesis, bench, gate simulation, mutants, timing, routing, DRC, LVS and
+  the frozen check pass, with 2 cells exchanged and 6 nets routed again; its
+  hand-off sets are built and checked (manifests at commit 212329a).
 - CI in lanes sized from the machine's cores: 24 passed, 11 min 32 s on a
   clean clone of commit 5f3d031.
 
@@ -170,17 +181,18 @@ Open (each with its figure in signoff/pending):
 - Tile mutants: 23 of 30 against a bar of 26 after three further bench
   attempts; the survivors change logic that no legal input reaches. The
   top's `levels` check stays open while the tile is OPEN.
-- The clock crossings after a receiver reset (`make check-crossing-reset`,
-  497 of 8,760 cases fail). A core reset of 3 to 10 cycles lets the core
-  take ITERATIONS while the fabric reloads it, and a one-cycle fabric reset
-  just after an acknowledge leaves the core reloading the status snapshot in
-  every hclk cycle just before the fabric copies it, until the next core
-  reset. eco/crossing_reset.patch fixes both on a copy of the RTL (`make
-  check-crossing-reset-eco`, all cases pass, and the top bench passes on it
-  in a scratch build), and the database ECO has not been made.
-- The ECO's incremental-route step stays off: in each trial the router
-  walked the whole die in every pass (about 45 minutes on 4 threads,
-  20 GB) and stopped on a pin beside the edit.
+- The frozen RTL's clock crossings after a receiver reset (`make
+  check-crossing-reset`, 497 of 8,760 cases fail). A core reset of 3 to 10
+  cycles lets the core take ITERATIONS while the fabric reloads it, and a
+  one-cycle fabric reset just after an acknowledge leaves the core
+  reloading the status snapshot in every hclk cycle just before the fabric
+  copies it, until the next core reset. Release 1.1 carries the fix, whose
+  patched RTL passes every case (`make check-crossing-reset-eco`); the
+  project's other scripts have not been run on the ECO database.
+- The ECO's resizer round stays off in the top's flow: in its trial (run
+  018) routing its 52 nets left one M2 short that the router could not
+  clear, and the worst tile-capture hold path stood 5.4 ps below what the
+  resizer had reported.
 - The framer bus is 205 mm of the 447 mm of wire in the spine (run 011), with
   about 1,700 repair buffers; running it over the tile rows on M6 with
   repeaters in the channels is proposed and not tried.
@@ -189,4 +201,6 @@ Open (each with its figure in signoff/pending):
 
 The figures above come from run 017: the tile of commit 141c289, whose
 inputs equal those of commit 8c49d43 (run 013), and the top of commits
-abecf6b and 3299663. The later commits change records and documents.
+abecf6b and 3299663. Release 1.1's figures come from run 019 (commit
+656b893 on run 017's build). Commit 3fa9804 changed the top's ECO script
+only in the resizer round, which is off.
