@@ -107,3 +107,19 @@ eco-crossing-reset-picture: eco-crossing-reset-db
 	  -rd cells="u_control_crossing_acknowledge_next u_status_crossing_acknowledge_next" \
 	  -rd nets="$$(sed -n 's/^Nets routed again: //p' $(ECO_CROSSING_TOP)/reports/asap7/cranefly_fec/base/eco_crossing_reset.rpt | tr -d ,)" \
 	  -rd image=$(ECO_CROSSING)/cranefly_fec_eco_window.png
+
+# The project's own top-level scripts on the ECO database, in a folder of
+# their own
+ECO_CROSSING_SCRIPTS := $(ECO_CROSSING)/scripts
+
+.PHONY: eco-crossing-reset-scripts
+
+eco-crossing-reset-scripts: eco-crossing-reset-db check-crossing-reset-eco
+	$(MAKE) --no-print-directory check-reset-x-netlist SCRIPTS_WORK=$(ECO_CROSSING_SCRIPTS) \
+	  RESET_TILE_NETLIST=$(SCRIPTS_TILE)/6_final.v RESET_TOP_NETLIST=$(ECO_CROSSING_RES)/6_final.v
+	$(MAKE) --no-print-directory check-vt-top check-channels SCRIPTS_WORK=$(ECO_CROSSING_SCRIPTS) \
+	  CHECK_TOP_DB=$(ECO_CROSSING_RES)/6_final.odb
+	$(MAKE) --no-print-directory check-scan-shift-top SCAN_SHIFT_WORK=$(ECO_CROSSING_SCRIPTS)/scan_shift \
+	  SCAN_TOP_NETLIST=$(ECO_CROSSING_RES)/6_final.v
+	$(MAKE) --no-print-directory check-flat-timing FLAT_WORK=$(ECO_CROSSING_SCRIPTS)/flat_timing \
+	  FLAT_TOP_BASE=$(ECO_CROSSING_RES)

@@ -98,8 +98,11 @@ either.
 The route step works on the routed top: an edit's nets are routed in
 minutes and no other wire changes (run 019). The resizer round stays off in
 the top's flow (``ECO_REROUTE=0``) until the short above and the hold gap
-are understood. The flow's own ECO, the threshold swaps, is unchanged, so the
-top's final database of run 017 stands.
+are understood. With the top's own settings (5 ps margin, ECO_REROUTE=0),
+the ECO stage of commit 3fa9804 rebuilt run 017's final database from its
+routed database byte for byte in a scratch folder (database, netlist, DEF
+and SPEF equal, the GDS apart from its date), so run 017's top stands for
+this commit.
 
 The route step's cost against the trials before it:
 

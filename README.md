@@ -203,4 +203,5 @@ The figures above come from run 017: the tile of commit 141c289, whose
 inputs equal those of commit 8c49d43 (run 013), and the top of commits
 abecf6b and 3299663. Release 1.1's figures come from run 019 (commit
 656b893 on run 017's build). Commit 3fa9804 changed the top's ECO script
-only in the resizer round, which is off.
+only in the resizer round, which is off, and its ECO stage rebuilt run 017's
+final database byte for byte (run 018).
