@@ -196,8 +196,9 @@ FORCE:
 
 # Each level from its sources to GDS and the sign-off command, then the
 # project's own scripts on the final layouts, and last the crossing reset ECO
-# on the top's final database with its own sign-off configuration. Every
-# target runs even after a failure, and the closing line counts them. SIGNOFF_ARGS=--record renews
+# on the top's final database with its own sign-off configuration and the
+# top-level scripts on its layout. Every target runs even after a failure,
+# and the closing line counts them. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv after a change that moves the figures.
 #
 # To keep the whole run near five hours, two pairs run side by side: the
@@ -230,6 +231,7 @@ signoff:
 	step top-signoff; \
 	wait $$views || true; report top-views $(SIGNOFF_SCRIPTS); \
 	step eco-crossing-reset-signoff; \
+	step eco-crossing-reset-scripts; \
 	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -119,10 +119,27 @@ and the GDS containment check passed and the manifests at commit 212329a.
 and ``make eco-crossing-reset-bench`` the top bench; ``make
 check-crossing-reset`` still fails on the frozen RTL, as it must.
 
-4 Not Checked
+4 Project Scripts
+=================
+
+``make eco-crossing-reset-scripts`` ran the project's top-level scripts on
+the ECO database, each in a folder of its own beside the frozen top's. All
+passed, with the figures of run 017:
+
+.. code-block:: text
+
+   CROSSING SUMMARY core_reset: 7680 cases, control failed in 0, status failed in 0   (patched RTL)
+   PASS reset_x: cranefly_fec netlist, scenarios core, fabric, both
+   PASS vt_share cranefly_fec: SLVT 102 (0.5%), LVT 19236 (99.3%), RVT 29 (0.1%), other 0 (0.0%) of 19367 cells
+   PASS channels cranefly_fec: 11.874 um between u_tile_1 and u_tile_2, limit 12 um
+   PASS scan_shift cranefly_fec: 72 chains, 19598 flip-flops
+   flat_timing func slow: worst setup 7.3 ps, boundary 168.7 ps
+   flat_timing func fast: worst hold 5.1 ps, boundary 11.8 ps
+   PASS flat_timing
+
+5 Not Checked
 =============
 
-The project's own scripts (scan shift, four-state reset simulation, flat
-timing and the rest) were not run on the ECO database. Neither
-``make eco-crossing-reset-db`` nor its sign-off has yet run inside a whole
-``make signoff``.
+``make signoff`` now ends with the ECO's database, sign-off and scripts, but
+that sequence has not yet run inside a whole ``make signoff`` from a clean
+clone; each of its targets ran once on run 017's build as described above.

@@ -89,7 +89,7 @@ from a memory, and the IR and power figures, are estimates.
 | `make eco-crossing-reset-db` | Makes the crossing reset ECO on the top's final database and runs the flow's report and GDS steps on the result (build/eco/crossing_reset/top) |
 | `make eco-crossing-reset-signoff` | Signs the ECO database off with signoff/cranefly_fec_eco.toml, against the patched RTL and its own synthesis |
 | `make eco-crossing-reset-handoff` | Builds the ECO database's views and its hand-off set beside the tile's (build/eco/crossing_reset/handoff) |
-| `make signoff` | Rebuilds every level from its sources, runs the sign-off command on the tile (beside the top's flow) and then on the top (beside the top's views and the project's scripts on the final layouts), then the crossing reset ECO with its sign-off, and counts the verdicts |
+| `make signoff` | Rebuilds every level from its sources, runs the sign-off command on the tile (beside the top's flow) and then on the top (beside the top's views and the project's scripts on the final layouts), then the crossing reset ECO with its sign-off and the top-level scripts on its layout, and counts the verdicts |
 
 `make handoff` writes into build/handoff/check_tile/ and
 build/handoff/cranefly_fec/ the final GDS (the top's with the tile's layout
@@ -171,10 +171,13 @@ Closed, by run 017 unless another run is named:
   and no other net's wire changes.
 - The crossing reset ECO (run 019): equivalence with the patched RTL's own
   synthesis, bench, gate simulation, mutants, timing, routing, DRC, LVS and
-  the frozen check pass, with 2 cells exchanged and 6 nets routed again; its
-  hand-off sets are built and checked (manifests at commit 212329a).
-- CI in lanes sized from the machine's cores: 24 passed, 11 min 32 s on a
-  clean clone of commit 5f3d031.
+  the frozen check pass, with 2 cells exchanged and 6 nets routed again, and
+  the project's top-level scripts pass on its layout (`make
+  eco-crossing-reset-scripts`); its hand-off sets are built and checked
+  (manifests at commit 212329a). This sequence, now the last part of `make
+  signoff`, ran on run 017's build and not yet in a whole clean run.
+- CI in lanes sized from the machine's cores: 25 passed, 13 min 15 s on a
+  clean clone of commit a3ebcec, with the ECO's scripts running beside it.
 
 Open (each with its figure in signoff/pending):
 
@@ -187,8 +190,7 @@ Open (each with its figure in signoff/pending):
   one-cycle fabric reset just after an acknowledge leaves the core
   reloading the status snapshot in every hclk cycle just before the fabric
   copies it, until the next core reset. Release 1.1 carries the fix, whose
-  patched RTL passes every case (`make check-crossing-reset-eco`); the
-  project's other scripts have not been run on the ECO database.
+  patched RTL passes every case (`make check-crossing-reset-eco`).
 - The ECO's resizer round stays off in the top's flow: in its trial (run
   018) routing its 52 nets left one M2 short that the router could not
   clear, and the worst tile-capture hold path stood 5.4 ps below what the
