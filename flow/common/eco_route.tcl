@@ -19,24 +19,43 @@
 
 set ::eco_route_file [file normalize [info script]]
 
+# A new cell can land under a kept wire that blocks its pin. The session
+# then names the kept nets beside the violations that it could not clear,
+# and the route is tried again from the same database with those nets
+# routed too, at most three times.
 proc eco_route {input nets output} {
-  set list_file [file rootname $output].nets
-  set file [open $list_file w]
+  set names {}
   foreach net $nets {
-    puts $file [$net getName]
+    lappend names [$net getName]
   }
-  close $file
+  set list_file [file rootname $output].nets
+  set more_file [file rootname $output].more
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set file [open $list_file w]
+    puts $file [join $names "\n"]
+    close $file
+    file delete $more_file
 
-  set ::env(ECO_ROUTE_INPUT)  $input
-  set ::env(ECO_ROUTE_NETS)   $list_file
-  set ::env(ECO_ROUTE_OUTPUT) $output
-  set status [catch {
-    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::eco_route_file >@ stdout 2>@ stderr
-  } message]
-  unset ::env(ECO_ROUTE_INPUT) ::env(ECO_ROUTE_NETS) ::env(ECO_ROUTE_OUTPUT)
-  if {$status} {
-    error "ECO route session failed: $message"
+    set ::env(ECO_ROUTE_INPUT)  $input
+    set ::env(ECO_ROUTE_NETS)   $list_file
+    set ::env(ECO_ROUTE_OUTPUT) $output
+    set status [catch {
+      exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::eco_route_file >@ stdout 2>@ stderr
+    } message]
+    unset ::env(ECO_ROUTE_INPUT) ::env(ECO_ROUTE_NETS) ::env(ECO_ROUTE_OUTPUT)
+    if {!$status} {
+      return
+    }
+    if {![file exists $more_file]} {
+      error "ECO route session failed: $message"
+    }
+    set file [open $more_file r]
+    set more [split [string trim [read $file]] "\n"]
+    close $file
+    utl::info FLW 968 "ECO route: attempt $attempt left violations beside [llength $more] kept nets, routed again with the others: [join $more {, }]"
+    lappend names {*}$more
   }
+  error "ECO route: violations left after three attempts"
 }
 
 if {![info exists ::env(ECO_ROUTE_INPUT)]} {
@@ -195,8 +214,9 @@ proc eco_shadow {net shapes} {
   return $swire
 }
 
-set kept    {}
-set shadows {}
+set kept       {}
+set kept_names [dict create]
+set shadows    {}
 foreach net [$block getNets] {
   if {[dict exists $names [$net getName]] || [$net isSpecial]} continue
   set wire [$net getWire]
@@ -207,6 +227,7 @@ foreach net [$block getNets] {
   }
   $wire detach
   lappend kept $net $wire
+  dict set kept_names [$net getName] 1
   $net setSpecial
   foreach guide [$net getGuides] {
     odb::dbGuide_destroy $guide
@@ -218,9 +239,10 @@ utl::info FLW 963 "ECO route: [llength $targets] nets to route, [llength $shadow
 # Route
 # -----------------------------------------------------------------------------
 
+# A pass that cannot clear a violation in the first 16 will not later on
 set start [clock seconds]
-detailed_route -no_pin_access -verbose 1 \
-  -output_drc $::env(REPORTS_DIR)/[file rootname [file tail $::env(ECO_ROUTE_OUTPUT)]]_drc.rpt
+set drc_report $::env(REPORTS_DIR)/[file rootname [file tail $::env(ECO_ROUTE_OUTPUT)]]_drc.rpt
+detailed_route -no_pin_access -verbose 1 -droute_end_iter 16 -output_drc $drc_report
 set violations [drt::detailed_route_num_drvs]
 utl::info FLW 964 "ECO route: detailed_route took [expr {[clock seconds] - $start}] s, $violations violations"
 
@@ -235,8 +257,25 @@ foreach {net wire} $kept {
   $net clearSpecial
 }
 
+# Kept nets that take part in a violation, for the next attempt
 if {$violations > 0} {
-  utl::error FLW 965 "ECO route: $violations routing violations left"
+  set beside [dict create]
+  set file [open $drc_report r]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      if {[dict exists $kept_names $name]} {
+        dict set beside $name 1
+      }
+    }
+  }
+  close $file
+  if {[dict size $beside] > 0} {
+    set file [open [file rootname $::env(ECO_ROUTE_OUTPUT)].more w]
+    puts $file [join [dict keys $beside] "\n"]
+    close $file
+  }
+  utl::error FLW 965 "ECO route: $violations routing violations left, beside [dict size $beside] kept nets"
 }
 foreach net $targets {
   if {[$net getWire] eq "NULL"} {
