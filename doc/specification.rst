@@ -580,12 +580,16 @@ net: its wire is detached and kept, and within 20 um of an edited net a copy
 of its shapes stands in as special wiring, which the router treats as fixed.
 After the route the wires are attached again, so no other wire changes
 (``flow/common/eco_route.tcl``). The crossing ECO of section 4.5 is routed
-this way (run 019). The resizer round itself stays off in the top's flow:
-on the routed top of run 017 with the hold margin raised to 8 ps, it added
-26 hold buffers, and routing their 52 nets left one M2 short that no pass of
-the router cleared, so the stage stopped (run 018). An earlier trial of
-that round also left the worst tile-capture hold path at +2.6 ps after the
-new extraction, where the resizer had reported +8.0 ps.
+this way (run 019). A new cell can land with a pin under a kept wire, so
+when violations are left, the kept nets beside them are routed again too,
+in a new session from the same database, at most three times. The resizer
+round itself stays off in the top's flow. On the routed top of run 017 with
+the hold margin raised to 8 ps it added 26 hold buffers, and their 52 nets
+were routed on the second attempt together with the one kept net whose M2
+wire lay over a new buffer's pin (run 018). After the new extraction,
+however, the worst tile-capture hold path stood at +2.6 ps with no buffer
+on it, where the resizer had reported +8.0 ps at every endpoint, and the
+cause has not been found.
 
 7 Floorplan and power
 =====================

@@ -64,7 +64,7 @@ frozen database (43, none a short).
 
 The resizer round was tried on run 017's routed database in a scratch
 folder, with the hold margin raised from 5 to 8 ps so that the swaps fall
-short:
+short. Its first full trial, with the step of commit 3fa9804:
 
 .. code-block:: text
 
@@ -79,30 +79,56 @@ short:
    [INFO FLW-0964] ECO route: detailed_route took 1088 s, 1 violations
    [ERROR FLW-0965] ECO route: 1 routing violations left
 
-The one violation is an M2 short between the new wire of
-``tile_extrinsic_a[6]`` and the kept wire of ``_10210_``, near (176.2, 114.4)
-um, which no pass cleared, so the stage stopped as it must. Its cause has
-not been found.
+The one violation was an M2 short between the new wire of
+``tile_extrinsic_a[6]`` and the kept wire of ``_10210_`` near (176.2, 114.4)
+um. The resizer had placed a hold buffer (``hold5381``, HB4xp67) whose
+input pin lies under that wire, an M2 segment from x = 173.160 to 176.814
+um, so no pass could reach the pin without it. Commit ac078e4 lets the
+route session name the kept nets beside the violations it leaves, and the
+step then routes them again too in a new session from the same database,
+at most three times, each attempt stopping after 16 passes. The whole
+round run again with it:
 
-An earlier trial, with the shape-copy fault above, routed the same 52 nets
-in 168 s with no violation in the router's view; after the new extraction
-the worst hold path stood at +2.6 ps (``u_write_back.return_extrinsic_a[4]``,
-fed straight from ``u_tile_1``, with no new buffer), while the resizer had
-reported +8.0 ps at every endpoint. The resizer ran with ``EST-0027`` (no
-estimated parasitics, wire load models), and that gap is not explained
-either.
+.. code-block:: text
+
+   [INFO FLW-0964] ECO route: detailed_route took 266 s, 1 violations
+   [INFO FLW-0968] ECO route: attempt 1 left violations beside 1 kept nets, routed again with the others: _10210_
+   [INFO FLW-0963] ECO route: 53 nets to route, 12146 nets kept as obstacles, 8296 far away
+   [INFO DRT-0199]   Number of violations = 29.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0964] ECO route: detailed_route took 182 s, 0 violations
+   [INFO FLW-0941] after   hold WNS      2.6 ps TNS       0.0 ps, setup WNS     37.9 ps TNS       0.0 ps
+
+The routed database of that round then went through the flow's report and
+GDS steps, and the sign-off command's routing and LVS checks ran on it
+(section 3). After the new extraction the worst hold path stood at +2.6 ps,
+on ``u_write_back.return_extrinsic_a[4]``, fed straight from ``u_tile_1``
+with no new buffer, while the resizer had reported +8.0 ps at every
+endpoint:
+
+.. code-block:: text
+
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+           0 |       0 |       0 |            0 |    +0.0% |   2.615 |   0.000 | u_write_back.return_extrinsic_a[6]$_DFF_P_/D
+       final |       0 |      26 |            0 |    +0.0% |   8.017 |   0.000 | u_write_back.return_extrinsic_b[16]$_DFF_P_/SI
+
+The resizer ran with ``EST-0027`` (no estimated parasitics, wire load
+models) for the nets that it made. Why it left that path unbuffered has not
+been found.
 
 3 Result
 ========
 
 The route step works on the routed top: an edit's nets are routed in
-minutes and no other wire changes (run 019). The resizer round stays off in
-the top's flow (``ECO_REROUTE=0``) until the short above and the hold gap
-are understood. With the top's own settings (5 ps margin, ECO_REROUTE=0),
-the ECO stage of commit 3fa9804 rebuilt run 017's final database from its
-routed database byte for byte in a scratch folder (database, netlist, DEF
-and SPEF equal, the GDS apart from its date), so run 017's top stands for
-this commit.
+minutes, a kept wire over a new pin is routed again with them, and no other
+wire changes (run 019). The resizer round stays off in the top's flow
+(``ECO_REROUTE=0``) until the hold gap above is understood. With the top's
+own settings (5 ps margin, ECO_REROUTE=0), the ECO stage of commit 3fa9804
+rebuilt run 017's final database from its routed database byte for byte in
+a scratch folder (database, netlist, DEF and SPEF equal, the GDS apart from
+its date), so run 017's top stands for this commit.
 
 The route step's cost against the trials before it:
 
@@ -110,6 +136,7 @@ The route step's cost against the trials before it:
 Measure                                     Earlier trials      This run and run 019
 ==========================================  ==================  ========================================
 Router's first pass at the top              about 45 min        41 s (6 nets), 84 s (52 nets)
+Whole route at the top                      stopped             122 s (6 nets), 266 + 182 s (53 nets)
 Peak memory of the route                    20 GB               4.2 GB (6 nets), 5.5 GB (52 nets)
 Other nets' wires changed                   all                 none (run 019, compared net by net)
 ==========================================  ==================  ========================================

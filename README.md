@@ -166,7 +166,8 @@ Closed, by run 017 unless another run is named:
   hold +5.1 ps, tile boundary +11.8 ps) pass, each failing on its bad case.
 - The ECO route step (runs 018 and 019): the nets of an edit are routed in
   a session of their own in which every other net is special, its wire
-  kept and, near the edit, copied as special wiring. The router's first
+  kept and, near the edit, copied as special wiring; a kept wire over a new
+  pin is routed again with them on a second attempt. The router's first
   pass at the top fell from about 45 minutes to 41 s for the crossing ECO,
   and no other net's wire changes.
 - The crossing reset ECO (run 019): equivalence with the patched RTL's own
@@ -192,9 +193,10 @@ Open (each with its figure in signoff/pending):
   copies it, until the next core reset. Release 1.1 carries the fix, whose
   patched RTL passes every case (`make check-crossing-reset-eco`).
 - The ECO's resizer round stays off in the top's flow: in its trial (run
-  018) routing its 52 nets left one M2 short that the router could not
-  clear, and the worst tile-capture hold path stood 5.4 ps below what the
-  resizer had reported.
+  018) its 26 hold buffers were placed and routed, but after the new
+  extraction the worst tile-capture hold path stood at +2.6 ps with no
+  buffer on it, where the resizer had reported +8.0 ps; the cause has not
+  been found.
 - The framer bus is 205 mm of the 447 mm of wire in the spine (run 011), with
   about 1,700 repair buffers; running it over the tile rows on M6 with
   repeaters in the channels is proposed and not tried.
