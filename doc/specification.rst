@@ -586,10 +586,12 @@ in a new session from the same database, at most three times. The resizer
 round itself stays off in the top's flow. On the routed top of run 017 with
 the hold margin raised to 8 ps it added 26 hold buffers, and their 52 nets
 were routed on the second attempt together with the one kept net whose M2
-wire lay over a new buffer's pin (run 018). After the new extraction,
-however, the worst tile-capture hold path stood at +2.6 ps with no buffer
-on it, where the resizer had reported +8.0 ps at every endpoint, and the
-cause has not been found.
+wire lay over a new buffer's pin (run 018). Sign-off then found three M3
+corner-spacing errors between new and kept wires, a rule that the router
+does not hold against the kept wires' copies, and in the ECO's own view
+the worst tile-capture hold path stood at +2.6 ps with no buffer on it,
+where the resizer had reported +8.0 ps at every endpoint. Neither cause has
+been settled.
 
 7 Floorplan and power
 =====================

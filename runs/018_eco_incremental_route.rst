@@ -102,8 +102,27 @@ round run again with it:
    [INFO FLW-0941] after   hold WNS      2.6 ps TNS       0.0 ps, setup WNS     37.9 ps TNS       0.0 ps
 
 The routed database of that round then went through the flow's report and
-GDS steps, and the sign-off command's routing and LVS checks ran on it
-(section 3). After the new extraction the worst hold path stood at +2.6 ps,
+GDS steps, and the sign-off command's routing, LVS, slack and electrical
+checks ran on it (in a checkout of commit abecf6b, whose stale pending row
+for slack is the one item that failed there):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 271 s
+   FAIL  slack        36 of 37 items passed, 271 s
+           fail pending/*: nothing fails under the pending row cranefly_fec:slack: remove the row
+   PASS  lvs          7 of 7 items passed, 416 s
+   FAIL  routing      5 of 6 items passed, 766 s
+           fail rules/Corner_Spacing/M3: 3 in .../routing/violations.txt: _02437_ and net4834 at 230.175 87.691 um, _04420_ and net5403 at 229.059 84.570 um, _04423_ and net5389 at 231.327 84.701 um
+   figures: setup_slack_ns=0.007947 hold_slack_ns=0.00785
+
+Sign-off's hold at FF rose from +5.1 to +7.9 ps and setup stayed at +7.9 ps,
+with no short or open. Each of the three corner-spacing errors on M3 lies
+between a routed-again net and a kept one (``_02437_``, ``net5403`` and
+``net5389`` were routed again), so the router does not hold its new wires
+to the corner-spacing rule against the kept wires' special copies; the
+crossing ECO of run 019 met no such case. In the ECO's own view after the
+new extraction the worst hold path stood at +2.6 ps,
 on ``u_write_back.return_extrinsic_a[4]``, fed straight from ``u_tile_1``
 with no new buffer, while the resizer had reported +8.0 ps at every
 endpoint:
@@ -115,16 +134,23 @@ endpoint:
        final |       0 |      26 |            0 |    +0.0% |   8.017 |   0.000 | u_write_back.return_extrinsic_b[16]$_DFF_P_/SI
 
 The resizer ran with ``EST-0027`` (no estimated parasitics, wire load
-models) for the nets that it made. Why it left that path unbuffered has not
-been found.
+models) for the nets that it made. The endpoint's net
+(``tile_extrinsic_a[4]``, two pins) was not among the 53 routed again, its
+setup slack is +784.6 ps, and it was not among the five worst hold paths
+before the swaps (the fifth stood at +4.0 ps). A probe on the final
+database with placement parasitics in place of the extracted ones found 395
+endpoints below 8 ps, and there the resizer did buffer it. Why the round
+left that path at +2.6 ps has not been found.
 
 3 Result
 ========
 
 The route step works on the routed top: an edit's nets are routed in
 minutes, a kept wire over a new pin is routed again with them, and no other
-wire changes (run 019). The resizer round stays off in the top's flow
-(``ECO_REROUTE=0``) until the hold gap above is understood. With the top's
+wire changes (run 019). Its open weakness is the corner spacing to kept
+wires above, which sign-off's routing check catches. The resizer round
+stays off in the top's flow (``ECO_REROUTE=0``) until that and the hold gap
+above are understood. With the top's
 own settings (5 ps margin, ECO_REROUTE=0), the ECO stage of commit 3fa9804
 rebuilt run 017's final database from its routed database byte for byte in
 a scratch folder (database, netlist, DEF and SPEF equal, the GDS apart from

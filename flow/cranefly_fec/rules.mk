@@ -55,10 +55,11 @@ TOP_HOLD_ROUTE_MARGIN := 10
 # repaired 35 ps past zero, since sign-off read the schedule's entry decoder
 # 30 ps worse than the ECO's own extraction did in run 014. Its second step,
 # buffers and larger drivers with an incremental route, stays off: its route
-# keeps every other wire, but in its trial (run 018) the worst tile-capture
-# hold path stood 5.4 ps below what the resizer had reported. It stands
-# here, not in config.mk, since every change of config.mk redoes the flow
-# from synthesis.
+# keeps every other wire, but in its trial (run 018) sign-off found three
+# corner-spacing errors between new and kept wires, and the worst
+# tile-capture hold path stood 5.4 ps below what the resizer had reported.
+# It stands here, not in config.mk, since every change of config.mk redoes
+# the flow from synthesis.
 TOP_ECO       := POST_DENSITY_FILL_TCL=$(CURDIR)/flow/cranefly_fec/eco.tcl \
                  ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=35 ECO_REROUTE=0 \
                  ECO_SDC=$(CURDIR)/$(TOP_SDC) ECO_CONSTRAINTS=$(CURDIR)/flow/cranefly_fec/hold_margin.tcl

@@ -193,10 +193,11 @@ Open (each with its figure in signoff/pending):
   copies it, until the next core reset. Release 1.1 carries the fix, whose
   patched RTL passes every case (`make check-crossing-reset-eco`).
 - The ECO's resizer round stays off in the top's flow: in its trial (run
-  018) its 26 hold buffers were placed and routed, but after the new
-  extraction the worst tile-capture hold path stood at +2.6 ps with no
-  buffer on it, where the resizer had reported +8.0 ps; the cause has not
-  been found.
+  018) its 26 hold buffers were placed and routed and sign-off's hold at
+  FF rose to +7.9 ps, but its routing check found three M3 corner-spacing
+  errors between new and kept wires, which the route step does not see,
+  and in the ECO's own view one tile-capture hold path stood at +2.6 ps
+  with no buffer on it, where the resizer had reported +8.0 ps.
 - The framer bus is 205 mm of the 447 mm of wire in the spine (run 011), with
   about 1,700 repair buffers; running it over the tile rows on M6 with
   repeaters in the channels is proposed and not tried.
