@@ -180,7 +180,7 @@ Closed, by run 017 unless another run is named:
 - CI in lanes sized from the machine's cores: 25 passed, 13 min 15 s on a
   clean clone of commit a3ebcec, with the ECO's scripts running beside it.
 
-Open (each with its figure in signoff/pending):
+Open (the first two stand in signoff/pending with their figures):
 
 - Tile mutants: 23 of 30 against a bar of 26 after three further bench
   attempts; the survivors change logic that no legal input reaches. The
