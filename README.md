@@ -177,8 +177,8 @@ Closed, by run 017 unless another run is named:
   eco-crossing-reset-scripts`); its hand-off sets are built and checked
   (manifests at commit 212329a). This sequence, now the last part of `make
   signoff`, ran on run 017's build and not yet in a whole clean run.
-- CI in lanes sized from the machine's cores: 25 passed, 13 min 15 s on a
-  clean clone of commit a3ebcec, with the ECO's scripts running beside it.
+- CI in lanes sized from the machine's cores: 25 passed, 9 min 8 s on a
+  clean clone of commit cc0450c.
 
 Open (the first two stand in signoff/pending with their figures):
 
