@@ -87,7 +87,7 @@ eco-crossing-reset-signoff: eco-crossing-reset-db eco-crossing-reset-synth eco-c
 
 eco-crossing-reset-views: eco-crossing-reset-db
 	$(STAMP) $(ECO_CROSSING_TOP)/views/views.stamp $(TOP_FLOW_INPUTS) \
-	  --input $(ECO_CROSSING_RES)/eco.stamp --input flow/common/views.tcl \
+	  --input $(ECO_CROSSING_RES)/eco.stamp --input flow/common/views.tcl --input flow/common/liberty_supplies.tcl \
 	  --input flow/common/timing.tcl --input constraints/cranefly_fec/views.sdc \
 	  --input constraints/cranefly_fec/func.sdc --input constraints/cranefly_fec/shift.sdc \
 	  $(foreach corner,$(TOP_CORNERS),--output $(ECO_CROSSING_TOP)/views/cranefly_fec_$(corner).lib) \

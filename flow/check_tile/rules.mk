@@ -100,7 +100,7 @@ tile-final: tile-route
 
 tile-views: tile-final
 	$(STAMP) $(TILE_VIEWS)/views.stamp $(TILE_FLOW_INPUTS) \
-	  --input $(TILE_RESULTS)/6_final.stamp --input flow/common/views.tcl \
+	  --input $(TILE_RESULTS)/6_final.stamp --input flow/common/views.tcl --input flow/common/liberty_supplies.tcl \
 	  --input flow/common/timing.tcl --input constraints/check_tile/views.sdc \
 	  --input constraints/check_tile/func.sdc --input constraints/check_tile/shift.sdc \
 	  $(foreach corner,$(TILE_CORNERS),--output $(TILE_VIEWS)/check_tile_$(corner).lib) \
@@ -114,7 +114,7 @@ TILE_PLACED_VIEWS := $(TILE_WORK)/views_placed
 
 tile-views-placed: tile-place
 	$(STAMP) $(TILE_PLACED_VIEWS)/views.stamp $(TILE_FLOW_INPUTS) \
-	  --input $(TILE_RESULTS)/3_place.stamp --input flow/check_tile/views_placed.tcl \
+	  --input $(TILE_RESULTS)/3_place.stamp --input flow/check_tile/views_placed.tcl --input flow/common/liberty_supplies.tcl \
 	  --input constraints/check_tile/views.sdc \
 	  $(foreach corner,slow typical fast,--output $(TILE_PLACED_VIEWS)/check_tile_$(corner).lib) \
 	  --output $(TILE_PLACED_VIEWS)/check_tile.lef -- \

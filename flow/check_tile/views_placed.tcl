@@ -16,7 +16,9 @@ file mkdir $views
 read_sdc $::env(PROJECT_ROOT)/constraints/check_tile/views.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-write_timing_model -library_name check_tile_$corner -cell_name check_tile $views/check_tile_$corner.lib
+set liberty $views/check_tile_$corner.lib
+write_timing_model -library_name check_tile_$corner -cell_name check_tile $liberty
+source $::env(PROJECT_ROOT)/flow/common/liberty_supplies.tcl
 
 # Abstract
 if {$corner eq "slow"} {

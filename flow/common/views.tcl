@@ -29,7 +29,9 @@ read_spef $views/${design}_$corner.spef
 
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+set liberty $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
+source [file join [file dirname [info script]] liberty_supplies.tcl]
 
 # -----------------------------------------------------------------------------
 # Abstract

@@ -129,7 +129,7 @@ top-final: top-route
 
 top-views: top-final
 	$(STAMP) $(TOP_VIEWS)/views.stamp $(TOP_FLOW_INPUTS) \
-	  --input $(TOP_RESULTS)/6_final.stamp --input flow/common/views.tcl \
+	  --input $(TOP_RESULTS)/6_final.stamp --input flow/common/views.tcl --input flow/common/liberty_supplies.tcl \
 	  --input flow/common/timing.tcl --input constraints/cranefly_fec/views.sdc \
 	  --input constraints/cranefly_fec/func.sdc --input constraints/cranefly_fec/shift.sdc \
 	  $(foreach corner,$(TOP_CORNERS),--output $(TOP_VIEWS)/cranefly_fec_$(corner).lib) \
