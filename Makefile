@@ -48,6 +48,7 @@ include flow/check_tile/rules.mk
 include scripts/rules.mk
 include eco/rules.mk
 include flow/handoff.mk
+include formal/rules.mk
 
 # -----------------------------------------------------------------------------
 # Benches, coverage and mutants
