@@ -139,6 +139,45 @@ check-channels-bad: | $(SCRIPTS_WORK)
 	grep -q "^FAIL channels channels_bad: 20.000 um between u_tile_2 and u_tile_3" $(SCRIPTS_WORK)/channels_bad.log
 
 # -----------------------------------------------------------------------------
+# Power by group, outside CI
+# -----------------------------------------------------------------------------
+
+# The sign-off run's power table summed by group on its own database, for
+# the top and for the tile's clock tree. Another run, for example:
+#   make power-groups POWER_GROUPS_RUN=.../signoff/cranefly_fec_eco
+POWER_GROUPS_RUN    ?= $(BUILD)/signoff/cranefly_fec_eco
+POWER_GROUPS_DB     ?= $(POWER_GROUPS_RUN)/layout/final.odb
+POWER_GROUPS_TABLE  ?= $(POWER_GROUPS_RUN)/power/instances.tsv
+POWER_GROUPS_REPORT ?= $(POWER_GROUPS_RUN)/report.json
+POWER_GROUPS_TILE   ?= $(BUILD)/signoff/check_tile
+POWER_GROUPS_LIMITS ?= signoff/cranefly_fec.limits.toml
+POWER_GROUPS_WORK   := $(SCRIPTS_WORK)/power_groups
+POWER_GROUPS         = $(OPENROAD) -threads 1 -python -no_splash -exit scripts/power_groups.py
+
+.PHONY: power-groups power-groups-bad
+
+$(POWER_GROUPS_WORK):
+	mkdir -p $@
+
+power-groups: | $(POWER_GROUPS_WORK)
+	$(POWER_GROUPS) --database $(POWER_GROUPS_DB) --table $(POWER_GROUPS_TABLE) \
+	  --report $(POWER_GROUPS_REPORT) --tile-report $(POWER_GROUPS_TILE)/report.json --limits $(POWER_GROUPS_LIMITS) \
+	  --out $(POWER_GROUPS_WORK)/cranefly_fec.tsv | tee $(POWER_GROUPS_WORK)/cranefly_fec.log
+	$(POWER_GROUPS) --database $(POWER_GROUPS_TILE)/layout/final.odb --table $(POWER_GROUPS_TILE)/power/instances.tsv \
+	  --out $(POWER_GROUPS_WORK)/check_tile.tsv | tee $(POWER_GROUPS_WORK)/check_tile.log
+
+# A table row for an instance that the layout lacks, a tap without a row and
+# a buffer from one port to another, which no rule places
+power-groups-bad: | $(POWER_GROUPS_WORK)
+	! $(POWER_GROUPS) --database tests/cases/power_groups_bad.def --table tests/cases/power_groups_bad.tsv \
+	  --lef $(addprefix $(SCRIPTS_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef) \
+	  | tee $(POWER_GROUPS_WORK)/bad.log
+	grep -q "^FAIL power_groups power_groups_bad: table rows naming no instance of the database: 1, first ghost" $(POWER_GROUPS_WORK)/bad.log
+	grep -q "^FAIL power_groups power_groups_bad: instances without a table row: 1, first u_tap_0" $(POWER_GROUPS_WORK)/bad.log
+	grep -q "^FAIL power_groups power_groups_bad: cells placed by no rule: 1" $(POWER_GROUPS_WORK)/bad.log
+	grep -q "^FAIL power_groups power_groups_bad: groups sum to 0.0019 mW, the table to 0.0025 mW" $(POWER_GROUPS_WORK)/bad.log
+
+# -----------------------------------------------------------------------------
 # Scan shift and flat timing
 # -----------------------------------------------------------------------------
 
