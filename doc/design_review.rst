@@ -13,7 +13,11 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding that held is listed below with its
 failing case, its severity, the fix that the specification now carries and
 the test or run that covers it. Findings DR-1 to DR-8 come from the first
-review and R2-1 to R2-3 from a second reading of the plan.
+review and R2-1 to R2-3 from a second reading of the plan. R3-1 to R3-5 come
+from a review of the one architecture change made since, the message file's
+two read ports in place of four (specification, section 3.3), by a reviewer
+who had only the requirements, the specification and the tile's RTL and who
+worked cycle-by-cycle cases through them.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +161,55 @@ review and R2-1 to R2-3 from a second reading of the plan.
      - Model tests (make model-check) against exhaustive decoding over the
        256 codewords and on the -24 counterexample, where section 0 gives
        E = -17 in place of +14; the tile testbench's corner vectors.
+   * - R3-1
+     - Looked for: a decision or an extrinsic that takes the wrong a priori
+       message now that the extrinsic units read the branch registers,
+       for each pair j = 0 to 5 of both units, with back-to-back
+       constraints, gaps of 1 to 8 cycles, a reset in every cycle of a
+       constraint and a restart in the cycle after reset. None found: in
+       cycle 19 + j the forward register holds section 6 + j and the
+       backward register section 5 - j, and the units capture them before
+       the next constraint's recursion starts in cycle 24.
+     - none
+     - No fault. The departure from the requirements' four read ports is
+       stated in the specification with its reason.
+     - Tile testbench runs ``workload``, ``gaps``, ``reset``, ``restart``
+       and ``release``: every extrinsic and decision of every pair
+       compared with the model.
+   * - R3-2
+     - MESSAGE_DEPTH is 4, set to bring the tile nearest the cell estimate,
+       while depth 2 already works: a slot is read until cycle 23 of its
+       constraint and written again from cycle 12D + 1, which is 25 at
+       depth 2. Depth 1 fails, because backward section 0 is read in
+       cycle 23 and overwritten at the end of cycle 13.
+     - medium
+     - None in the frozen RTL. The plan sets the depth within the accepted
+       2 to 4 at the first synthesis, by size. The specification now gives
+       the functional minimum and the file's share at depth 4 (6.0%).
+     - Tile testbench run ``workload`` (back-to-back constraints reuse
+       every slot) at depth 4; depths 2 and 3 are not built.
+   * - R3-3
+     - The register-file report listed two decision reads of the message
+       file, whose paths run from the branch registers to the extrinsic
+       units and pass through no message-file cell, so the report showed
+       four read ports that the file does not have.
+     - low
+     - The report counts one write and two read ports of the message
+       file; the two rows are gone from it and from section 3.4.
+     - ``make regfile-report`` on run 013's final tile, and
+       ``check-regfile`` in make signoff.
+   * - R3-4
+     - Section 3.3 called the four-port file the plan and did not say that
+       the change departs from the requirements' wording.
+     - low
+     - Section 3.3 states the departure, what it leaves unchanged and the
+       depth's functional minimum.
+     - Review of the specification text only.
+   * - R3-5
+     - Section 3.2 said that constraint k is written into slot k mod D,
+       while after a reset the first constraint takes slot 1, the slot
+       after the reset value of the load pointer.
+     - none
+     - Wording changed to the next slot in turn. Nothing outside the tile
+       sees the slot number.
+     - Review of the specification text only.

@@ -153,7 +153,7 @@ pins, with cycle 0 as section 0 at the input pins.
 Cycles         Activity
 =============  ==========================================================================================
 0 to 11        Sections 0 to 11 at the input pins
-1 to 12        Sections in the input register, written into message-file slot k mod D
+1 to 12        Sections in the input register, written into the next message-file slot in turn
 13 to 18       Forward recursion over sections 0 to 5 and backward over 11 to 6, metrics stored
 19 to 24       Recursions go on; unit A takes sections 6 to 11 (running alpha, stored beta), unit B sections 5 to 0 (stored alpha, running beta), one pair a cycle
 25 to 31       Extrinsic pipeline, 7 stages including the output register; pair j at the output pins in cycle 26 + j
@@ -176,7 +176,7 @@ through them.
 Unit                    Function
 ======================  ==================================================================================
 Input stage             Registers message, valid and first flag at the boundary
-Message file            A priori messages of D constraints (MESSAGE_DEPTH), 1 write and 4 read ports
+Message file            A priori messages of D constraints (MESSAGE_DEPTH), 1 write and 2 read ports
 Recursions              16 add-compare-select loops forward and 16 backward, one section per cycle
 Metric file             Stored half-trellis, 2 write and 2 read ports of 96 bits
 Extrinsic units A, B    Sums, two 16-input modulo max trees, difference, decision, 3/4 scaling, saturation
@@ -194,14 +194,23 @@ script reports with their worst slack per read and write port at the slow
 corner.
 
 The message file has two read ports, which serve the forward and the backward
-branch metric. The plan had two more for the a priori inputs of the two
-decisions, but in cycle 19 + j the two branch registers hold exactly the
-messages of sections 6 + j and 5 - j, so the extrinsic units take them from
-there. The metric file holds rows 1 to 5 of each half, because row 0 is the
-boundary constant. MESSAGE_DEPTH is 4, the depth that brings the tile nearest
-the first estimate of 26,000 cells. The first synthesis gave 14,206 cells at
-depth 4, because one slot is only about 200 cells, and the planned size of
-section 8 is corrected to the measured one.
+branch metric. The requirements name four read ports, two more for the a
+priori inputs of the two decisions, but in cycle 19 + j the two branch
+registers hold exactly the messages of sections 6 + j and 5 - j, so the
+extrinsic units take them from there. This departs from the requirements'
+wording. It leaves the decisions bit-exact and the latency at 20 cycles, and
+each message flip-flop drives two read multiplexers in place of four. The
+metric file holds rows 1 to 5 of each half, because row 0 is the boundary
+constant.
+
+MESSAGE_DEPTH is 4, within the 2 to 4 that the requirements accept, set at
+the first synthesis to bring the tile nearest the first estimate of 26,000
+cells. The first synthesis gave 14,206 cells at depth 4, and the planned size
+of section 8 is corrected to the measured one. Depth 2 is the least that
+works: a slot is read until cycle 23 of its constraint and written again from
+the end of cycle 12D + 1, which is cycle 25 at depth 2. The depth stays at 4
+in the frozen RTL, where the message file takes 6.0% of the tile's cell area
+(section 3.4).
 
 3.4 Register files
 ------------------
@@ -210,8 +219,8 @@ The tables of this section are the output of ``make regfile-report``
 (``scripts/regfile_report.tcl``) on the final tile of run 013. A port is
 judged where its data are captured. A write port ends at the row flip-flops
 and at the enables of the row clock gates, and a read port at the register
-that takes the word. The two decision reads of the message file end at the
-extrinsic units' message operands, which the branch registers feed.
+that takes the word. The message file has one write port and two read
+ports (section 3.3).
 
 The cells of the register files and their share of the tile's cell area
 (2,170.9 um2, taps and fill left out) are listed below, from run 013's
@@ -260,20 +269,6 @@ uncertainty) on the extracted parasitics of check_tile_slow.spef.
      - +170.0
      - ``input_first$_DFF_P_/QN``
      - ``u_backward/message[0]$_DFF_P_/D``
-   * - Message file
-     - Decision A read
-     - Unit A message operand, from the forward branch register
-     - 4
-     - +629.0
-     - ``u_forward/message[3]$_DFF_P_/QN``
-     - ``u_extrinsic_a/operand_message[3]$_DFF_P_/D``
-   * - Message file
-     - Decision B read
-     - Unit B message operand, from the backward branch register
-     - 4
-     - +697.5
-     - ``u_backward/message[2]$_DFF_P_/QN``
-     - ``u_extrinsic_b/operand_message[2]$_DFF_P_/D``
    * - Metric file
      - Forward write
      - Forward row flip-flops, forward row clock-gate enables

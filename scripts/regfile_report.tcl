@@ -88,9 +88,8 @@ puts "regfile timing: [file tail $::env(CHECK_DB)], SS Liberty, parasitics $para
 # flip-flops and the enables of its row clock gates for a write port, and the
 # register that takes a read port's word for a read port. Address, select and
 # data paths of a port all end there, and nothing else does. The message
-# file's two decision reads are served by the recursions' branch registers,
-# which hold exactly the messages that the decisions need, so those ports are
-# judged where the extrinsic units take their message operand.
+# file has two read ports, because the decisions take their messages from the
+# branch registers, outside the file.
 set ports {
   u_message_file write           "Write"
     {u_message_file/*row_message*/D "row flip-flops" u_message_file/*/ENA "row clock-gate enables"}
@@ -98,10 +97,6 @@ set ports {
     {u_forward/message*/D "forward branch register"}
   u_message_file backward_read   "Backward branch read"
     {u_backward/message*/D "backward branch register"}
-  u_message_file decision_a_read "Decision A read"
-    {u_extrinsic_a/operand_message*/D "unit A message operand, from the forward branch register"}
-  u_message_file decision_b_read "Decision B read"
-    {u_extrinsic_b/operand_message*/D "unit B message operand, from the backward branch register"}
   u_metric_file  forward_write   "Forward write"
     {u_metric_file/forward_row*/D "forward row flip-flops" u_metric_file/*forward_gate*/ENA "forward row clock-gate enables"}
   u_metric_file  backward_write  "Backward write"
