@@ -64,8 +64,10 @@ HANDOFF_BAD      = tests/cases/handoff_bad
 HANDOFF_BAD_READ = $(HANDOFF) read-back handoff_bad --netlist $(HANDOFF_BAD).v --lef $(HANDOFF_BAD).lef --corners slow
 
 # A LEF with clk renamed and q[1] turned round, and a Liberty whose bus d has
-# three bits; then a missing Liberty, a Liberty that is no Liberty, and a top
-# whose block has moved a box and which places an empty cell.
+# three bits; then a Liberty with VSS as a signal pin, VDD typed as ground
+# and mapped to the typical voltage, and clk without its related ground pin;
+# then a missing Liberty, a Liberty that is no Liberty, and a top whose block
+# has moved a box and which places an empty cell.
 handoff-check-bad:
 	mkdir -p $(HANDOFF_LOGS)
 	! $(HANDOFF_BAD_READ) --liberty slow=$(HANDOFF_BAD)_slow.lib | tee $(HANDOFF_LOGS)/bad_pins.log
@@ -74,10 +76,19 @@ handoff-check-bad:
 	grep -q "^FAIL handoff handoff_bad read-back: slow openroad: lef pin q\[1\] is input, the netlist's port output" $(HANDOFF_LOGS)/bad_pins.log
 	grep -q "^FAIL handoff handoff_bad read-back: slow sta: liberty bus d is 3 bits wide, the netlist's 2" $(HANDOFF_LOGS)/bad_pins.log
 	grep -q "^FAIL handoff handoff_bad read-back: slow sta: liberty pin d\[2\] (input) is no port of the netlist" $(HANDOFF_LOGS)/bad_pins.log
+	! $(HANDOFF_BAD_READ) --liberty slow=$(HANDOFF_BAD)_supply_slow.lib | tee $(HANDOFF_LOGS)/bad_supply.log
+	grep -q "^FAIL handoff handoff_bad read-back: slow sta: liberty declares the LEF's GROUND pin VSS as a signal pin (input), not as a pg_pin" $(HANDOFF_LOGS)/bad_supply.log
+	grep -q "^FAIL handoff handoff_bad read-back: slow openroad: liberty declares the LEF's GROUND pin VSS as a signal pin (input), not as a pg_pin" $(HANDOFF_LOGS)/bad_supply.log
+	grep -q "^FAIL handoff handoff_bad read-back: slow sta: liberty pg_pin VDD is ground, where the LEF has it as POWER" $(HANDOFF_LOGS)/bad_supply.log
+	grep -q "^FAIL handoff handoff_bad read-back: slow text: pg_pin VDD has pg_type primary_ground, the LEF's POWER pin wants primary_power" $(HANDOFF_LOGS)/bad_supply.log
+	grep -q "^FAIL handoff handoff_bad read-back: slow text: voltage_map VDD of pg_pin VDD is 0.7 V, not 0.63 V" $(HANDOFF_LOGS)/bad_supply.log
+	grep -q "^FAIL handoff handoff_bad read-back: slow text: no related_ground_pin in 1 signal pin (clk)" $(HANDOFF_LOGS)/bad_supply.log
 	! $(HANDOFF_BAD_READ) --liberty slow=$(HANDOFF_LOGS)/missing.lib | tee $(HANDOFF_LOGS)/bad_missing.log
 	grep -q "^FAIL handoff handoff_bad read-back: slow sta: missing .*/missing.lib" $(HANDOFF_LOGS)/bad_missing.log
+	grep -q "^FAIL handoff handoff_bad read-back: slow text: missing .*/missing.lib" $(HANDOFF_LOGS)/bad_missing.log
 	! $(HANDOFF_BAD_READ) --liberty slow=$(HANDOFF_BAD).v | tee $(HANDOFF_LOGS)/bad_tool.log
 	grep -q "^FAIL handoff handoff_bad read-back: slow sta: Error: .*syntax error" $(HANDOFF_LOGS)/bad_tool.log
+	grep -q "^FAIL handoff handoff_bad read-back: slow text: tests/cases/handoff_bad.v line 1: cannot read" $(HANDOFF_LOGS)/bad_tool.log
 	klayout -zz -r tests/cases/handoff_bad_gds.py -rd out=$(HANDOFF_LOGS)/bad_gds
 	! $(HANDOFF_GDS) -rd top_gds=$(HANDOFF_LOGS)/bad_gds/handoff_top.gds \
 	  -rd block_gds=$(HANDOFF_LOGS)/bad_gds/handoff_block.gds | tee $(HANDOFF_LOGS)/bad_gds.log

@@ -117,7 +117,7 @@ set pins [$cell liberty_port_iterator]
 while {[$pins has_next]} {
   set pin [$pins next]
   if {[$pin is_pwr_gnd]} {
-    puts "READ_BACK supply liberty [$pin name] pg_pin"
+    puts "READ_BACK supply liberty [$pin name] [get_property $pin direction]"
   } elseif {[$pin is_bus] || [$pin is_bundle]} {
     set members [$pin member_iterator]
     set width 0

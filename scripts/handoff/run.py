@@ -3,6 +3,7 @@
 # =============================================================================
 
 import argparse
+import gzip
 import hashlib
 import os
 import re
@@ -19,10 +20,17 @@ LEF_LISTS = ["TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS"]
 MODES = ["func", "shift"]
 TOOLS = ["openroad", "sta"]
 SHOWN = 20
+LISTED = 5
+
+# LEF use of a supply pin, as OpenSTA's direction and as Liberty's pg_type
+SUPPLIES = {"POWER": ("power", "primary_power"), "GROUND": ("ground", "primary_ground")}
 
 TOOL_MESSAGE = re.compile(r"^(\[ERROR|\[WARNING|Error|Warning)")
 RECORD = re.compile(r"^READ_BACK (\S+) ?(.*)$")
 BIT = re.compile(r"^(.*)\[(\d+)\]$")
+NOM_VOLTAGE = re.compile(r"^\s*nom_voltage\s*:\s*([-+0-9.eE]+)\s*;")
+CELL_GROUP = re.compile(r"^\s*cell\s*\(")
+LIBERTY_TOKEN = re.compile(r'[ \t\r]*(?:(/\*.*?\*/)|"([^"\n]*)"|([\w.+-]+)|([(){}:;,])|(\\\r?\n)|(\n)|(\Z))', re.S)
 
 
 def fail(label, message):
@@ -38,11 +46,10 @@ def sha256(path):
     return total.hexdigest()
 
 
-# A check that passes leaves a record: its description, notes, and the
-# checksum of every file that it read, for the manifest to quote.
-def write_record(path, description, notes, files):
-    lines = [description] + [f"note {note}" for note in notes]
-    lines += [f"{sha256(file)}  {Path(file).name}" for file in files]
+# A check that passes leaves a record: its description and the checksum of
+# every file that it read, for the manifest to quote.
+def write_record(path, description, files):
+    lines = [description] + [f"{sha256(file)}  {Path(file).name}" for file in files]
     Path(path).write_text("\n".join(lines) + "\n")
 
 
@@ -201,6 +208,243 @@ def collect(arguments):
 
 
 # -----------------------------------------------------------------------------
+# Liberty supplies
+# -----------------------------------------------------------------------------
+
+# OpenSTA keeps no pg_type, voltage_map or related supply pin where Tcl can
+# reach it, so these come from a reading of the groups as text. The reader
+# knows only simple and complex attributes and groups, and stops at anything
+# else.
+class LibertyError(Exception):
+    pass
+
+
+class Group:
+    def __init__(self, kind, names, line):
+        self.kind = kind
+        self.names = names
+        self.line = line
+        self.attributes = {}
+        self.groups = []
+
+    def value(self, name):
+        values = self.attributes.get(name, [])
+        if len(values) > 1:
+            raise LibertyError(f"{self.kind} {' '.join(self.names)} (line {self.line}) gives {name} "
+                               f"{len(values)} times")
+        return values[0][0] if values and values[0] else None
+
+
+def liberty_tokens(text):
+    tokens = []
+    line = 1
+    position = 0
+    while True:
+        match = LIBERTY_TOKEN.match(text, position)
+        if not match:
+            raise LibertyError(f"line {line}: cannot read '{text[position:].lstrip()[:30].splitlines()[0]}'")
+        comment, string, word, mark, continued, newline, end = match.groups()
+        if end is not None:
+            return tokens
+        if string is not None:
+            tokens.append(("word", string, line))
+        elif word is not None:
+            tokens.append(("word", word, line))
+        elif mark is not None:
+            tokens.append((mark, mark, line))
+        elif newline is not None:
+            tokens.append(("newline", "", line))
+        line += match.group(0).count("\n")
+        position = match.end()
+
+
+# A statement ends at a semicolon, at the end of its line or at a brace
+def liberty_body(tokens, position, group):
+    while True:
+        while position < len(tokens) and tokens[position][0] in ("newline", ";"):
+            position += 1
+        if position == len(tokens):
+            if group.kind != "file":
+                raise LibertyError(f"{group.kind} of line {group.line} is not closed")
+            return position
+        kind, name, line = tokens[position]
+        if kind == "}":
+            if group.kind == "file":
+                raise LibertyError(f"line {line}: a brace closes no group")
+            return position + 1
+        if kind != "word" or position + 1 == len(tokens):
+            raise LibertyError(f"line {line}: '{name}' where a name was expected")
+        mark = tokens[position + 1][0]
+        position += 2
+
+        if mark == ":":
+            if position == len(tokens) or tokens[position][0] != "word":
+                raise LibertyError(f"line {line}: {name} has no value")
+            group.attributes.setdefault(name, []).append([tokens[position][1]])
+            position += 1
+        elif mark == "(":
+            names = []
+            while position < len(tokens) and tokens[position][0] != ")":
+                kind, value, _ = tokens[position]
+                if kind == "word":
+                    names.append(value)
+                elif kind not in (",", "newline"):
+                    raise LibertyError(f"line {line}: '{value}' in the arguments of {name}")
+                position += 1
+            if position == len(tokens):
+                raise LibertyError(f"line {line}: the arguments of {name} are not closed")
+            position += 1
+            following = position
+            while following < len(tokens) and tokens[following][0] == "newline":
+                following += 1
+            if following < len(tokens) and tokens[following][0] == "{":
+                child = Group(name, names, line)
+                position = liberty_body(tokens, following + 1, child)
+                group.groups.append(child)
+                continue
+            group.attributes.setdefault(name, []).append(names)
+        else:
+            raise LibertyError(f"line {line}: {name} is followed by '{tokens[position - 1][1]}', not ':' or '('")
+
+        if position < len(tokens) and tokens[position][0] not in (";", "newline", "}"):
+            raise LibertyError(f"line {tokens[position][2]}: '{tokens[position][1]}' after {name}")
+
+
+def liberty_groups(path):
+    try:
+        text = Path(path).read_text()
+    except (OSError, UnicodeDecodeError) as error:
+        raise LibertyError(str(error))
+    top = Group("file", [], 0)
+    liberty_body(liberty_tokens(text), 0, top)
+    return top
+
+
+# The kit's nominal voltage of a corner, from the header of each of its files
+def kit_voltage(label, files):
+    found = {}
+    for file in files:
+        match = None
+        opener = gzip.open if file.endswith(".gz") else open
+        with opener(file, "rt") as stream:
+            for line in stream:
+                match = NOM_VOLTAGE.match(line)
+                if match or CELL_GROUP.match(line):
+                    break
+        if not match:
+            fail(label, f"{file} gives no nom_voltage before its first cell")
+        found.setdefault(float(match.group(1)), []).append(Path(file).name)
+    if len(found) != 1:
+        fail(label, f"the kit's files disagree on nom_voltage: {found}")
+    return next(iter(found))
+
+
+def plural(number, noun):
+    return f"{number} {noun}{'' if number == 1 else 's'}"
+
+
+def listed(names):
+    shown = ", ".join(names[:LISTED])
+    return shown + (f" and {len(names) - LISTED} more" if len(names) > LISTED else "")
+
+
+# Signal pins with the attributes that they inherit from their bus
+def signal_pins(cell):
+    pins = []
+    for group in cell.groups:
+        if group.kind == "pin":
+            pins.append((group, None))
+        elif group.kind in ("bus", "bundle"):
+            members = [member for member in group.groups if member.kind == "pin"]
+            pins += [(member, group) for member in members] or [(group, None)]
+    return pins
+
+
+# pg_pin types, voltage_map and the related supply pins of every signal pin.
+# A missing pg_pin or a supply declared as a signal pin is left to the
+# tools' reading.
+def supply_checks(path, design, lef_supplies, nominal):
+    top = liberty_groups(path)
+    libraries = [group for group in top.groups if group.kind == "library"]
+    if len(libraries) != 1 or top.attributes:
+        raise LibertyError(f"{len(libraries)} library groups and {len(top.attributes)} attributes outside them")
+    library = libraries[0]
+    cells = [group for group in library.groups if group.kind == "cell" and group.names == [design]]
+    if len(cells) != 1:
+        raise LibertyError(f"{len(cells)} cells {design}")
+    cell = cells[0]
+    checks = []
+
+    # Library voltages
+    voltages = {}
+    for values in library.attributes.get("voltage_map", []):
+        try:
+            name, voltage = values[0], float(values[1])
+        except (IndexError, ValueError):
+            voltage = None
+        if voltage is None or len(values) != 2:
+            checks.append(f"voltage_map ({', '.join(values)}) is no name and voltage")
+        elif name in voltages:
+            checks.append(f"voltage_map names {name} twice")
+        else:
+            voltages[name] = voltage
+    declared = library.value("nom_voltage")
+    try:
+        if abs(float(declared) - nominal) > 1e-6:
+            checks.append(f"nom_voltage is {declared} V, the kit's {nominal:g} V")
+    except (TypeError, ValueError):
+        checks.append(f"nom_voltage is {declared}, no voltage")
+
+    # Supply pins
+    pg_pins = {}
+    for group in cell.groups:
+        if group.kind == "pg_pin":
+            if len(group.names) != 1 or group.names[0] in pg_pins:
+                raise LibertyError(f"pg_pin ({', '.join(group.names)}) of line {group.line}")
+            pg_pins[group.names[0]] = group
+    for name, use in sorted(lef_supplies.items()):
+        group = pg_pins.get(name)
+        if group is None or use not in SUPPLIES:
+            continue
+        wanted = SUPPLIES[use][1]
+        if group.value("pg_type") != wanted:
+            checks.append(f"pg_pin {name} has pg_type {group.value('pg_type')}, the LEF's {use} pin wants {wanted}")
+        voltage_name = group.value("voltage_name")
+        voltage = nominal if use == "POWER" else 0.0
+        if voltage_name is None:
+            checks.append(f"pg_pin {name} names no voltage_name")
+        elif voltage_name not in voltages:
+            checks.append(f"pg_pin {name}'s voltage {voltage_name} has no voltage_map")
+        elif abs(voltages[voltage_name] - voltage) > 1e-6:
+            checks.append(f"voltage_map {voltage_name} of pg_pin {name} is {voltages[voltage_name]:g} V, "
+                          f"not {voltage:g} V")
+
+    # Related supply pins
+    related = {"related_power_pin": sorted(name for name, use in lef_supplies.items() if use == "POWER"),
+               "related_ground_pin": sorted(name for name, use in lef_supplies.items() if use == "GROUND")}
+    missing = {}
+    wrong = {}
+    count = 0
+    for pin, bus in signal_pins(cell):
+        name = pin.names[0] if len(pin.names) == 1 else " ".join(pin.names)
+        if name in lef_supplies:
+            continue
+        count += 1
+        for attribute, wanted in related.items():
+            value = pin.value(attribute) or (bus and bus.value(attribute))
+            if value is None:
+                missing.setdefault(attribute, []).append(name)
+            elif value not in wanted:
+                wrong.setdefault((attribute, value), []).append(name)
+    for attribute, names in missing.items():
+        checks.append(f"no {attribute} in {plural(len(names), 'signal pin')} ({listed(names)})")
+    for (attribute, value), names in wrong.items():
+        checks.append(f"{attribute} {value}, not {' or '.join(related[attribute]) or 'a LEF supply'}, "
+                      f"in {plural(len(names), 'signal pin')} ({listed(names)})")
+    return checks, set(pg_pins), count
+
+
+# -----------------------------------------------------------------------------
 # Read-back
 # -----------------------------------------------------------------------------
 
@@ -266,7 +510,6 @@ def compare(source, netlist_bits, netlist_buses, bits, buses, supplies):
             problems.append(f"{source} bus {name} ({width} bits) is no bus of the netlist")
     return problems
 
-
 def read_back(arguments):
     design = arguments.design
     label = f"{design} read-back"
@@ -293,8 +536,9 @@ def read_back(arguments):
     block_lefs = [str(block / f"{name}.lef") for name, block in blocks]
 
     failures = []
-    notes = set()
     counted = None
+    voltages = {}
+    supplies = {}
     for corner in corners:
         block_liberty = [str(block / f"{name}_{corner}.lib") for name, block in blocks]
         environment = {
@@ -317,9 +561,11 @@ def read_back(arguments):
             if not table["done"]:
                 continue
 
-            # Supplies, which the netlist doesn't carry
+            # Supplies, which the netlist doesn't carry. Each of the LEF's must
+            # be a pg_pin of the same kind in the Liberty.
             lef_supplies = tables["openroad"]["supply"].get("lef", {})
-            supplies = set(lef_supplies)
+            liberty_supplies = table["supply"].get("liberty", {})
+            liberty_bits = table["bit"].get("liberty", {})
             checks = []
             if tool == "openroad":
                 if table["macro"] != [design, "BLOCK"]:
@@ -327,14 +573,17 @@ def read_back(arguments):
                 for use in ("POWER", "GROUND"):
                     if use not in lef_supplies.values():
                         checks.append(f"the LEF macro has no {use} pin")
-            for name in table["supply"].get("liberty", {}):
-                if name not in supplies:
-                    checks.append(f"liberty supply pin {name} is no supply pin of the LEF")
-            liberty_bits = table["bit"].get("liberty", {})
-            plain = sorted(name for name in liberty_bits if name in supplies)
-            if plain:
-                notes.add(f"the Liberty declares the supplies {', '.join(plain)} as plain "
-                          f"{'/'.join(sorted({liberty_bits[name] for name in plain}))} pins, not as pg_pin")
+            for name, use in sorted(lef_supplies.items()):
+                if name in liberty_bits:
+                    checks.append(f"liberty declares the LEF's {use} pin {name} as a signal pin "
+                                  f"({liberty_bits[name]}), not as a pg_pin")
+                elif name not in liberty_supplies:
+                    checks.append(f"liberty has no pg_pin {name} for the LEF's {use} pin")
+                elif liberty_supplies[name] != SUPPLIES[use][0]:
+                    checks.append(f"liberty pg_pin {name} is {liberty_supplies[name]}, where the LEF has it as {use}")
+            for name in liberty_supplies:
+                if name not in lef_supplies:
+                    checks.append(f"liberty pg_pin {name} is no supply pin of the LEF")
             if table["library"] != f"{design}_{corner}":
                 checks.append(f"the Liberty's library is {table['library']}, not {design}_{corner}")
 
@@ -348,7 +597,7 @@ def read_back(arguments):
                 lef_bits = table["bit"].get("lef", {})
                 sources.append(("lef", lef_bits, lef_buses(lef_bits)))
             for source, bits, buses in sources:
-                checks += compare(source, netlist_bits, netlist_buses, bits, buses, supplies)
+                checks += compare(source, netlist_bits, netlist_buses, bits, buses, set(lef_supplies))
 
             # Both tools must see the same netlist and Liberty
             if tool == "sta" and tables["openroad"]["done"]:
@@ -363,8 +612,31 @@ def read_back(arguments):
                 print(f"PASS handoff {label} {corner} {tool}: {counted} port bits, {len(netlist_buses)} buses "
                       f"and {counted - sum(netlist_buses.values())} single ports, library {table['library']}")
 
-    for note in sorted(notes):
-        print(f"note: handoff {label}: {note}")
+        # Supply groups as text, against the LEF's supply pins as openroad read them
+        supplies = tables["openroad"]["supply"].get("lef", {})
+        voltages[corner] = kit_voltage(label, kit_liberty[corner])
+        if not Path(liberty[corner]).is_file():
+            failures.append(f"{corner} text: missing {liberty[corner]}")
+            continue
+        try:
+            if not tables["openroad"]["done"]:
+                liberty_groups(liberty[corner])
+                failures.append(f"{corner} text: supplies not checked, since openroad read no LEF")
+                continue
+            checks, pg_pins, signals = supply_checks(liberty[corner], design, supplies, voltages[corner])
+        except LibertyError as error:
+            failures.append(f"{corner} text: {liberty[corner]} {error}")
+            continue
+        for tool in TOOLS:
+            found = set(tables[tool]["supply"].get("liberty", {}))
+            if tables[tool]["done"] and found != pg_pins:
+                checks.append(f"pg_pins {', '.join(sorted(pg_pins)) or 'none'}, where {tool} reads "
+                              f"{', '.join(sorted(found)) or 'none'}")
+        failures += [f"{corner} text: {check}" for check in checks]
+        if not checks:
+            print(f"PASS handoff {label} {corner} text: pg_pins {' and '.join(sorted(pg_pins))} at "
+                  f"{voltages[corner]:g} V and 0 V, named by each of {signals} signal pins")
+
     for failure in failures[:SHOWN]:
         print(f"FAIL handoff {label}: {failure}")
     if len(failures) > SHOWN:
@@ -372,10 +644,14 @@ def read_back(arguments):
     if failures:
         print(f"FAIL handoff {label}: {len(failures)} problems, logs in {work}")
         sys.exit(1)
+    power = " and ".join(sorted(name for name, use in supplies.items() if use == "POWER"))
+    ground = " and ".join(sorted(name for name, use in supplies.items() if use == "GROUND"))
     description = (f"netlist, LEF and Liberty read back in {' and '.join(TOOLS)} at "
-                   f"{', '.join(CORNERS[corner] for corner in corners)}, {counted} port bits alike")
+                   f"{', '.join(CORNERS[corner] for corner in corners)}, {counted} port bits alike, "
+                   f"{power} ({', '.join(f'{voltages[corner]:g}' for corner in corners)} V) and {ground} (0 V) "
+                   f"pg_pins related to every signal pin")
     if arguments.record:
-        write_record(arguments.record, description, sorted(notes), [netlist, lef] + [liberty[c] for c in corners])
+        write_record(arguments.record, description, [netlist, lef] + [liberty[c] for c in corners])
     print(f"PASS handoff {label}: {description}")
 
 

@@ -13,6 +13,8 @@ library (handoff_bad_slow) {
   nom_process               : 1.0;
   nom_temperature           : 100.0;
   nom_voltage               : 0.63;
+  voltage_map ("VDD", 0.63);
+  voltage_map ("VSS", 0.0);
 
   type (d) {
     base_type  : array;
@@ -34,26 +36,32 @@ library (handoff_bad_slow) {
   cell (handoff_bad) {
     area : 9.3312;
     pin ("clk") {
-      direction   : input;
-      clock       : true;
-      capacitance : 0.5;
+      related_power_pin  : "VDD";
+      related_ground_pin : "VSS";
+      direction          : input;
+      clock              : true;
+      capacitance        : 0.5;
     }
-    pin ("VDD") {
-      direction   : input;
-      capacitance : 0.0;
+    pg_pin ("VDD") {
+      voltage_name       : "VDD";
+      pg_type            : primary_power;
     }
-    pin ("VSS") {
-      direction   : input;
-      capacitance : 0.0;
+    pg_pin ("VSS") {
+      voltage_name       : "VSS";
+      pg_type            : primary_ground;
     }
     bus ("d") {
-      bus_type    : d;
-      direction   : input;
-      capacitance : 0.5;
+      bus_type           : d;
+      related_power_pin  : "VDD";
+      related_ground_pin : "VSS";
+      direction          : input;
+      capacitance        : 0.5;
     }
     bus ("q") {
-      bus_type    : q;
-      direction   : output;
+      bus_type           : q;
+      related_power_pin  : "VDD";
+      related_ground_pin : "VSS";
+      direction          : output;
     }
   }
 }
