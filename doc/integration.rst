@@ -342,7 +342,8 @@ View             Corners or modes                  Notes
 GDS              One for every corner              Final layout, memory cells empty (section 8)
 LEF abstract     One for every corner              Pins and supply pins, every layer blocked (section 2.2)
 Liberty          SS 0.63 V 100 C, TT 0.70 V 25 C,  Timing models, one corner a session, from clocks alone with
-                 FF 0.77 V 0 C                     no driver, load, derate or uncertainty
+                 FF 0.77 V 0 C                     no driver, load, derate or uncertainty; VDD and VSS as
+                                                   pg_pin groups with a voltage_map, related to every signal pin
 Netlist          One for every corner              Final netlist with scan chains, tiles as instances
 SPEF             SS, TT, FF                        One set of extraction rules, so the three files differ only
                                                    in their date line

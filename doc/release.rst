@@ -31,7 +31,12 @@ Setup, hold, port skew, clock slew, slew, IR drop, power and area equal
 release 1.0's within 0.1 ps, 0.1 um2 and 0.1 mW, except hold at SS on
 ``scan_in[66]`` (+25.4 ps against +24.0 ps). ``make eco-crossing-reset-handoff``
 wrote both hand-off sets into ``build/eco/crossing_reset/handoff/``, with the
-checks of section 3 passed and the manifests at commit 212329a. The frozen
+checks of section 3 passed. The sets were written again at commit 491d2c6
+with the supply pins of section 3 in their Liberty views; their GDS, LEF and
+netlists are the same byte for byte as those of the first sets (commit
+212329a), their SPEF differ only in the date line, and their Liberty views
+only in the supply lines (and, in the top's SS view, in the order of two
+timing groups of ``scan_en``). The frozen
 RTL keeps the defect, so ``make check-crossing-reset`` still fails on it and
 its pending row stays; ``make check-crossing-reset-eco`` passes on the
 patched RTL.
@@ -81,8 +86,13 @@ SPEF                 SS, TT, FF                          OpenRCX on the final da
 SDC                  func, shift                         The modes as sign-off applies them
 ===================  ==================================  =======================================
 
-The Liberty views declare VDD and VSS as plain input pins, not as supply
-pins. The memories have no layout and a typical-only Liberty view in the
+Each Liberty view declares VDD and VSS as pg_pin groups (primary power and
+primary ground) with a voltage_map at the corner's voltage (0.63, 0.7 and
+0.77 V), and every signal pin names both as its related power and ground
+pins. The read-back checks them against the LEF's supply pins and fails on
+a view that declares a supply as a signal pin (``make handoff-check-bad``).
+Views before commit ea0029e declared VDD and VSS as plain input pins. The
+memories have no layout and a typical-only Liberty view in the
 kit, so every figure on a memory path is an estimate, and an integration
 takes the memories' own views from the kit. doc/integration.rst is the
 integrator's datasheet.
@@ -122,6 +132,5 @@ The open items below stand in ``signoff/pending`` with their figures.
   fails in 497 of 8,760 cases on the frozen RTL of release 1.0. Release 1.1
   carries the fix (eco/crossing_reset.patch passes every case on the
   patched RTL).
-* The Liberty views declare VDD and VSS as plain input pins.
 * The memories have no layout and a typical-only view, so a chip
   integration must check the slice again with real memory macros.

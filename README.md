@@ -201,8 +201,6 @@ Open (the first two stand in signoff/pending with their figures):
 - The framer bus is 205 mm of the 447 mm of wire in the spine (run 011), with
   about 1,700 repair buffers; running it over the tile rows on M6 with
   repeaters in the channels is proposed and not tried.
-- The Liberty views declare VDD and VSS as plain input pins, not as supply
-  pins.
 
 The figures above come from run 017: the tile of commit 141c289, whose
 inputs equal those of commit 8c49d43 (run 013), and the top of commits
