@@ -125,9 +125,12 @@ for byte.
 
 The open items below stand in ``signoff/pending`` with their figures.
 
-* Tile mutants: 23 of 30 caught against a bar of 26. The seven survivors
-  change logic that no legal input reaches, and three further bench
-  attempts caught none. The top's ``levels`` check waits for the tile.
+* Tile mutants: 23 of 30 caught against a bar of 26. Three bench attempts
+  caught none of the seven survivors, and a fourth attempt with SBY miters
+  (runs/022_mutant_miters.rst) found no trace and no proof under the
+  interface's input rules, so all seven are undecided. The top's
+  ``levels`` check waits for the tile, and no release 1.2 is made while the
+  tile is short of its bar.
 * Clock crossings after a receiver reset: ``make check-crossing-reset``
   fails in 497 of 8,760 cases on the frozen RTL of release 1.0. Release 1.1
   carries the fix (eco/crossing_reset.patch passes every case on the

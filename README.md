@@ -34,7 +34,15 @@ nets on the two gates again, with every other wire kept (run 018). Its own
 sign-off configuration, signoff/cranefly_fec_eco.toml, judges it against the
 patched RTL with a [frozen] table and prints SIGNOFF OPEN with 29 checks
 passed and only `levels` open, as for release 1.0's top. It is not signed
-off either.
+off either. Its hand-off sets were written again at commit 491d2c6, with
+VDD and VSS as supply pins in the Liberty views.
+
+No release 1.2 is made, because the tile still has 23 of 30 mutants caught
+against a bar of 26. A fourth attempt put each of the seven survivors
+beside the frozen tile in an SBY miter (run 022): under the interface's
+input rules none gave a trace and none was proved within the time limit,
+so all seven stay undecided, and the design, the draw and the bar are
+unchanged.
 
 ## Targets and results
 
@@ -83,6 +91,8 @@ from a memory, and the IR and power figures, are estimates.
 | `make top-views` | Builds the top to GDS against the tile's views and writes its views |
 | `make handoff` | Builds both levels' views and writes the checked hand-off sets with their manifests (build/handoff) |
 | `make regfile-report` | Writes the register files' area share and slack per port of a final tile (build/reports/regfile.rst) |
+| `make mutant-miters` | Runs each surviving tile mutant beside the frozen tile in SBY, with free inputs and with the interface's input rules, and a caught mutant as its bad case (outside CI, about four hours on eight cores) |
+| `make power-groups` | Sums the sign-off run's power table of the top by unit and group on its own database (outside CI) |
 | `make top-picture` | Draws the routed top with each tile's cells (build/cranefly_fec/cranefly_fec_routed.png) |
 | `make check-crossing-reset` | Sweeps each receiver reset of both clock crossings over their traffic in a unit bench at three hclk periods and ten phases; it fails on the frozen RTL (listed in signoff/pending) |
 | `make check-crossing-reset-eco` | Applies eco/crossing_reset.patch to a copy of the RTL and runs the same sweep on it |
@@ -99,7 +109,9 @@ manifest.txt gives each file's kind, corner or mode, size and SHA-256
 checksum and the commit. Before the manifest is written, the netlist, LEF and
 Liberty of each level are read back in OpenSTA and OpenROAD at every corner
 and their ports compared, and the top's GDS is checked to contain the
-tile's, so a set without a manifest has failed. `make handoff-steps` does the
+tile's, so a set without a manifest has failed. The read-back also checks each Liberty's
+VDD and VSS pg_pins, voltage_map and related pins against the LEF's supply
+pins. `make handoff-steps` does the
 same from an existing build, and `make handoff-check-bad` shows the checks
 failing on the bad cases in tests/cases. The memories have no layout and a
 typical-only Liberty in the kit, so an integration takes them from the kit.
@@ -177,14 +189,31 @@ Closed, by run 017 unless another run is named:
   eco-crossing-reset-scripts`); its hand-off sets are built and checked
   (manifests at commit 212329a). This sequence, now the last part of `make
   signoff`, ran on run 017's build and not yet in a whole clean run.
+- Supply pins in the Liberty views of both levels: VDD and VSS are pg_pin
+  groups with a voltage_map at each corner, every signal pin names them as
+  related pins, and the hand-off read-back checks them against the LEF and
+  fails on a view that declares a supply as a signal pin.
+- The message file's two read ports in place of the requirements' four
+  (specification, section 3.3) reviewed as an architecture change, with
+  findings R3-1 to R3-5 in doc/design_review.rst. The register-file report
+  now counts the file's one write and two read ports.
+- The top's power by unit at TT with the workload's activity (run 020, on
+  release 1.1's database): the framer bus and its gated clock take
+  9.50 mW of the 17.75 mW that the top's own cells draw, and the tiles and
+  memories 85% of the 117.6 mW total (estimate).
 - CI in lanes sized from the machine's cores: 25 passed, 9 min 8 s on a
   clean clone of commit cc0450c.
 
 Open (the first two stand in signoff/pending with their figures):
 
-- Tile mutants: 23 of 30 against a bar of 26 after three further bench
-  attempts; the survivors change logic that no legal input reaches. The
-  top's `levels` check stays open while the tile is OPEN.
+- Tile mutants: 23 of 30 against a bar of 26 after four attempts, three
+  with the bench and one with SBY miters (run 022). Under the interface's
+  input rules no survivor gave a trace, mutant 13 has none within 99
+  cycles, the other six none within the 26 cycles before the first output
+  pair, and no proof closed within 3,600 s, so all seven are undecided.
+  With free inputs three of them give traces (scan_en at 1, messages of
+  -8, in_first in consecutive cycles). The top's `levels` check stays open
+  while the tile is OPEN.
 - The frozen RTL's clock crossings after a receiver reset (`make
   check-crossing-reset`, 497 of 8,760 cases fail). A core reset of 3 to 10
   cycles lets the core take ITERATIONS while the fabric reloads it, and a
