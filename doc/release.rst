@@ -41,6 +41,14 @@ RTL keeps the defect, so ``make check-crossing-reset`` still fails on it and
 its pending row stays; ``make check-crossing-reset-eco`` passes on the
 patched RTL.
 
+Run 021, a whole ``make signoff`` of commit ea0029e from a clean clone,
+rebuilt the tile's, the top's and the ECO's final databases byte for byte,
+with the verdicts above and 19 of its 20 targets passed (only
+``check-crossing-reset`` fails, as listed). The top's power reads 117.7 mW
+there, because the tile's Liberty view now names its supplies and the
+switching of the nets that the tiles drive is counted
+(runs/021_clean_make_signoff.rst).
+
 2 Release 1.0
 =============
 

@@ -16,6 +16,8 @@ exceptions on bare clocks (run 005), so its slack is not comparable. From run
 008 on, top figures are sign-off's; the DRC column counts the detailed
 router's violations. Runs 018 and 019 start from run 017's routed top, and
 run 019's figures are those of the ECO database (``cranefly_fec_eco``).
+Runs 020 and 022 build nothing: run 020 sums run 019's power table by
+unit, and run 022 runs the tile's mutant miters.
 
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  ==========================================
 Run    Level         Stage reached               Commit      WNS     TNS     Hold   Overflow  DRC    Area      Record
@@ -43,4 +45,8 @@ Run    Level         Stage reached               Commit      WNS     TNS     Hol
 017    cranefly_fec  GDS and sign-off            abecf6b     +8.4    0       +5.1   0         0      2,826     017_clean_make_signoff.rst
 018    cranefly_fec  ECO trial, stopped          3fa9804     --      --      --     --        1      --        018_eco_incremental_route.rst
 019    cranefly_fec  ECO and sign-off            656b893     +8.4    0       +5.1   --        0      2,826     019_crossing_reset_eco.rst
+020    cranefly_fec  power by group of run 019   14db48e     --      --      --     --        --     2,826     020_power_by_group.rst
+021    check_tile    GDS and sign-off            ea0029e     +78.7   0       +12.5  0         0      2,171     021_clean_make_signoff.rst
+021    cranefly_fec  GDS and sign-off            ea0029e     +8.4    0       +5.1   0         0      2,826     021_clean_make_signoff.rst
+022    check_tile    mutant miters, no stage     2d310c1     --      --      --     --        --     --        022_mutant_miters.rst
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  ==========================================

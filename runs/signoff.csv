@@ -22,7 +22,7 @@ cranefly_fec,exceptions,30
 cranefly_fec,hold_slack_ns,0.005064
 cranefly_fec,max_delays_ns,1
 cranefly_fec,period_ns,1
-cranefly_fec,power_mw,117.636
+cranefly_fec,power_mw,117.697
 cranefly_fec,setup_slack_ns,0.008364
 cranefly_fec,synth_cells,13458
 cranefly_fec,timed_endpoints,15028
@@ -37,7 +37,7 @@ cranefly_fec_eco,exceptions,30
 cranefly_fec_eco,hold_slack_ns,0.005072
 cranefly_fec_eco,max_delays_ns,1
 cranefly_fec_eco,period_ns,1
-cranefly_fec_eco,power_mw,117.635
+cranefly_fec_eco,power_mw,117.697
 cranefly_fec_eco,setup_slack_ns,0.008365
 cranefly_fec_eco,synth_cells,13428
 cranefly_fec_eco,timed_endpoints,15028

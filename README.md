@@ -72,7 +72,7 @@ uncertainty, and hold at the fast corner. runs/runs.rst lists every run.
 | Top die area | at most 71,000 um2 | 67,792 um2 (347.76 x 194.94 um) | 017 |
 | Channels between tiles | at most 12 um | 11.874 to 11.922 um | 017, scripts/channels.tcl |
 | Static IR drop | 0.4% tile, 1.6% top | tile 0.31%; top 1.25% VDD, 1.36% VSS (estimate) | 017 |
-| Power at TT | reported | tile 5.65 mW, top 117.6 mW (estimate) | 017 |
+| Power at TT | reported | tile 5.65 mW, top 117.6 mW (estimate); run 021 gives 117.7 mW on the same layout, since the tile's view now names its supplies | 017, 021 |
 | DRC, LVS | clean | clean at both levels | 017 |
 | Coverage | 90% of lines and branches | tile 100%, top 100% | 017 |
 | Tile cells | planned 26,000, corrected to 14,200 | 14,206 synthesized, 14,185 routed | 001, 013 |
@@ -172,6 +172,10 @@ Closed, by run 017 unless another run is named:
 - `make signoff` from a clean clone (run 017, 4 h 29 min) and `make handoff`
   on its build: both hand-off sets built, read back and listed in their
   manifests at commit a1d66a5.
+- `make signoff` from a clean clone of commit ea0029e with the crossing
+  reset ECO inside (run 021, 4 h 54 min beside the miters of run 022): every layout the same byte for
+  byte as run 017's, the same verdicts, 19 of its 20 targets passed (only
+  `check-crossing-reset` fails, as listed).
 - The project's scripts on run 017's layouts: scan shift through all 72
   chains (19,598 flip-flops), four-state reset simulation, SLVT share,
   register files, utilization, channels and flat timing (setup +7.3 ps,
@@ -187,8 +191,9 @@ Closed, by run 017 unless another run is named:
   the frozen check pass, with 2 cells exchanged and 6 nets routed again, and
   the project's top-level scripts pass on its layout (`make
   eco-crossing-reset-scripts`); its hand-off sets are built and checked
-  (manifests at commit 212329a). This sequence, now the last part of `make
-  signoff`, ran on run 017's build and not yet in a whole clean run.
+  (manifests at commit 212329a, written again at commit 491d2c6 with the
+  Liberty supply pins). This sequence is the last part of `make signoff`,
+  and run 021 ran it inside a whole clean run.
 - Supply pins in the Liberty views of both levels: VDD and VSS are pg_pin
   groups with a voltage_map at each corner, every signal pin names them as
   related pins, and the hand-off read-back checks them against the LEF and
@@ -211,7 +216,7 @@ Open (the first two stand in signoff/pending with their figures):
   input rules no survivor gave a trace, mutant 13 has none within 99
   cycles, the other six none within the 26 cycles before the first output
   pair, and no proof closed within 3,600 s, so all seven are undecided.
-  With free inputs three of them give traces (scan_en at 1, messages of
+  With free inputs four of them give traces (scan_en at 1, messages of
   -8, in_first in consecutive cycles). The top's `levels` check stays open
   while the tile is OPEN.
 - The frozen RTL's clock crossings after a receiver reset (`make
@@ -236,4 +241,6 @@ inputs equal those of commit 8c49d43 (run 013), and the top of commits
 abecf6b and 3299663. Release 1.1's figures come from run 019 (commit
 656b893 on run 017's build). Commit 3fa9804 changed the top's ECO script
 only in the resizer round, which is off, and its ECO stage rebuilt run 017's
-final database byte for byte (run 018).
+final database byte for byte (run 018). Run 021 (commit ea0029e) rebuilt
+every layout of both releases byte for byte, and its figures are the same
+except the top's power (runs/signoff.csv holds them).
