@@ -428,8 +428,8 @@ Setup at SS, top               Met, +8.4 ps in the functional mode (``u_schedule
 Hold, top                      Met, +5.1 ps at FF, +14.2 ps at TT and +24.0 ps at SS in both modes (run 016: -3.4 ps at FF on ``scan_in[67]``)
 Port skew, top                 Met, 34.8 ps at SS against 50 ps at the worst of 1,116 port registers (``u_framer_pipeline.first_data[452]``), 31.9 ps at TT, 30.3 ps at FF (run 014: 61.0 ps at 5 of 1,115)
 Flat timing                    Met, setup +7.3 ps at SS and hold +5.1 ps at FF, +15.1 ps of hold into the tiles and +11.8 ps out of them (runs 013 and 017)
-Tile mutants                   Open, 23 of 30 caught against a bar of 26 (runs 011, 013 and 017)
-Crossing resets                Open, 497 of 8,760 cases of ``make check-crossing-reset`` fail on the frozen RTL; eco/crossing_reset.patch passes all of them on a copy, and the ECO on the database has not been made
+Tile mutants                   Open, 23 of 30 caught against a bar of 26 (runs 011, 013, 017 and 021); the SBY miters of run 022 leave all seven survivors undecided under the interface's rules
+Crossing resets                Open on the frozen RTL, 497 of 8,760 cases of ``make check-crossing-reset`` fail; eco/crossing_reset.patch passes all of them on a copy, and release 1.1 carries the ECO on the database (run 019)
 =============================  ==============================================================
 
 Against run 011, run 017's slew passes (worst 0.291 ns against 0.32 ns),
