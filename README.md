@@ -206,8 +206,8 @@ Closed, by run 017 unless another run is named:
   release 1.1's database): the framer bus and its gated clock take
   9.50 mW of the 17.75 mW that the top's own cells draw, and the tiles and
   memories 85% of the 117.6 mW total (estimate).
-- CI in lanes sized from the machine's cores: 25 passed, 9 min 8 s on a
-  clean clone of commit cc0450c.
+- CI in lanes sized from the machine's cores: 25 passed, 13 min 52 s on a
+  clean clone of commit 828677a.
 
 Open (the first two stand in signoff/pending with their figures):
 
