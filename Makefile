@@ -46,7 +46,6 @@ vectors-check:
 include flow/check_tile/rules.mk
 -include flow/cranefly_fec/rules.mk
 include scripts/rules.mk
-include eco/rules.mk
 include flow/handoff.mk
 include formal/rules.mk
 
@@ -107,7 +106,7 @@ CI_PLACED  := tile-early
 CI_READERS := check-vt-tile check-regfile check-utilization
 CI_BENCH   := tile-bench top-bench tile-mutants check-reset-x check-reset-x-bad \
               check-vt-bad check-regfile-bad check-utilization-bad check-channels-bad \
-              check-crossing-reset-bad check-crossing-reset-eco eco-crossing-reset-bench $(CI_READERS)
+              check-crossing-reset check-crossing-reset-bad $(CI_READERS)
 CI_MUTANTS := top-mutants
 CI_LAST     = $(filter-out $(CI_FIRST) $(CI_FLOW) $(CI_PLACED) $(CI_BENCH) $(CI_MUTANTS),$(CI_TARGETS))
 
@@ -196,9 +195,7 @@ FORCE:
 # -----------------------------------------------------------------------------
 
 # Each level from its sources to GDS and the sign-off command, then the
-# project's own scripts on the final layouts, and last the crossing reset ECO
-# on the top's final database with its own sign-off configuration and the
-# top-level scripts on its layout. Every target runs even after a failure,
+# project's own scripts on the final layouts. Every target runs even after a failure,
 # and the closing line counts them. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv after a change that moves the figures.
 #
@@ -231,8 +228,6 @@ signoff:
 	side top-views $(SIGNOFF_SCRIPTS) & views=$$!; \
 	step top-signoff; \
 	wait $$views || true; report top-views $(SIGNOFF_SCRIPTS); \
-	step eco-crossing-reset-signoff; \
-	step eco-crossing-reset-scripts; \
 	if [ -n "$$failures" ]; then echo "failed:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

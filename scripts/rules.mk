@@ -23,7 +23,7 @@ RESET_X = $(PYTHON) scripts/reset_xsim/run.py --work $(SCRIPTS_WORK)/reset_xsim
 
 CI_TARGETS += check-reset-x check-reset-x-bad check-vt-tile check-vt-bad \
               check-regfile check-regfile-bad check-utilization check-utilization-bad \
-              check-channels-bad check-crossing-reset-bad
+              check-channels-bad check-crossing-reset check-crossing-reset-bad
 
 .PHONY: check-reset-x check-reset-x-netlist check-reset-x-bad
 .PHONY: check-vt check-vt-tile check-vt-top check-vt-bad
@@ -144,8 +144,8 @@ check-channels-bad: | $(SCRIPTS_WORK)
 
 # The sign-off run's power table summed by group on its own database, for
 # the top and for the tile's clock tree. Another run, for example:
-#   make power-groups POWER_GROUPS_RUN=.../signoff/cranefly_fec_eco
-POWER_GROUPS_RUN    ?= $(BUILD)/signoff/cranefly_fec_eco
+#   make power-groups POWER_GROUPS_RUN=/var/tmp/build/signoff/cranefly_fec
+POWER_GROUPS_RUN    ?= $(BUILD)/signoff/cranefly_fec
 POWER_GROUPS_DB     ?= $(POWER_GROUPS_RUN)/layout/final.odb
 POWER_GROUPS_TABLE  ?= $(POWER_GROUPS_RUN)/power/instances.tsv
 POWER_GROUPS_REPORT ?= $(POWER_GROUPS_RUN)/report.json

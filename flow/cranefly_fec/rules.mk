@@ -8,7 +8,6 @@ TOP_RTL       ?= rtl/top/cranefly_pkg.sv \
 TOP_CONFIG    := $(CURDIR)/flow/cranefly_fec/config.mk
 TOP_SDC       := constraints/cranefly_fec/func.sdc
 TOP_TOML      := signoff/cranefly_fec.toml
-TOP_SHARED    := signoff/cranefly_fec_shared.toml
 TOP_WORK      := $(BUILD)/cranefly_fec
 TOP_RESULTS   := $(TOP_WORK)/results/asap7/cranefly_fec/base
 TOP_PLACED    := $(TOP_RESULTS)/3_place.odb
@@ -184,7 +183,7 @@ top-signoff: top-final top-check-bump-sources
 # Bump feed points
 # -----------------------------------------------------------------------------
 
-# The [power] table closes the top's shared sign-off settings and is written
+# The [power] table closes the top's sign-off configuration and is written
 # from the floorplan's M9 straps by scripts/bump_sources.tcl.
 TOP_BUMPS := $(TOP_WORK)/bump_sources.toml
 
@@ -195,8 +194,8 @@ $(TOP_BUMPS): top-floorplan
 	  openroad -exit -no_splash scripts/bump_sources.tcl
 
 top-bump-sources: $(TOP_BUMPS)
-	sed -i '/^\[power\]/,$$d' $(TOP_SHARED)
-	cat $(TOP_BUMPS) >> $(TOP_SHARED)
+	sed -i '/^\[power\]/,$$d' $(TOP_TOML)
+	cat $(TOP_BUMPS) >> $(TOP_TOML)
 
 top-check-bump-sources: $(TOP_BUMPS)
-	sed -n '/^\[power\]/,$$p' $(TOP_SHARED) | diff - $(TOP_BUMPS)
+	sed -n '/^\[power\]/,$$p' $(TOP_TOML) | diff - $(TOP_BUMPS)

@@ -76,9 +76,12 @@ module control_crossing
 
     assign take = request_synced != acknowledge;
 
+    // In reset the acknowledge follows the synchronized request, so that a
+    // request which the fabric side already counts as answered is never
+    // taken again while the fabric side reloads its hold register.
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            acknowledge     <= 1'b0;
+            acknowledge     <= request_synced;
             core_iterations <= ITERATIONS_RESET;
         end else if (take) begin
             acknowledge     <= !acknowledge;

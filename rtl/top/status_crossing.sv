@@ -84,9 +84,12 @@ module status_crossing
 
     assign take = request_synced != acknowledge;
 
+    // In reset the acknowledge follows the synchronized request, so that a
+    // request which the core side already counts as answered is never taken
+    // again while the core side reloads its hold register.
     always_ff @(posedge hclk) begin
         if (!hresetn) begin
-            acknowledge <= 1'b0;
+            acknowledge <= request_synced;
         end else if (take) begin
             acknowledge <= !acknowledge;
         end
