@@ -17,7 +17,12 @@ review and R2-1 to R2-3 from a second reading of the plan. R3-1 to R3-5 come
 from a review of the one architecture change made since, the message file's
 two read ports in place of four (specification, section 3.3), by a reviewer
 who had only the requirements, the specification and the tile's RTL and who
-worked cycle-by-cycle cases through them.
+worked cycle-by-cycle cases through them. P12-1 to P12-9 come from a review
+of top revision 1.2 (framer bus over the tile rows, lower spine, chained
+framer pins; specification, section 7), by a reviewer who had only the
+requirements and the changed sections, with the kit's technology data and
+the tile's abstract, and who worked track, slew, delay and IR cases through
+them before the first run.
 
 .. list-table::
    :header-rows: 1
@@ -213,3 +218,82 @@ worked cycle-by-cycle cases through them.
      - Wording changed to the next slot in turn. Nothing outside the tile
        sees the slot number.
      - Review of the specification text only.
+   * - P12-1
+     - With the first-stage inverter and the port buffers in 4.4 um margins
+       beside the outer tile columns, each tile row needs 514 vertical jogs
+       at each end, while only 208 to 226 free M7 tracks lie over a 16.2 um
+       fence and 90 to 95 west of the tile's obstruction. At least 576 wires
+       an end would run west to east in the spine, or about 420 M6 legs per
+       row would crowd the band over the outer tile (86% of its free tracks).
+     - high
+     - No cells in the margins. The port buffers and the inverters stand in
+       the fences, now 21.6 um wide (some 290 M7 tracks for a row's 257
+       input jogs). The two repeaters of each bit stand in the channels
+       beside the outer tile columns at the pin's height, so each end run's
+       jog can take any M7 track over the outer column (about 1,000).
+     - Run 023's global route: overflow, congestion map and the spine
+       report's framer wire in the spine.
+   * - P12-2
+     - The output port's slack cannot exceed 300 ps as stated: the output
+       jog is up to 66 um, not 1.5 um, and the slack is 470 - 1.05 (L + 190)
+       ps at SS, with L the clock insertion delay at the east fence.
+     - medium
+     - Section 7.3 gives the jog lengths, the output path's 190 ps and the
+       limit on L (about 250 ps), and takes the port slack from the routed
+       layout's timing.
+     - Sign-off port budgets at SS on the routed revision.
+   * - P12-3
+     - The spine keeps its logic and memories in 17% less height, so the
+       bump sites over it serve 11 to 18% more current; scaled from
+       release 1.1's estimate, VSS may reach 1.51 to 1.60% against its
+       1.6% share.
+     - medium
+     - Section 7.5 states the risk and the remedy (a VSS strap pair over
+       the spine's centre) if the sign-off drop is over the share.
+     - Sign-off ir check on the routed revision (an estimate, from the
+       memories' typical view).
+   * - P12-4
+     - An M6 strap takes seven tracks, not five (a track within 0.232 um of
+       its centre breaks the 0.072 um wide-wire spacing), so a tile row has
+       about 785 free M6 tracks and the busiest spine cut is at 44%.
+     - low
+     - Figures corrected in sections 7.2 and 7.3. The slot count (18 of 21)
+       was right.
+     - Floorplan check: no framer pin within a strap's three slots.
+   * - P12-5
+     - The stage-to-stage path at SS is about 560 ps, not 300 ps (clock to
+       QN of SDFHx1 is 175 ps, not 60 ps), and the second stage's clock-gate
+       enable is its tightest endpoint.
+     - low
+     - Section 7.3 gives the path step by step, about 580 ps with the
+       repeaters in the outer channels, and names the enable.
+     - Sign-off setup at SS on the routed revision.
+   * - P12-6
+     - Section 7.3 put the first-stage inverter both beside its flip-flop
+       and in the margin. In the margin, the flip-flop's QN would drive an
+       88 um jog at 263 ps of slew, over the 256 ps to which repair works.
+     - low
+     - The inverter stands beside its flip-flop in the fence and is an INVx8.
+     - Sign-off slew check on the routed revision.
+   * - P12-7
+     - With 6.05 um from the die edge to the tiles, the tiles of two
+       abutted slices stand 12.10 um apart, over the 12 um channel limit.
+     - low
+     - 5.94 um west and east, so abutted slices' tiles are 11.88 um apart.
+     - Floorplan check of the tile-to-edge distance.
+   * - P12-8
+     - "The channel between columns 1 and 2" could be read with columns
+       numbered from 1, which puts the repeater 255 um from the east margin
+       at 280 ps of slew.
+     - low
+     - Section 7.3 numbers the columns from 0 and gives each repeater
+       channel's x range.
+     - Floorplan check: each bit's repeaters in their channels at their
+       pin's height.
+   * - P12-9
+     - Figures: the banks have 210 signal pins and the decision memory 138,
+       so the busiest cut carries 665 wires; the spine's margins are 5.46
+       um in whole rows; a band is about 38.5 um high.
+     - none
+     - Figures corrected in section 7.
+     - None needed.

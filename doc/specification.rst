@@ -591,15 +591,42 @@ been settled.
 7 Floorplan and power
 =====================
 
+7.1 Outline
+-----------
+
 The tile is hardened once and placed eight times, in two rows of four on
 either side of a spine that holds the memories and the feeders. The north row
 is placed in R0 and the south row in MX, so that every tile's pins face the
 spine. The outline is about twice as wide as it is tall.
 
-The spine is as tall as the tallest memory plus 10.8 um of full-width rows
-above and below it. Only M6 crosses the memories from west to east, and the
-framer's 513 wires with their repeaters need the rows and the M2 and M4
-tracks of these margins too.
+The tile's core is sized from its scan netlist's cell area and the growth
+to routing that was measured on it, so that the routed tile stands at 52%
+utilization. The scan netlist of 2,103 um2 grew by 3.5% through the clock
+tree, its hold repair and global routing, with the scan chains cut again by
+clock leaf after the tree (runs 011 and 013). This gives a core of
+72.85 x 58.05 um in a die of 75.01 x 60.21 um (4,516 um2, goal at most
+4,800 um2), which the routed tile of run 013 fills to 51.8%.
+
+The top's die is derived in its floorplan script from the tile's abstract.
+The sizes of revision 1.2 are listed below, beside those of releases 1.0 and
+1.1. The west and east edges stand 5.94 um from the tiles, so that the tiles
+of two abutted slices are 11.88 um apart, as in a channel.
+
+=====================================  ==================  ==================
+Item                                   Releases 1.0, 1.1   Revision 1.2
+=====================================  ==================  ==================
+Tile pitch across (tile + channel)     86.89 um            86.89 um
+Channel between tiles                  11.88 um            11.88 um
+Die edge to the tiles, west and east   6.05 um             5.94 um
+Die edge to the tiles, north and south 5.40 um             5.40 um
+Spine margin above and below memories  10.86 um            5.46 um
+Spine height                           63.72 um            52.92 um
+Die                                    347.76 x 194.94 um  347.54 x 184.14 um
+Die area                               67,792 um2          63,997 um2
+=====================================  ==================  ==================
+
+7.2 Spine
+---------
 
 The spine holds, from west to east, the framer's first stage and the LLR
 writer, the four LLR memories with their pins facing east, the schedule,
@@ -608,31 +635,161 @@ memories with their pins facing west, the decision memory and the output
 streamer, and the framer's second stage. The AHB registers sit on the north
 side of the centre.
 
-Pins are placed as follows: the LLR stream and the framer input on the west
-edge within the spine's height, decisions and the framer output on the east
-edge, AHB-Lite with hclk and hresetn on the north edge at the centre, and
-clk, rst_n and scan on the south edge.
+The spine is as tall as the tallest memory (the LLR buffers, 42.0 um) plus
+at least 5.4 um of full-width rows above and below it, 52.92 um in whole
+rows. The framer bus no longer
+crosses the spine, so the margins carry only the spine's own wiring. Over a
+memory only M5 to M7 are free, and only M6 runs west to east. The busiest cut
+across the spine is over the extrinsic bank next to the centre, where the
+wires listed below pass, counted from the pin lists of the memories and the
+tile.
+
+==================================================  =========
+Wires across the cut over extrinsic bank 0          Count
+==================================================  =========
+Extrinsic banks 1 and 2, signal pins                2 x 210
+Decision memory, signal pins                        138
+Data pins of the tiles east of the cut              4 x 18
+Decision stream to the east edge                    35
+Total                                               665
+==================================================  =========
+
+The cut offers the M6 tracks of the spine's full height and the M2 and M4
+tracks of the rows above and below the bank, which is 33.6 um tall and so
+leaves 9.7 um of rows on each side. These are 687 M6 tracks (each strap takes seven) and some 820 M2 and M4
+tracks, about 1,509 in all, so the cut is at 44%. Release 1.1 had the 513 framer wires at the same cut as well, and
+with margins of 4.32 um it overflowed by 838 on M4 and M6 between the
+extrinsic banks (run 010). The tile data pins of one row, 72 wires along
+each margin at most, meet some 300 free M2, M4 and M6 tracks in a margin of
+5.46 um.
+
+7.3 Framer bus
+--------------
+
+The bus's 513 wires run west to east over the tile rows on M6, on the tracks
+of their own pins. The two register stages stay at the ends of the spine,
+each in a fence 21.6 um wide with its port buffers, its clock gate and the
+inverters beside its flip-flops. Each bit has two repeaters at the height of
+its pins, one in the channel east of tile column 0 (x from 82.03 to 91.75
+um) and one in the channel west of column 3 (x from 255.80 to 265.52 um),
+with columns numbered 0 to 3 from the west. The cells of a bit are placed as
+follows.
+
+=========================  ==========================  ==============================
+Cell                       Place                       Net that it drives
+=========================  ==========================  ==============================
+Input port buffer          west fence                  first-stage flip-flop
+First-stage flip-flop      west fence                  inverter beside it
+First-stage inverter       west fence (INVx8)          jog and run to the west repeater
+West repeater              west channel, at the pin    M6 run to the east repeater
+East repeater              east channel, at the pin    run and jog to the second stage
+Second-stage flip-flop     east fence                  inverter beside it
+Output port buffer         east fence                  jog and M6 to the output pin
+=========================  ==========================  ==============================
+
+The run between the repeaters is one straight M6 wire of 174 um. The two
+end runs, from a fence to a channel, are at most 150 um with their jogs. A
+route through the spine is no shorter for them, but it could take only the
+spine's lightly used ends (the LLR writer and the decision memory), never the
+centre or the extrinsic banks. Repeaters placed at the centre channel would
+leave 170 um runs whose two L-shaped routes, over the tiles or through the
+busiest part of the spine, are of equal length. The three nets of each bit
+are sized in the floorplan and kept from repair.
+
+One run from fence to fence is 330 um of M6 and some 66 um of M7 at each
+end. With the platform's figures (11.9 ohm/um, 0.176 fF/um on M6) the run
+between the margins alone has a wire delay of 122 ps and a far-end slew
+near 390 ps, over the limit of 320 ps, so the bus needs repeaters. Each of
+the three pieces is at most 174 um of M6 with its jog, 2.1 kohm and 31 fF,
+and a BUFx4f or an INVx8 drives it with a far-end slew of 170 to 190 ps at
+SS, inside the 256 ps to which repair works (a 20% margin). Two repeaters
+are the fewest that keep each end run out of the spine's busy middle.
+
+The path from stage to stage at SS, with SS cells and a 66 um jog, is listed
+below. Its tightest endpoint is the enable of the second stage's clock gate,
+which has the gated subtree's insertion delay against it as well.
+
+======================================================  ==========
+Step                                                    Delay
+======================================================  ==========
+SDFHx1 clock to QN into the inverter beside it           175 ps
+INVx8 with the jog and the west end run                 120 ps
+West repeater and the 174 um run                        120 ps
+East repeater with the east end run and jog             120 ps
+Setup                                                   45 ps
+Total                                                   about 580 ps
+======================================================  ==========
+
+This leaves about 350 ps after 30 ps of uncertainty and 5% OCV. Hold is met
+by the wire.
+
+The input pin's wire runs east on its own track to a jog down into the west
+fence, at most 66 um to the port buffer. The output buffer in the east fence
+drives a jog of the same length up to its pin. The output path is clock
+insertion delay plus about 190 ps (clock to QN, inverter, buffer and jog),
+so the 500 ps output budget holds while the insertion delay at the east fence
+is under about 250 ps at SS. Release 1.1's tree reached the same fence in
+about 200 ps. The port slack is read from the routed layout's timing with
+propagated clocks, not from release 1.1.
+
+The bus takes the M6 tracks of one band in each tile row, beside the spine.
+A tile row of 60.21 um has 940 M6 tracks. The top's M6 straps stand every
+2.688 um, VDD and VSS alternately, 0.288 um wide, and each takes seven tracks
+(a track within 0.232 um of a strap's centre breaks the wide-wire spacing of
+0.072 um), which leaves about 785 tracks. The top's other wires that cross a
+tile row (AHB-Lite at the centre, scan chains of the north tiles, clk, rst_n
+and hresetn) cross it north to south on M7 and take no M6 track along it.
+The band of 257 pins in the north row and 256 in the south row, on every
+other track, is about 38.5 um high and takes 33% of the row's free M6
+tracks. At each end a row has 257 input jogs into its fence, against some
+290 free M7 tracks over the 21.6 um fence, and 257 end-run jogs, which can
+take any of the 1,000 free M7 tracks over the outer tile column.
+
+7.4 Pins
+--------
+
+The framer pins are placed by the floorplan script, each data bit's input
+and output pins on M6 at the same height on the west and east edges, so that
+slices abut and chain with straight wires. The slots lie on a grid of two M6
+tracks (0.128 um) from y = 0.016 um. The M6 straps are centred on slots,
+every 21 slots, so each strap leaves out its own slot and one on either side
+and 18 of every 21 slots hold a pin. Counted from the spine outward, the
+north band holds ``fbus_in_valid`` and ``fbus_out_valid`` in its first slot
+and bits 256 to 511 in the slots after it, and the south band holds bits
+255 down to 0. Each band starts at the first free slot 1.08 um past the
+spine's edge. A bit's slot is therefore the same in every slice, and a bus
+passes a row of abutted slices on straight M6 wires.
+
+The other pins are placed as follows: the LLR stream on the west edge and
+the decision stream on the east edge, both within the spine's height, AHB-Lite
+with hclk and hresetn on the north edge at the centre, and clk, rst_n and
+scan on the south edge, each tile column's chains below that column.
+
+7.5 Power grid and IR drop
+--------------------------
 
 The tile routes on M1 to M5 with its supply pins on M5. The top routes
 signals on M1 to M7, over the tiles on M6 and M7, and uses M8 and M9 for
 power. The top's grid has M1 and M2 rails in its own rows, M5 straps over its
-rows and memories, M6 straps that reach the tiles' M5 pins, and an M7, M8, M9
-mesh with its supply pins on M9. IR drop is judged from feed points at bump
-sites: each rail has its own 50 um grid of sites (VSS offset by 25 um in both
-directions), fed over the area of a 16 um pad on the M9 straps. The limit of
-2% per rail is shared as 0.4% in the tile and 1.6% at the top, and each
-memory counts 3 mW at 1 GHz.
+rows and memories, M6 straps every 2.688 um that reach the tiles' M5 pins,
+and an M7, M8, M9 mesh with its supply pins on M9. The M6 pitch of 5.376 um
+for a pair (5.4 um in releases 1.0 and 1.1) is a whole number of pin slots,
+so that the straps leave the same slots free along every band.
 
-The tile's core is sized from its scan netlist's cell area and the growth
-to routing that was measured on it, so that the routed tile stands at 52%
-utilization. The scan netlist of 2,103 um2 grew by 3.5% through the clock
-tree, its hold repair and global routing, with the scan chains cut again by
-clock leaf after the tree (runs 011 and 013). This gives a core of
-72.85 x 58.05 um in a die of 75.01 x 60.21 um (4,516 um2, goal at most
-4,800 um2), which the routed tile of run 013 fills to 51.8%. The top's die
-is derived in its floorplan script from the tile's abstract, with channels
-between tiles of 11.92 um (at most 12 um), and is 347.76 x 194.94 um
-(67,792 um2, goal at most 71,000 um2) in runs 014, 016 and 017.
+IR drop is judged from feed points at bump sites: each rail has its own
+50 um grid of sites (VSS offset by 25 um in both directions), fed over the
+area of a 16 um pad on the M9 straps. The limit of 2% per rail is shared as
+0.4% in the tile and 1.6% at the top, and each memory counts 3 mW at 1 GHz.
+The smaller die keeps the same bump sites, since its height of 184.14 um
+still holds VDD rows at y = 25, 75, 125 and 175 um and VSS rows at 50, 100
+and 150 um: 28 VDD and 18 VSS sites, and no point of the die is further from
+a site of each rail than before. The spine, however, keeps its logic and
+memories in 17% less height, so the sites over it serve 11 to 18% more
+current than in release 1.1 (117.7 mW at TT in run 021). Scaled from release
+1.1's drop of 1.25% (VDD) and 1.36% (VSS), an estimate from the memories'
+typical view, VSS may reach 1.51 to 1.60% against its 1.6% share. The
+sign-off run measures it, and a VSS strap pair over the spine's centre is
+the planned remedy if it is over.
 
 8 Limits and budgets
 ====================
@@ -657,7 +814,7 @@ SLVT share                                 at most 35% of cells at each level
 Tile utilization                           52%
 Channels between tiles                     at most 12 um
 Tile die area                              at most 4,800 um2
-Top die area                               at most 71,000 um2
+Top die area                               at most 71,000 um2 (revision 1.2: at most 64,400 um2)
 Register files                             at most 40% of tile cell area
 Static IR drop                             0.4% in the tile, 1.6% at the top (2% per rail)
 Planned cells                              14,200 a tile, 11,000 at the top

@@ -216,3 +216,37 @@ check-utilization-final:
 
 check-channels-final:
 	$(MAKE) --no-print-directory check-channels CHECK_TOP_DB=$(FINAL_TOP_DB)
+
+# -----------------------------------------------------------------------------
+# Framer wires and repair buffers in the spine, outside CI
+# -----------------------------------------------------------------------------
+
+# The same figures from any routed top, for example run 021's:
+#   make spine-report SPINE_DB=.../6_final.odb SPINE_ROUTE_LOG=.../5_2_route.log SPINE_RUN="run 021"
+SPINE_DB        ?= $(SCRIPTS_TOP)/6_final.odb
+SPINE_ROUTE_LOG ?= $(BUILD)/cranefly_fec/logs/asap7/cranefly_fec/base/5_2_route.log
+SPINE_RUN       ?=
+SPINE_WORK      := $(SCRIPTS_WORK)/spine_report
+SPINE_REPORT    ?= $(SPINE_WORK)/cranefly_fec.txt
+SPINE_SESSION    = $(OPENROAD) -exit -no_splash -threads 4
+
+.PHONY: spine-report spine-report-bad
+
+$(SPINE_WORK):
+	mkdir -p $@
+
+# The old report goes first, since the script leaves none when a figure is missing
+spine-report: | $(SPINE_WORK)
+	mkdir -p $(dir $(SPINE_REPORT))
+	rm -f $(SPINE_REPORT)
+	SPINE_DB=$(SPINE_DB) SPINE_ROUTE_LOG=$(SPINE_ROUTE_LOG) SPINE_REPORT=$(SPINE_REPORT) SPINE_RUN="$(SPINE_RUN)" \
+	  $(SPINE_SESSION) scripts/spine_report.tcl | tee $(basename $(SPINE_REPORT)).log
+	test -s $(SPINE_REPORT)
+
+# A route log whose 0th iteration ends without its violation count
+spine-report-bad: | $(SPINE_WORK)
+	rm -f $(SPINE_WORK)/bad.txt
+	! SPINE_DB=$(SPINE_DB) SPINE_ROUTE_LOG=tests/cases/spine_report_bad_route.log SPINE_REPORT=$(SPINE_WORK)/bad.txt \
+	  $(SPINE_SESSION) scripts/spine_report.tcl | tee $(SPINE_WORK)/bad.log
+	grep -q "^FAIL spine_report spine_report_bad_route.log: no violation count after the 0th optimization iteration" $(SPINE_WORK)/bad.log
+	test ! -e $(SPINE_WORK)/bad.txt

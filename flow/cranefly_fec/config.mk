@@ -69,6 +69,7 @@ export SYNTH_MEMORY_MAX_BITS   = 24576
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW)/scan_replace.tcl
+export POST_TAPCELL_TCL    = $(TOP_FLOW)/framer.tcl
 
 # Rows stop 1.08 um short of every macro; the pin channels are set apart
 # by floorplan.tcl.

@@ -102,66 +102,21 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 # Each framer register has its input port at one end of the die and its
 # output port at the other, so the placer has no reason to keep either stage
 # near its port. The first stage is held at the west end of the spine and the
-# second at the east end, each with its clock gate and the inverters beside
-# its flops.
-proc single_input_cell {inst} {
-  return [regexp {^(BUF|INV)x} [[$inst getMaster] getName]]
-}
+# second at the east end, each with its port buffers, its clock gate and the
+# inverters beside its flip-flops. framer.tcl places the bus repeaters.
+source [file join [file dirname [info script]] framer_cells.tcl]
 
-proc signal_net {inst direction} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] eq "SIGNAL" && [$iterm getIoType] eq $direction} {
-      return [$iterm getNet]
-    }
-  }
+set first_stage  {}
+set second_stage {}
+foreach bit [framer_bits] {
+  lappend first_stage [dict get $bit in_buffer] [dict get $bit first_flop] [dict get $bit inverter]
+  lappend second_stage [dict get $bit out_buffer] {*}[stage_driver [signal_net [dict get $bit out_buffer] INPUT]]
 }
-
-proc stage_loads {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[single_input_cell $inst]} {
-      lappend found $inst {*}[stage_loads [signal_net $inst OUTPUT]]
-    } elseif {[[$inst getMaster] isSequential]} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
-
-proc stage_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[single_input_cell $inst]} {
-      return [concat $inst [stage_driver [signal_net $inst INPUT]]]
-    }
-    if {[[$inst getMaster] isSequential]} {
-      return $inst
-    }
-  }
-  return {}
-}
-
-proc clock_gates_of {flops} {
-  set gates {}
-  foreach flop $flops {
-    set clock_pin [$flop findITerm CLK]
-    if {$clock_pin eq "NULL" || [string match ICG* [[$flop getMaster] getName]]} continue
-    set clock_net [$clock_pin getNet]
-    foreach iterm [$clock_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend gates [$iterm getInst]
-      }
-    }
-  }
-  return [lsort -unique $gates]
-}
+lappend first_stage  {*}[clock_gates_of $first_stage]
+lappend second_stage {*}[clock_gates_of $second_stage]
 
 # A fence holds its cells within spans of the spine, clear of the tiles by
-# their row halo. The framer bands admit only their stages and the buffers of
-# their ports.
+# their row halo. The framer bands admit only their stages.
 proc fence {name type cells spans} {
   set region [odb::dbRegion_create [ord::get_db_block] $name]
   $region setRegionType $type
@@ -178,37 +133,11 @@ proc fence {name type cells spans} {
   utl::info FLW 922 "$name holds [llength $cells] cells"
 }
 
-set framer_band 16.2
+# Each band is wide enough that the M7 tracks over it take the jogs of one
+# tile row's 257 input pins down to their port buffers.
+set framer_band 21.6
 
-set first_stage {}
-foreach port [$block getBTerms] {
-  if {[string match fbus_in_* [$port getName]]} {
-    lappend first_stage {*}[stage_loads [$port getNet]]
-  }
-}
-lappend first_stage {*}[clock_gates_of $first_stage]
-
-# Each first-stage flop drives the bus through an inverter, which joins the
-# fence too. Left out, the placer pulled it along the bus, 105 um from its
-# flop, whose QN then drove 108.6 um of M2 at 357 ps of slew (run 011).
-foreach flop $first_stage {
-  set output [$flop findITerm QN]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isInputSignal] && [single_input_cell [$iterm getInst]]} {
-      lappend first_stage [$iterm getInst]
-    }
-  }
-}
 fence framer_first_stage EXCLUSIVE $first_stage [list [list 0 $framer_band]]
-
-set second_stage {}
-foreach port [$block getBTerms] {
-  if {[string match fbus_out_* [$port getName]]} {
-    lappend second_stage {*}[stage_driver [$port getNet]]
-  }
-}
-lappend second_stage {*}[clock_gates_of $second_stage]
 fence framer_second_stage EXCLUSIVE $second_stage [list [list [expr {$::die_width - $framer_band}] $::die_width]]
 
 # The rest of the top's logic is held in the spine between the bands, away
@@ -242,12 +171,13 @@ proc port_names {patterns} {
   return [lmap port [get_ports $patterns] {get_full_name $port}]
 }
 
-# Streams and the framer bus enter and leave within the spine's height.
+# Streams enter and leave within the spine's height. The framer pins are
+# placed by framer.tcl.
 set spine_span "$::spine_bottom-$::spine_top"
 set_io_pin_constraint -region left:$spine_span \
-  -pin_names [port_names {llr_data[*] llr_valid llr_last llr_ready fbus_in_data[*] fbus_in_valid}]
+  -pin_names [port_names {llr_data[*] llr_valid llr_last llr_ready}]
 set_io_pin_constraint -region right:$spine_span \
-  -pin_names [port_names {dec_data[*] dec_valid dec_last dec_ready fbus_out_data[*] fbus_out_valid}]
+  -pin_names [port_names {dec_data[*] dec_valid dec_last dec_ready}]
 
 # AHB-Lite at the north edge over the centre channel
 set ahb_span "[expr {$::die_centre - 30}]-[expr {$::die_centre + 30}]"

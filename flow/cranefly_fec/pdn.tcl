@@ -17,13 +17,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # =============================================================================
 
 # Every strap of M6 and above is a VDD and VSS pair per pitch. M7 to M9 form
-# the mesh under the bumps, and M6 crosses the tiles' M5 supply pins.
+# the mesh under the bumps, and M6 crosses the tiles' M5 supply pins. The M6
+# straps stand on the framer's pin slots (setup.tcl).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.960 -pitch 2.16  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.40  -offset 1.350
+add_pdn_stripe -grid core -layer M6 -width $::m6_strap_width \
+  -spacing [expr {$::m6_strap_pitch / 2 - $::m6_strap_width}] -pitch $::m6_strap_pitch -offset $::m6_strap_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.80 -offset 2.700
 
 # =============================================================================

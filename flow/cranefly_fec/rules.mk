@@ -83,6 +83,7 @@ top-synth:
 top-floorplan: top-synth
 	$(STAMP) $(TOP_RESULTS)/2_floorplan.stamp $(TOP_FLOW_INPUTS) \
 	  --input $(TOP_RESULTS)/1_synth.stamp --input flow/cranefly_fec/floorplan.tcl \
+	  --input flow/cranefly_fec/framer_cells.tcl --input flow/cranefly_fec/framer.tcl \
 	  --input flow/cranefly_fec/pdn.tcl --input flow/common/scan_replace.tcl \
 	  --input flow/cranefly_fec/scan_replace.tcl \
 	  --value "$(TOP_DONT_USE)" --output $(TOP_RESULTS)/2_floorplan.odb -- \

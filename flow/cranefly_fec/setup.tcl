@@ -50,16 +50,14 @@ lassign [master_size fakeram7_128x64]    ::decision_width ::decision_height
 set ::channel_width    11.88
 set ::tile_pitch       [snap_up [expr {$::tile_width + $::channel_width}] $::site_width]
 
-# Spine: the tallest memory with full-width rows above and below it. Over
-# the memories only M6 runs east to west, and the 513 framer wires with
-# their repeaters need the M2 and M4 tracks and the rows of these margins
-# too: with 4.32 um margins the global route overflowed by 838 on M4 and M6
-# between the extrinsic banks.
-set ::spine_margin     10.8
+# Spine: the tallest memory with full-width rows above and below it for the
+# spine's own wiring. The framer bus runs over the tile rows instead.
+set ::spine_margin     5.4
 set ::spine_height     [snap_up [expr {$::llr_height + 2 * $::spine_margin}] $::row_height]
 
-# Die edge to the tiles, room for the pins and their first wires
-set ::edge_margin_x    [snap_up 6.0 $::site_width]
+# Die edge to the tiles, room for the pins and their first wires. Across,
+# the tiles of two abutted slices stand 11.88 um apart, like the channels.
+set ::edge_margin_x    [snap_up 5.94 $::site_width]
 set ::edge_margin_y    [snap_up 5.4 $::row_height]
 
 set ::die_width        [snap_up [expr {2 * $::edge_margin_x + 3 * $::tile_pitch + $::tile_width}] $::site_width]
@@ -74,3 +72,16 @@ set ::core_inset       [expr {2 * $::row_height}]
 
 set ::env(DIE_AREA)    "0 0 $::die_width $::die_height"
 set ::env(CORE_AREA)   "$::core_inset $::core_inset [expr {$::die_width - $::core_inset}] [expr {$::die_height - $::core_inset}]"
+
+# =============================================================================
+# Framer bus slots and the M6 straps
+# =============================================================================
+
+# Framer pins stand on every other M6 track. The M6 straps are centred on
+# slots, 21 slots apart, so that each strap takes the same three slots along
+# every band and the pins of a slice line up with those of the next.
+set ::slot_origin      0.016
+set ::slot_pitch       0.128
+set ::m6_strap_width   0.288
+set ::m6_strap_pitch   [expr {42 * $::slot_pitch}]
+set ::m6_strap_offset  [expr {15 * $::slot_pitch + $::slot_origin - $::core_inset}]
