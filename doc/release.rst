@@ -6,6 +6,15 @@
 Cranefly-FEC Release Notes
 ==========================
 
+Releases 1.0 and 1.1 are built from commit 362c394, the last commit before
+revision 1.2 changed the top's RTL and floorplan and took the crossing ECO's
+patch, script, make rules and configuration off main. From a checkout of
+that commit, ``make signoff`` rebuilds both levels of release 1.0 and then
+release 1.1's ECO with its sign-off, ``make handoff`` writes release 1.0's
+hand-off sets and ``make eco-crossing-reset-handoff`` release 1.1's. A whole
+``make signoff`` of commit ea0029e, whose flow is the same, rebuilt every
+final database, netlist and DEF of both releases byte for byte (run 021).
+
 1 Release 1.1
 =============
 

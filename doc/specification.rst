@@ -398,31 +398,20 @@ waits before its first load (3 hclk cycles on the fabric side, 31 clk cycles
 on the core side), so that a request cut short by the reset has been seen or
 dropped by the receiver before the data register changes.
 
-A reset of the receiving side alone is not covered by that wait, and the
-frozen RTL breaks the data-register rule there. The receiver's acknowledge
-returns to zero, so it can take a request that its sender has already
-counted as answered while the sender loads new data. A core reset of 3 to
-10 cycles can let the core take ITERATIONS 0.05 to 1.95 ns after the fabric
-reloads it, and a fabric reset of one hclk cycle just after an acknowledge
-leaves the core reloading its snapshot in every hclk cycle just before the
-fabric copies it, until the next core reset. Both happen at hclk periods of
-3.7, 4.0 and 4.3 ns (``make check-crossing-reset``) and need an RTL change.
-The change in ``eco/crossing_reset.patch`` lets each receiver's acknowledge
-follow its synchronized request while it is in reset, so that it never
-takes a request that was already answered. On a patched copy of the RTL the
-same sweep passes in all 8,760 cases (``make check-crossing-reset-eco``).
-
-The change is made as an ECO on the frozen top's final database
-(``eco/crossing_reset.tcl``, ``make eco-crossing-reset-db``). Out of reset
-the acknowledge already takes the synchronized request in every cycle, since
-it toggles exactly when the two differ, so the patched register takes the
-synchronized request in every cycle. In the netlist each acknowledge
-register's D input was a NOR2 of the synchronizer's QN and a reset term; it
-is replaced by an inverter of QN in the same place, and the six nets on the
-two gates' pins are routed again. ``signoff/cranefly_fec_eco.toml`` signs the
-result off against the patched RTL, with a [frozen] table that keeps ports,
-pins, outline, clock tree and placement, and goals on the ECO's size (run
-019).
+A reset of the receiving side alone is not covered by that wait. Each
+receiver's acknowledge therefore follows its synchronized request while it
+is in reset, so that it never takes a request that its sender has already
+counted as answered. Out of reset the acknowledge takes the synchronized
+request in every cycle as well, since it toggles exactly when the two
+differ. With an acknowledge that returned to zero in reset (releases 1.0 and
+1.1 before their ECO), a core reset of 3 to 10 cycles let the core take
+ITERATIONS 0.05 to 1.95 ns after the fabric reloaded it, and a fabric reset
+of one hclk cycle just after an acknowledge left the core reloading its
+snapshot in every hclk cycle just before the fabric copied it
+(``make check-crossing-reset``, 497 of 8,760 cases at hclk periods of 3.7,
+4.0 and 4.3 ns). The sweep passes in all 8,760 cases on the RTL of
+revision 1.2. Release 1.1 carries the same change as an ECO on release 1.0's
+routed database (run 019).
 
 4.6 Framer pipeline
 -------------------
@@ -574,8 +563,8 @@ runs in a session of its own in which every other net is made a special
 net: its wire is detached and kept, and within 20 um of an edited net a copy
 of its shapes stands in as special wiring, which the router treats as fixed.
 After the route the wires are attached again, so no other wire changes
-(``flow/common/eco_route.tcl``). The crossing ECO of section 4.5 is routed
-this way (run 019). A new cell can land with a pin under a kept wire, so
+(``flow/common/eco_route.tcl``). Release 1.1's crossing ECO was routed this
+way (run 019). A new cell can land with a pin under a kept wire, so
 when violations are left, the kept nets beside them are routed again too,
 in a new session from the same database, at most three times. The resizer
 round itself stays off in the top's flow. On the routed top of run 017 with
@@ -844,7 +833,8 @@ the register files' share and slack per port, the tile utilization and
 channel widths, scan shift through all 72 chains, a four-state reset
 simulation, flat timing across the hierarchy and the floorplan rules.
 
-The RTL of both levels is frozen as of commit 7efbc26. A later change is made
-as an ECO: the RTL and scripts stay as they are, the change is a patch in
-``eco/`` that make applies to a copy, and its database edit is a script of
-its own with a sign-off configuration of its own.
+The RTL of both levels was frozen as of commit 7efbc26 for releases 1.0 and
+1.1, whose later change was made as an ECO (a patch applied to a copy, a
+script on the routed database and a sign-off configuration of its own).
+Revision 1.2 is a full-layer revision of the top: the tile's RTL is
+unchanged, and the top's RTL carries the crossing change of section 4.5.

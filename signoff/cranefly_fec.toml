@@ -116,6 +116,29 @@ stage  = "layout"
 reason = "the top's flip-flops become scan flip-flops after synthesis and are stitched into chains 64 to 71 after global placement"
 
 # -----------------------------------------------------------------------------
+# Goals of revision 1.2
+# -----------------------------------------------------------------------------
+
+# Area and routing recovery with the framer bus over the tile rows: 5% below
+# release 1.1's die (67,792.3 um2), less power than run 021 (117.7 mW at TT
+# on the workload), and more setup margin than release 1.1 (+8.4 ps at SS).
+[[goal]]
+figure = "die_area_um2"
+max    = 64400
+
+[[goal]]
+figure = "power_mw"
+max    = 117.69
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.015
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.005
+
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 

@@ -37,12 +37,23 @@ passed and only `levels` open, as for release 1.0's top. It is not signed
 off either. Its hand-off sets were written again at commit 491d2c6, with
 VDD and VSS as supply pins in the Liberty views.
 
-No release 1.2 is made, because the tile still has 23 of 30 mutants caught
-against a bar of 26. A fourth attempt put each of the seven survivors
-beside the frozen tile in an SBY miter (run 022): under the interface's
-input rules none gave a trace and none was proved within the time limit,
-so all seven stay undecided, and the design, the draw and the bar are
-unchanged.
+Both releases are built from commit 362c394, the last before revision
+1.2 changed the top's RTL and floorplan: `git checkout 362c394`, then `make
+signoff` (both levels, release 1.1's ECO and its sign-off), `make handoff`
+(release 1.0's sets) and `make eco-crossing-reset-handoff` (release 1.1's).
+A whole run of commit ea0029e rebuilt every layout of both releases byte for
+byte (run 021).
+
+Revision 1.2, on main, is a full-layer revision of the top with the tile
+unchanged. The crossing change is in the top's RTL, so `make
+check-crossing-reset` passes and the ECO's patch, script and configuration
+have left main. The framer bus runs over the tile rows on M6 with each
+input pin and its output pin at the same height, the spine is 10.8 um lower
+and the die 5.6% smaller (specification, section 7; review findings P12-1
+to P12-9 in doc/design_review.rst). Its layout and sign-off are in progress
+and no release 1.2 is made yet. The tile still has 23 of 30 mutants caught
+against a bar of 26 after four attempts (run 022), so neither level can be
+signed off.
 
 ## Targets and results
 
@@ -84,7 +95,7 @@ from a memory, and the IR and power figures, are estimates.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and table checks, both benches with coverage, the top bench on the ECO's patched RTL, mutants, the tile flow to placement with its checks, early sign-off and the project scripts, in parallel lanes sized from the machine's cores (13 to 19 minutes on 15 cores) |
+| `make ci` | The test command: model and table checks, both benches with coverage, the crossing reset sweep, mutants, the tile flow to placement with its checks, early sign-off and the project scripts, in parallel lanes sized from the machine's cores (13 to 19 minutes on 15 cores) |
 | `make vectors` | Regenerates the section table, its ROM and the test vectors from the reference model |
 | `make bench` | Runs both testbenches through the sign-off command |
 | `make tile-views` | Builds the tile to GDS and writes its views (build/check_tile/views) |
@@ -94,12 +105,9 @@ from a memory, and the IR and power figures, are estimates.
 | `make mutant-miters` | Runs each surviving tile mutant beside the frozen tile in SBY, with free inputs and with the interface's input rules, and a caught mutant as its bad case (outside CI, about four hours on eight cores) |
 | `make power-groups` | Sums the sign-off run's power table of the top by unit and group on its own database (outside CI) |
 | `make top-picture` | Draws the routed top with each tile's cells (build/cranefly_fec/cranefly_fec_routed.png) |
-| `make check-crossing-reset` | Sweeps each receiver reset of both clock crossings over their traffic in a unit bench at three hclk periods and ten phases; it fails on the frozen RTL (listed in signoff/pending) |
-| `make check-crossing-reset-eco` | Applies eco/crossing_reset.patch to a copy of the RTL and runs the same sweep on it |
-| `make eco-crossing-reset-db` | Makes the crossing reset ECO on the top's final database and runs the flow's report and GDS steps on the result (build/eco/crossing_reset/top) |
-| `make eco-crossing-reset-signoff` | Signs the ECO database off with signoff/cranefly_fec_eco.toml, against the patched RTL and its own synthesis |
-| `make eco-crossing-reset-handoff` | Builds the ECO database's views and its hand-off set beside the tile's (build/eco/crossing_reset/handoff) |
-| `make signoff` | Rebuilds every level from its sources, runs the sign-off command on the tile (beside the top's flow) and then on the top (beside the top's views and the project's scripts on the final layouts), then the crossing reset ECO with its sign-off and the top-level scripts on its layout, and counts the verdicts |
+| `make check-crossing-reset` | Sweeps each receiver reset of both clock crossings over their traffic in a unit bench at three hclk periods and ten phases |
+| `make spine-report` | Measures a routed top's framer wire length and repair buffers in the spine and the detailed router's first-iteration violations and time (outside CI) |
+| `make signoff` | Rebuilds every level from its sources, runs the sign-off command on the tile (beside the top's flow) and then on the top (beside the top's views and the project's scripts on the final layouts), and counts the verdicts |
 
 `make handoff` writes into build/handoff/check_tile/ and
 build/handoff/cranefly_fec/ the final GDS (the top's with the tile's layout
@@ -135,7 +143,6 @@ Stages rerun when the content of their inputs changes.
 | constraints/ | SDC by level and mode |
 | flow/ | Tcl and make rules for each level |
 | scripts/ | The project's own checks of what the sign-off command does not measure |
-| eco/ | ECOs: the RTL patch, the script that makes it on the routed database, and their make rules |
 | signoff/ | Sign-off configurations, locked limits, open items |
 | runs/ | Run table and records |
 
@@ -145,7 +152,8 @@ Closed, by run 017 unless another run is named:
 
 - The specification, interface and design review table, the reference model
   with its tests, the section table and its check, and the RTL of both levels,
-  frozen since commit 7efbc26.
+  frozen for releases 1.0 and 1.1 at commit 7efbc26. Revision 1.2 changes
+  only the top's crossings (section 4.5 of the specification).
 - Both testbenches against the model, with coverage at 100% of lines and
   branches at both levels. The tile bench checks its pins in every cycle that
   the interface fixes, through resets of 1 to 5 cycles at every offset of a
@@ -209,7 +217,7 @@ Closed, by run 017 unless another run is named:
 - CI in lanes sized from the machine's cores: 25 passed, 13 min 52 s on a
   clean clone of commit 828677a.
 
-Open (the first two stand in signoff/pending with their figures):
+Open (the first stands in signoff/pending with its figure):
 
 - Tile mutants: 23 of 30 against a bar of 26 after four attempts, three
   with the bench and one with SBY miters (run 022). Under the interface's
@@ -219,22 +227,21 @@ Open (the first two stand in signoff/pending with their figures):
   With free inputs four of them give traces (scan_en at 1, messages of
   -8, in_first in consecutive cycles). The top's `levels` check stays open
   while the tile is OPEN.
-- The frozen RTL's clock crossings after a receiver reset (`make
-  check-crossing-reset`, 497 of 8,760 cases fail). A core reset of 3 to 10
-  cycles lets the core take ITERATIONS while the fabric reloads it, and a
-  one-cycle fabric reset just after an acknowledge leaves the core
-  reloading the status snapshot in every hclk cycle just before the fabric
-  copies it, until the next core reset. Release 1.1 carries the fix, whose
-  patched RTL passes every case (`make check-crossing-reset-eco`).
+- The clock crossings after a receiver reset: the sweep fails on the RTL
+  of releases 1.0 and 1.1 (497 of 8,760 cases), and release 1.1 carries
+  the fix as an ECO. Revision 1.2's RTL passes every case (`make
+  check-crossing-reset`, in CI), and its row has left signoff/pending.
 - The ECO's resizer round stays off in the top's flow: in its trial (run
   018) its 26 hold buffers were placed and routed and sign-off's hold at
   FF rose to +7.9 ps, but its routing check found three M3 corner-spacing
   errors between new and kept wires, which the route step does not see,
   and in the ECO's own view one tile-capture hold path stood at +2.6 ps
   with no buffer on it, where the resizer had reported +8.0 ps.
-- The framer bus is 205 mm of the 447 mm of wire in the spine (run 011), with
-  about 1,700 repair buffers; running it over the tile rows on M6 with
-  repeaters in the channels is proposed and not tried.
+- Revision 1.2 (framer bus over the tile rows, lower spine, chained framer
+  pins): planned and reviewed, its floorplan built; the layout, sign-off and
+  release are in progress. In release 1.1 the framer bus is 206 mm of the
+  420 mm of wire in the spine, with 3,208 of the 5,857 repair buffers there
+  on framer nets (`make spine-report` on run 021).
 
 The figures above come from run 017: the tile of commit 141c289, whose
 inputs equal those of commit 8c49d43 (run 013), and the top of commits
