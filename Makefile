@@ -56,7 +56,7 @@ include formal/rules.mk
 MUTANT_CORES ?= 8
 
 BENCH_TARGETS += top-bench
-CI_TARGETS    += top-bench top-early-synth tile-mutants top-mutants
+CI_TARGETS    += top-bench top-early-synth top-early-floorplan tile-mutants top-mutants
 
 # CI never routes the tile, so the top is synthesized against the placed
 # tile's views and judged early on its netlist.
@@ -101,7 +101,7 @@ CI_LOGS := $(BUILD)/ci
 # names runs alone after the lanes.
 CI_FIRST   := model-check vectors-check
 CI_FLOW    := tile-place tile-check-flow tile-check-flow-bad tile-check-floorplan \
-              tile-check-floorplan-bad top-early-synth
+              tile-check-floorplan-bad top-early-synth top-early-floorplan
 CI_PLACED  := tile-early
 CI_READERS := check-vt-tile check-regfile check-utilization
 CI_BENCH   := tile-bench top-bench tile-mutants check-reset-x check-reset-x-bad \

@@ -200,3 +200,36 @@ top-bump-sources: $(TOP_BUMPS)
 
 top-check-bump-sources: $(TOP_BUMPS)
 	sed -n '/^\[power\]/,$$p' $(TOP_TOML) | diff - $(TOP_BUMPS)
+
+# -----------------------------------------------------------------------------
+# Floorplan check
+# -----------------------------------------------------------------------------
+
+TOP_LOGS      := $(TOP_WORK)/logs/asap7/cranefly_fec/base
+TOP_FLOORPLAN := $(TOP_RESULTS)/2_floorplan.odb
+TOP_DAMAGED   := $(TOP_WORK)/2_floorplan_bad.odb
+
+.PHONY: top-check-floorplan top-check-floorplan-bad top-early-floorplan
+
+top-check-floorplan: top-floorplan
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cranefly_fec/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(TOP_FLOORPLAN) FLOORPLAN_TARGETS=$(CURDIR)/flow/cranefly_fec/targets.tcl
+
+# A copy of the floorplan with one fault in each item but the spine and the
+# outline, which miss targets of their own
+top-check-floorplan-bad: top-floorplan
+	rm -f $(TOP_DAMAGED) $(TOP_LOGS)/check_floorplan_bad.log
+	FLOORPLAN_ODB=$(TOP_FLOORPLAN) DAMAGED_ODB=$(TOP_DAMAGED) \
+	  openroad -exit -no_splash -threads 1 tests/cases/top_floorplan_bad.tcl
+	! $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cranefly_fec/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	  CHECK_ODB=$(TOP_DAMAGED) FLOORPLAN_TARGETS=$(CURDIR)/tests/cases/top_floorplan_bad_targets.tcl
+	@for item in framer_pins framer_slots pin_sides bus_layers repeaters spine outline fences; do \
+	  grep -q "^FAIL $$item:" $(TOP_LOGS)/check_floorplan_bad.log || \
+	    { echo "check_floorplan: the bad $$item was not caught"; exit 1; }; \
+	done
+	@echo "check_floorplan: the bad floorplan fails on every item"
+
+# CI never routes the tile, so the floorplan is built from the top's
+# synthesis against the placed tile's views, as in top-early-synth.
+top-early-floorplan: tile-views-placed
+	$(MAKE) --no-print-directory top-check-floorplan top-check-floorplan-bad TILE_VIEWS=$(TILE_PLACED_VIEWS)
