@@ -1,16 +1,15 @@
 # =============================================================================
-# global_route.tcl : M6 capacity over the tile rows
+# global_route.tcl : framer runs kept out of the global route
 # =============================================================================
 
-# The platform holds back a quarter of every layer's tracks for pin access.
-# Over the tile rows M6 carries the framer bus, straight on every other
-# track, and no cell pins, so the full capacity is given back there. With
-# the quarter held back, a bus bit beside an M6 strap met a gcell of three
-# tracks for four wires, and the global router pushed such bits down into
-# the spine (run 023). The spine keeps the platform's reduction.
-set_global_routing_layer_adjustment M6 0.0
-
-set die [[ord::get_db_block] getDieArea]
-set_global_routing_region_adjustment \
-  [list [ord::dbu_to_microns [$die xMin]] $::spine_bottom [ord::dbu_to_microns [$die xMax]] $::spine_top] \
-  -layer M6 -adjustment 0.25
+# The global router gives M6 over a tile about four tracks a gcell row where
+# the layer has nine, so the framer runs between the two repeaters of each
+# bit, one every other track, overflowed there and were pushed into the
+# spine and the die's edge rows on M2 and M3 (run 023: 244 runs at up to
+# 762 ps of slew). The runs are made special nets for the global route, which
+# skips them, and bus_guides.tcl gives them straight M6 guides afterwards.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match framer_west_repeater_* [$inst getName]]} {
+    [[$inst findITerm Y] getNet] setSpecial
+  }
+}

@@ -110,10 +110,12 @@ top-cts: top-place
 top-route: top-cts
 	$(STAMP) $(TOP_RESULTS)/5_route.stamp $(TOP_FLOW_INPUTS) \
 	  --input $(TOP_RESULTS)/4_cts.stamp --input flow/cranefly_fec/global_route.tcl \
+	  --input flow/cranefly_fec/bus_guides.tcl \
 	  --value "$(TOP_DONT_USE)" --value "$(TOP_FILL)" \
 	  --output $(TOP_RESULTS)/5_route.odb -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FILL_CELLS="$(TOP_FILL)" \
-	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/cranefly_fec/global_route.tcl do-route
+	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/cranefly_fec/global_route.tcl \
+	  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/cranefly_fec/bus_guides.tcl do-route
 
 top-final: top-route
 	$(STAMP) $(TOP_RESULTS)/6_final.stamp $(TOP_FLOW_INPUTS) \
