@@ -300,8 +300,14 @@ request and acknowledge toggles are reset by their own domain's reset, and
 the synchronizer stages by none. After its own reset a sender waits 3 hclk
 cycles (fabric side) or 31 clk cycles (core side) before it loads its data
 register, so that a request cut short by the reset has settled at the
-receiver first. The outcome of a reset in each cycle of a
-transfer is given below.
+receiver first. In its own reset and for 7 clk cycles (core side) or 3 hclk
+cycles (fabric side) after it, a receiver sets its acknowledge to the
+synchronized request and takes nothing, so that it never takes a request
+that its sender already counts as answered, and a request that a reset of
+the other side at the same time leaves unknown has settled before the first
+take. The round that this answers is not lost, since the sender sends again
+in every round. The outcome of a reset in each cycle of a transfer is given
+below.
 
 ==================================================  ==================================================================
 Case                                                Outcome

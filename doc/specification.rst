@@ -400,10 +400,15 @@ dropped by the receiver before the data register changes.
 
 A reset of the receiving side alone is not covered by that wait. Each
 receiver's acknowledge therefore follows its synchronized request while it
-is in reset, so that it never takes a request that its sender has already
-counted as answered. Out of reset the acknowledge takes the synchronized
-request in every cycle as well, since it toggles exactly when the two
-differ. With an acknowledge that returned to zero in reset (releases 1.0 and
+is in reset and for a few cycles after it (7 clk cycles on the core side, 3
+hclk cycles on the fabric side), and it takes nothing meanwhile, so that it
+never takes a request that its sender has already counted as answered. The
+cycles after the reset cover a reset of both sides at once at their minimum
+lengths: the sender's request is unknown until the sender's own reset edge,
+and the four-state reset simulation of the top showed an acknowledge left
+unknown, and ITERATIONS never taken, when the receiver copied it only in
+reset. A round answered without a take is not lost, because the sender sends
+again in every round. With an acknowledge that returned to zero in reset (releases 1.0 and
 1.1 before their ECO), a core reset of 3 to 10 cycles let the core take
 ITERATIONS 0.05 to 1.95 ns after the fabric reloaded it, and a fabric reset
 of one hclk cycle just after an acknowledge left the core reloading its

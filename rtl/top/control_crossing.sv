@@ -66,7 +66,8 @@ module control_crossing
     // Core side
     // -------------------------------------------------------------------------
 
-    logic take;
+    logic       take;
+    logic [2:0] receive_wait;
 
     sync_bit u_request_sync (
         .clk      (clk),
@@ -74,15 +75,28 @@ module control_crossing
         .sync_out (request_synced)
     );
 
-    assign take = request_synced != acknowledge;
+    // In reset and for seven cycles after it the acknowledge follows the
+    // synchronized request. A request that the fabric side already counts as
+    // answered is then never taken again while the fabric side reloads its
+    // hold register, and a request that a fabric reset at the same time
+    // leaves unknown has settled before the first take. The fabric side sends
+    // its value again in every round, so a round answered here is not lost.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            receive_wait <= 3'd7;
+        end else if (receive_wait != 3'd0) begin
+            receive_wait <= receive_wait - 3'd1;
+        end
+    end
 
-    // In reset the acknowledge follows the synchronized request, so that a
-    // request which the fabric side already counts as answered is never
-    // taken again while the fabric side reloads its hold register.
+    assign take = (receive_wait == 3'd0) & (request_synced != acknowledge);
+
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             acknowledge     <= request_synced;
             core_iterations <= ITERATIONS_RESET;
+        end else if (receive_wait != 3'd0) begin
+            acknowledge     <= request_synced;
         end else if (take) begin
             acknowledge     <= !acknowledge;
             core_iterations <= hold;

@@ -73,8 +73,9 @@ module status_crossing
     // Fabric side
     // -------------------------------------------------------------------------
 
-    logic take;
-    logic copy_clock;
+    logic       take;
+    logic       copy_clock;
+    logic [1:0] receive_wait;
 
     sync_bit u_request_sync (
         .clk      (hclk),
@@ -82,13 +83,24 @@ module status_crossing
         .sync_out (request_synced)
     );
 
-    assign take = request_synced != acknowledge;
-
-    // In reset the acknowledge follows the synchronized request, so that a
-    // request which the core side already counts as answered is never taken
-    // again while the core side reloads its hold register.
+    // In reset and for three cycles after it the acknowledge follows the
+    // synchronized request. A request that the core side already counts as
+    // answered is then never taken again while the core side reloads its
+    // hold register, and a request that a core reset at the same time leaves
+    // unknown has settled before the first take. The core side sends a new
+    // snapshot in every round, so a round answered here is not lost.
     always_ff @(posedge hclk) begin
         if (!hresetn) begin
+            receive_wait <= 2'd3;
+        end else if (receive_wait != 2'd0) begin
+            receive_wait <= receive_wait - 2'd1;
+        end
+    end
+
+    assign take = (receive_wait == 2'd0) & (request_synced != acknowledge);
+
+    always_ff @(posedge hclk) begin
+        if (!hresetn || receive_wait != 2'd0) begin
             acknowledge <= request_synced;
         end else if (take) begin
             acknowledge <= !acknowledge;
