@@ -14,8 +14,9 @@
 #   registers fed by a port through a net longer than 50 um (half-perimeter
 #   of its pins), before routing only, since such a wire is not short: run
 #   016's one hold miss (-3.4 ps at FF) was scan_in[67] through a 179 um net
-#   that the estimate read 8 ps faster than extraction, and of the 740
-#   port-fed endpoints 174 have such a net, the rest none over 50 um
+#   that the estimate read 8 ps faster than extraction. Such nets feed 119
+#   of the 650 port-fed registers in release 1.1 (run 021) and 167 of 648 in
+#   revision 1.2 (run 023), where the framer pins stand over the tile rows
 set block [ord::get_db_block]
 
 # A stage's SDC carries the margins of the stage before it, so every
