@@ -6,11 +6,14 @@
 # the gcell rows of its repeaters and down to its east repeater's input. The
 # corridor is three gcell rows high, so the detailed router can reach the
 # run's own track from pins one row above or below it.
+# ORFS sources this file inside a procedure, so the grid that the procedures
+# below share is global.
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set grid  [$block getGCellGrid]
-set grid_x [$grid getGridX]
-set grid_y [$grid getGridY]
+set ::grid_x [$grid getGridX]
+set ::grid_y [$grid getGridY]
+set ::die    [$block getDieArea]
 
 proc gcell_index {lines value} {
   set index 0
@@ -27,7 +30,6 @@ proc gcell_edge {lines index last} {
   return $last
 }
 
-set die    [$block getDieArea]
 set layers [lmap name {M1 M2 M3 M4 M5 M6} {$tech findLayer $name}]
 set top    [lindex $layers end]
 
@@ -67,7 +69,7 @@ foreach inst [$block getInsts] {
   }
   lassign [lsort -integer -index 0 $ends] west east
   set rows [list [expr {max(0, min([lindex $west 1], [lindex $east 1]) - 1)}] \
-                 [expr {min([llength $grid_y] - 1, max([lindex $west 1], [lindex $east 1]) + 1)}]]
+                 [expr {min([llength $::grid_y] - 1, max([lindex $west 1], [lindex $east 1]) + 1)}]]
 
   foreach end [list $west $east] {
     lassign $end column row
