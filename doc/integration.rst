@@ -373,7 +373,35 @@ a routing channel on every side, wide enough for the chip's wires to 548
 pins on each of the west and east edges, 84 on the north and 147 on the
 south. The channel widths are the chip's choice.
 
-10.2 Power feed
+10.2 Framer chaining in revision 1.2
+------------------------------------
+
+Revision 1.2 places each framer bit's input pin and output pin on M6 at the
+same height, so that a framer bus chained from slice to slice crosses the
+channel between two slices on straight M6 wires. The pins stand on a grid of
+two M6 tracks (0.128 um) from y = 0.016 um, in the tile rows beside the
+spine, and the top's M6 straps (every 2.688 um, centred on a pin slot) leave
+out their own slot and one on either side. The pin table is given below,
+with heights from the revision's floorplan (run 023).
+
+==============================  =====  ==========================================  ====================
+Pins                            Layer  Heights                                     Order
+==============================  =====  ==========================================  ====================
+``fbus_*_valid``                M6     119.696 um                                  first slot north of the spine
+``fbus_*_data[256]`` to [511]   M6     119.824 to 158.224 um                       upward, one free slot apart
+``fbus_*_data[255]`` to [0]     M6     64.528 down to 26.512 um                    downward, one free slot apart
+==============================  =====  ==========================================  ====================
+
+Measured on run 023's pins, all 513 pairs meet when one slice's east edge
+abuts the next one's west edge. Four pairs of stream pins would still short
+(for example ``dec_data[28]`` against ``llr_data[2]``), and on the north and
+south edges five pairs (for example ``hrdata[12]`` against ``rst_n``), so
+slices keep a channel between them for the chip's wires to the streams, the
+AHB-Lite port, the clocks and scan. The framer bus then needs no jog in any
+channel. The revision's abstract is not yet written, so its blockages are
+not given here.
+
+10.3 Power feed
 ---------------
 
 The IR-drop figures hold only where the chip's bumps stand where section
@@ -383,7 +411,7 @@ the same places. Otherwise, the drop must be judged again with the chip's
 bump map. Sixty-four slices draw 64 x 117.6 mW, about 7.5 W at TT on the
 workload (estimate, run 017).
 
-10.3 Clock and reset distribution
+10.4 Clock and reset distribution
 ---------------------------------
 
 The chip's tree must bring ``clk`` to 64 pins and ``hclk`` to 64 more, each
@@ -395,7 +423,7 @@ from slice to slice.
 slices may then leave reset one cycle apart. ``hresetn`` is an AHB-Lite
 input and goes to all 64 slices with the 1.6 ns budget on ``hclk``.
 
-10.4 Left to the chip
+10.5 Left to the chip
 ---------------------
 
 The following stay with the chip:
