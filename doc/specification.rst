@@ -690,6 +690,15 @@ leave 170 um runs whose two L-shaped routes, over the tiles or through the
 busiest part of the spine, are of equal length. The three nets of each bit
 are sized in the floorplan and kept from repair.
 
+The global router models M6 over a tile at about four tracks a gcell row of
+0.57 um, where the layer has nine, so it cannot hold the runs at one every
+other track and pushed a third of them into the spine and the die's edge
+rows (run 023). The runs between the repeaters are therefore kept out of the
+global route and given straight M6 guides, three gcell rows high, from
+repeater to repeater, which the detailed router follows
+(``flow/cranefly_fec/global_route.tcl`` and ``bus_guides.tcl``). The end
+runs and the pin stubs are routed by the global router.
+
 One run from fence to fence is 330 um of M6 and some 66 um of M7 at each
 end. With the platform's figures (11.9 ohm/um, 0.176 fF/um on M6) the run
 between the margins alone has a wire delay of 122 ps and a far-end slew
