@@ -66,19 +66,35 @@ The third kept the runs out of the global route as special nets
 three gcell rows high from repeater to repeater afterwards
 (``flow/cranefly_fec/bus_guides.tcl``), with the platform's adjustments
 restored. It ended with no overflow after 12 iterations in 6 min 1 s at
-425.8 mm without the runs, whose straight corridors add 89 mm.
+425.8 mm without the runs, whose straight corridors add 89 mm. The estimate
+after repair read setup +81.3 ps at SS, hold -0.3 ps at one endpoint and two
+slew violations, against +80.8 ps, +1.6 ps and none in run 021.
 
-3 Detailed route
-================
+The step then stopped in the guide script, which ORFS sources inside a
+procedure, so its top-level variables were not global:
 
-TBD
+::
 
-4 Figures
+  Error: global_route.tcl, 121 can't read "grid_x": no such variable
+
+The script was fixed (commit bce31eb) and run 023 was not continued, since
+run 024 had by then reached the same stage on the final RTL.
+
+3 Summary
 =========
 
-TBD
+The table below compares the three global routes with run 021's. Wire
+lengths are the global router's.
 
-5 Not checked
-=============
+=============================  ==========  ==========  ==========  ==========
+Figure                         Run 021     023, first  023, second 023, third
+=============================  ==========  ==========  ==========  ==========
+Extra iterations               4           17          17          12
+Global route time              1 min 26 s  17 min 35 s 10 min 49 s 6 min 1 s
+Wire length                    470.8 mm    570.9 mm    545.2 mm    425.8 mm and 89 mm of runs
+Runs through the spine         all (plan)  not counted 149 of 513  none (guides)
+Slew violations after repair   0           not read    247         2
+=============================  ==========  ==========  ==========  ==========
 
-TBD
+Not checked: detailed routing and sign-off of this run's layout, and the
+second global route's timing, which the run was stopped before reading.

@@ -45,13 +45,16 @@ A whole run of commit ea0029e rebuilt every layout of both releases byte for
 byte (run 021).
 
 Revision 1.2, on main, is a full-layer revision of the top with the tile
-unchanged. The crossing change is in the top's RTL, so `make
-check-crossing-reset` passes and the ECO's patch, script and configuration
-have left main. The framer bus runs over the tile rows on M6 with each
-input pin and its output pin at the same height, the spine is 10.8 um lower
-and the die 5.6% smaller (specification, section 7; review findings P12-1
-to P12-9 in doc/design_review.rst). Its layout and sign-off are in progress
-and no release 1.2 is made yet. The tile still has 23 of 30 mutants caught
+unchanged. The crossing change is in the top's RTL, with the receivers
+waiting seven clk or three hclk cycles after their own reset, so `make
+check-crossing-reset` and the four-state reset simulation pass, and the
+ECO's patch, script and configuration have left main. The framer bus runs
+over the tile rows on M6 with each input pin and its output pin at the same
+height, the spine is 10.8 um lower and the die 5.6% smaller (specification,
+section 7; review findings P12-1 to P12-9 in doc/design_review.rst). Run 023
+judged the floorplan and three global routes, and run 024 took the final
+RTL to detailed routing; neither is signed off, and no release 1.2 is made
+yet (runs/023 and runs/024). The tile still has 23 of 30 mutants caught
 against a bar of 26 after four attempts (run 022), so neither level can be
 signed off.
 
@@ -107,6 +110,7 @@ from a memory, and the IR and power figures, are estimates.
 | `make top-picture` | Draws the routed top with each tile's cells (build/cranefly_fec/cranefly_fec_routed.png) |
 | `make check-crossing-reset` | Sweeps each receiver reset of both clock crossings over their traffic in a unit bench at three hclk periods and ten phases |
 | `make spine-report` | Measures a routed top's framer wire length and repair buffers in the spine and the detailed router's first-iteration violations and time (outside CI) |
+| `make top-check-floorplan` | Holds the top's floorplan to the framer pin, slot, repeater, spine, outline and fence rules (in CI on the floorplan built from CI's synthesis, with a damaged copy as its bad case) |
 | `make signoff` | Rebuilds every level from its sources, runs the sign-off command on the tile (beside the top's flow) and then on the top (beside the top's views and the project's scripts on the final layouts), and counts the verdicts |
 
 `make handoff` writes into build/handoff/check_tile/ and
@@ -214,6 +218,14 @@ Closed, by run 017 unless another run is named:
   release 1.1's database): the framer bus and its gated clock take
   9.50 mW of the 17.75 mW that the top's own cells draw, and the tiles and
   memories 85% of the 117.6 mW total (estimate).
+- Revision 1.2's plan in the specification (section 7) with its review
+  (findings P12-1 to P12-9, each with its fix and covering test or run), the
+  framer pins, repeaters and fences placed by query (flow/cranefly_fec/
+  framer.tcl), and the top's floorplan check in CI, which fails on a
+  damaged floorplan in every item.
+- The crossing change in the top's RTL (revision 1.2): the crossing reset
+  sweep passes all 8,760 cases, the four-state reset simulation passes with
+  both resets together at minimum length, and the top bench passes.
 - CI in lanes sized from the machine's cores: 25 passed, 13 min 52 s on a
   clean clone of commit 828677a.
 
@@ -238,10 +250,15 @@ Open (the first stands in signoff/pending with its figure):
   and in the ECO's own view one tile-capture hold path stood at +2.6 ps
   with no buffer on it, where the resizer had reported +8.0 ps.
 - Revision 1.2 (framer bus over the tile rows, lower spine, chained framer
-  pins): planned and reviewed, its floorplan built; the layout, sign-off and
-  release are in progress. In release 1.1 the framer bus is 206 mm of the
-  420 mm of wire in the spine, with 3,208 of the 5,857 repair buffers there
-  on framer nets (`make spine-report` on run 021).
+  pins): planned, reviewed and its floorplan built and checked. The global
+  router models M6 over a tile at about four tracks a gcell row, so the
+  framer runs are routed on guides that the flow writes (run 023). Run 024
+  reached detailed routing on the final RTL; sign-off, the goals of
+  signoff/cranefly_fec.toml, `make power-groups`, the hand-off sets and the
+  clean `make signoff` of release 1.2 are still to run. In release 1.1 the
+  framer bus is 206 mm of the 420 mm of wire in the spine, with 3,208 of
+  the 5,857 repair buffers there on framer nets (`make spine-report` on run
+  021).
 
 The figures above come from run 017: the tile of commit 141c289, whose
 inputs equal those of commit 8c49d43 (run 013), and the top of commits
