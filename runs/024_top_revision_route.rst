@@ -29,7 +29,8 @@ Floorplan, taps, grid          3 min 5 s
 Placement                      9 min 14 s
 Clock tree                     8 min 59 s
 Global route and repair        19 min 4 s
-Detailed route                 TBD
+Detailed route                 1 h 49 min
+ECO, fill, reports and GDS     see section 4
 =============================  ==============
 
 2 Clock tree and global route
@@ -57,4 +58,73 @@ route, the setup goal of +15 ps at SS is at risk.
 3 Detailed route
 ================
 
-TBD
+The detailed router followed the global route's guides and the straight
+guides of the 513 framer runs and ended with no violation after seven
+iterations, in 6,572 s on 8 threads beside the tile's rebuild (run 025):
+
+::
+
+  [INFO DRT-0199]   Number of violations = 8723.     (0th iteration)
+  [INFO DRT-0199]   Number of violations = 2367.
+  [INFO DRT-0199]   Number of violations = 1849.
+  [INFO DRT-0199]   Number of violations = 76.
+  [INFO DRT-0199]   Number of violations = 6.
+  [INFO DRT-0199]   Number of violations = 0.
+  Total wire length = 490665 um.
+
+``make spine-report`` on the routed database (5_route.odb) compares it with
+release 1.1 below (runs 017 and 021 give the same figures, their databases
+being equal byte for byte).
+
+=========================================  ===============  ===============
+Figure                                     Release 1.1      Run 024
+=========================================  ===============  ===============
+Framer wire, whole die                     206.1 mm         252.2 mm
+Framer wire in the spine                   205.8 mm         96.4 mm
+Framer wire over the tile rows             0.2 mm           153.7 mm
+Other wire in the spine                    214.6 mm         218.8 mm
+All wire in the spine                      420.4 mm         315.2 mm
+All wire                                   436.1 mm         490.7 mm
+Flow repeaters in the spine                5,857            4,113
+Of them on framer nets                     3,208            1,209
+Flow repeaters on framer nets              3,213            2,658
+Detailed router, 0th iteration             8,622            8,723
+Detailed route                             4,964 s (021)    6,572 s
+=========================================  ===============  ===============
+
+The spine carries 25% less wire and 30% fewer repair buffers, but the bus
+itself is 22% longer, because each bit now jogs out of the spine and back
+at both ends, and the die's wire is 12.5% longer. On framer nets the 1,534
+BUFx12f wire repeaters of release 1.1 gave way to the 1,026 BUFx4f
+repeaters of the floorplan, and hold buffers on the framer's input paths
+fell from 653 to 606.
+
+4 ECO stage
+===========
+
+The top's ECO stage (threshold swaps on the extracted routed database,
+``flow/cranefly_fec/eco.tcl``) read:
+
+::
+
+  before  hold WNS    -17.3 ps TNS     -24.6 ps, setup WNS     55.2 ps TNS       0.0 ps
+  ECO slew: round 1, 26 pins over the limit, 4 swaps
+  ECO slew: round 2, 9 pins over the limit, 0 swaps
+  after   hold WNS     -1.4 ps TNS      -2.1 ps, setup WNS     55.2 ps TNS       0.0 ps
+
+Setup at SS stands at +55.2 ps in the ECO's own extraction, against the
+revision's goal of +15 ps. Two hold endpoints stay below zero at FF, both
+scan inputs of the top's own chains in the functional mode (``scan_in[66]``
+to ``u_control_crossing.u_request_sync.first_stage/SI``, -1.4 ps), the class
+of run 016's miss, which swaps cannot mend. Nine pins stay over their slew
+limit. The ECO's resizer round is off, so neither is repaired in this
+database.
+
+5 Not run
+=========
+
+The top's sign-off, its views, ``make power-groups``, the project's scripts
+on the final layout and the hand-off sets were not run on this build, so no
+sign-off figure of revision 1.2 exists yet. The next steps are a hold route
+margin for the top's scan inputs in the functional mode, the nine slew pins,
+and then the clean ``make signoff`` of release 1.2.
