@@ -99,6 +99,11 @@ BUFx12f wire repeaters of release 1.1 gave way to the 1,026 BUFx4f
 repeaters of the floorplan, and hold buffers on the framer's input paths
 fell from 653 to 606.
 
+The routed top is drawn below, each tile's cells from its own layout, the
+framer stages at the two ends of the spine.
+
+.. image:: images/024_cranefly_fec_routed.png
+
 4 ECO stage
 ===========
 

@@ -253,9 +253,15 @@ Open (the first stands in signoff/pending with its figure):
   pins): planned, reviewed and its floorplan built and checked. The global
   router models M6 over a tile at about four tracks a gcell row, so the
   framer runs are routed on guides that the flow writes (run 023). Run 024
-  reached detailed routing on the final RTL; sign-off, the goals of
-  signoff/cranefly_fec.toml, `make power-groups`, the hand-off sets and the
-  clean `make signoff` of release 1.2 are still to run. In release 1.1 the
+  routed the final RTL with no violation on a die of 63,997 um2 (goal at
+  most 64,400 um2): the spine carries 315 mm of wire against 420 mm and
+  4,113 repair buffers against 5,857, while the bus is 252 mm against 206
+  mm. Its ECO stage reads setup +55.2 ps at SS, but hold -1.4 ps at FF on
+  two scan inputs of the top's chains and nine pins over their slew limit,
+  which the threshold swaps cannot mend. Sign-off, the other goals of
+  signoff/cranefly_fec.toml (power, the framer group's power, setup and
+  hold), `make power-groups`, the hand-off sets and the clean `make signoff`
+  of release 1.2 are still to run. In release 1.1 the
   framer bus is 206 mm of the 420 mm of wire in the spine, with 3,208 of
   the 5,857 repair buffers there on framer nets (`make spine-report` on run
   021).
