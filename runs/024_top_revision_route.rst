@@ -125,11 +125,28 @@ of run 016's miss, which swaps cannot mend. Nine pins stay over their slew
 limit. The ECO's resizer round is off, so neither is repaired in this
 database.
 
+The flow's own grid analysis in its final report (at SS, with the flow's
+default activity, not sign-off's bump sources) read a worst drop of
+12.3 mV on VDD, 1.94%, against 3.36 mV (0.53%) on run 021's database, at
+55.7 mW against 50.3 mW:
+
+::
+
+  Worstcase IR drop: 1.23e-02 V
+  Percentage drop  : 1.94 %
+
+The average drop rose from 0.23 to 0.35 mV, so the worst case is a local
+spot that the run did not locate. Finding P12-3 expected the spine's sites
+to serve more current; a drop this much larger points at the grid itself
+(the M6 straps' new pitch and offset, or the denser spine's M8 band), and
+it must be found before the sign-off run, whose IR share at the top is
+1.6%.
+
 5 Not run
 =========
 
 The top's sign-off, its views, ``make power-groups``, the project's scripts
 on the final layout and the hand-off sets were not run on this build, so no
-sign-off figure of revision 1.2 exists yet. The next steps are a hold route
-margin for the top's scan inputs in the functional mode, the nine slew pins,
-and then the clean ``make signoff`` of release 1.2.
+sign-off figure of revision 1.2 exists yet. The next steps are the grid's hot
+spot, a hold route margin for the top's scan inputs in the functional mode,
+the nine slew pins, and then the clean ``make signoff`` of release 1.2.
