@@ -136,11 +136,15 @@ default activity, not sign-off's bump sources) read a worst drop of
   Percentage drop  : 1.94 %
 
 The average drop rose from 0.23 to 0.35 mV, so the worst case is a local
-spot that the run did not locate. Finding P12-3 expected the spine's sites
-to serve more current; a drop this much larger points at the grid itself
-(the M6 straps' new pitch and offset, or the denser spine's M8 band), and
-it must be found before the sign-off run, whose IR share at the top is
-1.6%.
+spot. A voltage map of the same analysis puts it on the M1 rail of the
+spine's top row at y = 117.45 um, x = 130 to 131 um, over the fourth LLR
+memory (0.6178 V against 0.630 V). The spine's margin there is 5.46 um, so
+between the memory's halo and the north tile's halo only 3.3 um of rows
+remain, and the core grid's M5 straps in that band may meet no M6 strap
+(pitch 2.688 um) to feed them. Finding P12-3 expected the spine's sites to
+serve more current; this points at the grid's connection in the narrow
+margin, and it must be settled before the sign-off run, whose IR share at
+the top is 1.6%.
 
 5 Not run
 =========

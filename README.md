@@ -259,8 +259,8 @@ Open (the first stands in signoff/pending with its figure):
   mm. Its ECO stage reads setup +55.2 ps at SS, but hold -1.4 ps at FF on
   two scan inputs of the top's chains and nine pins over their slew limit,
   which the threshold swaps cannot mend, and the flow's own grid analysis
-  reads a worst VDD drop of 1.94% where run 021's read 0.53%, a hot spot
-  not yet located (runs/024). Sign-off, the other goals of
+  reads a worst VDD drop of 1.94% where run 021's read 0.53%, on the top
+  row of the spine's margin over the fourth LLR memory (runs/024). Sign-off, the other goals of
   signoff/cranefly_fec.toml (power, the framer group's power, setup and
   hold), `make power-groups`, the hand-off sets and the clean `make signoff`
   of release 1.2 are still to run. In release 1.1 the
