@@ -251,7 +251,8 @@ them before the first run.
      - Section 7.5 states the risk and the remedy (a VSS strap pair over
        the spine's centre) if the sign-off drop is over the share.
      - Sign-off ir check on the routed revision (an estimate, from the
-       memories' typical view).
+       memories' typical view), not yet run. Run 024's own grid analysis
+       read 1.94% on VDD at one spot in the spine's top margin, open.
    * - P12-4
      - An M6 strap takes seven tracks, not five (a track within 0.232 um of
        its centre breaks the 0.072 um wide-wire spacing), so a tile row has
