@@ -1,16 +1,16 @@
 .. ============================================================================
-.. 024_top_revision_route.rst : revision 1.2 on the final RTL to routing
+.. 024_top_revision_route.rst : revision 1.2 on the final RTL to GDS
 .. ============================================================================
 
-=============================================
-Run 024: Revision 1.2 on the Final RTL, Route
-=============================================
+==============================================
+Run 024: Revision 1.2 on the Final RTL, to GDS
+==============================================
 
 1 Run
 =====
 
-Run 024 took the top of revision 1.2 from its RTL to detailed routing with
-``make top-route`` in a clone of commit 32a9ea7, whose RTL has the crossing
+Run 024 took the top of revision 1.2 from its RTL to GDS with ``make
+top-route`` and then ``make top-final`` in a clone of commit 32a9ea7, whose RTL has the crossing
 change with the receivers' wait after reset, against the tile's views of run
 021. The clone was brought forward to commit bce31eb (the guide script's
 fix) while its global route ran, before the script was sourced, so the
@@ -30,7 +30,7 @@ Placement                      9 min 14 s
 Clock tree                     8 min 59 s
 Global route and repair        19 min 4 s
 Detailed route                 1 h 49 min
-ECO, fill, reports and GDS     see section 4
+ECO, fill, reports and GDS     11 min 40 s
 =============================  ==============
 
 2 Clock tree and global route

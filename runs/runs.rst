@@ -55,6 +55,6 @@ Run    Level         Stage reached               Commit      WNS     TNS     Hol
 021    cranefly_fec  GDS and sign-off            ea0029e     +8.4    0       +5.1   0         0      2,826     021_clean_make_signoff.rst
 022    check_tile    mutant miters, no stage     2d310c1     --      --      --     --        --     --        022_mutant_miters.rst
 023    cranefly_fec  global route, three ways    f5bd512     +81.3   0       -0.3   0         --     2,974     023_top_revision_framer_over_tiles.rst
-024    cranefly_fec  detailed route and ECO      32a9ea7     +55.2   0       -1.4   0         0      2,862     024_top_revision_route.rst
+024    cranefly_fec  GDS, no sign-off            32a9ea7     +55.2   0       -1.4   0         0      2,862     024_top_revision_route.rst
 025    check_tile    views, no sign-off          12957b5     --      --      --     --        --     --        025_tile_rebuild_check.rst
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  ==========================================

@@ -53,7 +53,7 @@ over the tile rows on M6 with each input pin and its output pin at the same
 height, the spine is 10.8 um lower and the die 5.6% smaller (specification,
 section 7; review findings P12-1 to P12-9 in doc/design_review.rst). Run 023
 judged the floorplan and three global routes, and run 024 took the final
-RTL to detailed routing; neither is signed off, and no release 1.2 is made
+RTL to GDS; neither is signed off, and no release 1.2 is made
 yet (runs/023 and runs/024). The tile still has 23 of 30 mutants caught
 against a bar of 26 after four attempts (run 022), so neither level can be
 signed off.
@@ -253,7 +253,7 @@ Open (the first stands in signoff/pending with its figure):
   pins): planned, reviewed and its floorplan built and checked. The global
   router models M6 over a tile at about four tracks a gcell row, so the
   framer runs are routed on guides that the flow writes (run 023). Run 024
-  routed the final RTL with no violation on a die of 63,997 um2 (goal at
+  took the final RTL to GDS, routed with no violation, on a die of 63,997 um2 (goal at
   most 64,400 um2): the spine carries 315 mm of wire against 420 mm and
   4,113 repair buffers against 5,857, while the bus is 252 mm against 206
   mm. Its ECO stage reads setup +55.2 ps at SS, but hold -1.4 ps at FF on
