@@ -146,11 +146,40 @@ serve more current; this points at the grid's connection in the narrow
 margin, and it must be settled before the sign-off run, whose IR share at
 the top is 1.6%.
 
-5 Not run
+5 Sign-off, in part
+==================
+
+The sign-off command ran on the final database with ``--only
+parasitics,slack,electrical`` (``-j 6``, build/signoff/cranefly_fec.slack):
+
+::
+
+  FAIL  electrical   11 of 13 items passed, 171 s
+          fail slew/func/SS: 9 pins over; worst _14524_/A1 0.3644 ns (at most 0.32), _12814_/A2 0.3615 ns (at most 0.32)
+  PASS  parasitics   3 of 3 items passed, 172 s
+  PASS  slack        36 of 36 items passed, 172 s
+  figures: period_ns=1 setup_slack_ns=0.025241 hold_slack_ns=0.000211
+
+The revision's timing against release 1.1 (run 021) and its goals:
+
+==============================  ===========  ===========  ==========
+Figure                          Run 021      Run 024      Goal
+==============================  ===========  ===========  ==========
+Setup at SS, functional mode    +8.4 ps      +25.2 ps     +15 ps, met
+Hold at FF                      +5.1 ps      +0.2 ps      +5 ps, missed
+Slew over 0.32 ns at SS         0 pins       9 pins       none, missed
+Die area                        67,792 um2   63,997 um2   64,400 um2, met
+==============================  ===========  ===========  ==========
+
+The worst setup path is the schedule's entry decoder again
+(``u_schedule.index[4]`` to ``u_schedule.entry[5]``), and the worst hold
+path ``scan_in[66]`` to the control crossing's first synchronizer stage.
+
+6 Not run
 =========
 
-The top's sign-off, its views, ``make power-groups``, the project's scripts
-on the final layout and the hand-off sets were not run on this build, so no
-sign-off figure of revision 1.2 exists yet. The next steps are the grid's hot
+The rest of the top's sign-off (power, IR, DRC, LVS, clocks, port skew and
+the others), its views, ``make power-groups``, the project's scripts on the
+final layout and the hand-off sets were not run on this build. The next steps are the grid's hot
 spot, a hold route margin for the top's scan inputs in the functional mode,
 the nine slew pins, and then the clean ``make signoff`` of release 1.2.

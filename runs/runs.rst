@@ -20,9 +20,9 @@ Runs 020 and 022 build nothing: run 020 sums run 019's power table by
 unit, and run 022 runs the tile's mutant miters. Runs 023 and 024 are
 revision 1.2 without sign-off, so their figures are the flow's estimates at
 the global route (run 023: its third global route; area including the
-framer repeaters), except run 024's slack and hold, which are the ECO
-stage's own reading on the extracted routed database; its DRC column counts
-the detailed router's last violations.
+framer repeaters), except run 024's slack and hold, which are sign-off's
+(its slack check alone); its DRC column counts the detailed router's last
+violations.
 
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  ==========================================
 Run    Level         Stage reached               Commit      WNS     TNS     Hold   Overflow  DRC    Area      Record
@@ -55,6 +55,6 @@ Run    Level         Stage reached               Commit      WNS     TNS     Hol
 021    cranefly_fec  GDS and sign-off            ea0029e     +8.4    0       +5.1   0         0      2,826     021_clean_make_signoff.rst
 022    check_tile    mutant miters, no stage     2d310c1     --      --      --     --        --     --        022_mutant_miters.rst
 023    cranefly_fec  global route, three ways    f5bd512     +81.3   0       -0.3   0         --     2,974     023_top_revision_framer_over_tiles.rst
-024    cranefly_fec  GDS, no sign-off            32a9ea7     +55.2   0       -1.4   0         0      2,862     024_top_revision_route.rst
+024    cranefly_fec  GDS, sign-off in part       32a9ea7     +25.2   0       +0.2   0         0      2,862     024_top_revision_route.rst
 025    check_tile    views, no sign-off          12957b5     --      --      --     --        --     --        025_tile_rebuild_check.rst
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  ==========================================

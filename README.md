@@ -256,9 +256,10 @@ Open (the first stands in signoff/pending with its figure):
   took the final RTL to GDS, routed with no violation, on a die of 63,997 um2 (goal at
   most 64,400 um2): the spine carries 315 mm of wire against 420 mm and
   4,113 repair buffers against 5,857, while the bus is 252 mm against 206
-  mm. Its ECO stage reads setup +55.2 ps at SS, but hold -1.4 ps at FF on
-  two scan inputs of the top's chains and nine pins over their slew limit,
-  which the threshold swaps cannot mend, and the flow's own grid analysis
+  mm. Sign-off's slack check passes, with setup +25.2 ps at SS (goal +15
+  ps, release 1.1 +8.4 ps) and hold +0.2 ps at FF on `scan_in[66]` (goal
+  +5 ps, missed); its electrical check finds nine pins over the 0.32 ns
+  slew limit (worst 0.364 ns), and the flow's own grid analysis
   reads a worst VDD drop of 1.94% where run 021's read 0.53%, on the top
   row of the spine's margin over the fourth LLR memory (runs/024). Sign-off, the other goals of
   signoff/cranefly_fec.toml (power, the framer group's power, setup and
