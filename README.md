@@ -98,7 +98,7 @@ from a memory, and the IR and power figures, are estimates.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model and table checks, both benches with coverage, the crossing reset sweep, mutants, the tile flow to placement with its checks, early sign-off and the project scripts, in parallel lanes sized from the machine's cores (13 to 19 minutes on 15 cores) |
+| `make ci` | The test command: model and table checks, both benches with coverage, the crossing reset sweep, mutants, the tile flow to placement with its checks, the top's floorplan with its check, early sign-off and the project scripts, in parallel lanes sized from the machine's cores (14 to 19 minutes on 15 cores) |
 | `make vectors` | Regenerates the section table, its ROM and the test vectors from the reference model |
 | `make bench` | Runs both testbenches through the sign-off command |
 | `make tile-views` | Builds the tile to GDS and writes its views (build/check_tile/views) |
@@ -226,8 +226,9 @@ Closed, by run 017 unless another run is named:
 - The crossing change in the top's RTL (revision 1.2): the crossing reset
   sweep passes all 8,760 cases, the four-state reset simulation passes with
   both resets together at minimum length, and the top bench passes.
-- CI in lanes sized from the machine's cores: 25 passed, 13 min 52 s on a
-  clean clone of commit 828677a.
+- CI in lanes sized from the machine's cores: 25 passed, 18 min 9 s on a
+  clean clone of commit 13aab49 (the later commits change documents and
+  run records only).
 
 Open (the first stands in signoff/pending with its figure):
 
