@@ -526,6 +526,66 @@ verdict fences [expr {[dict get $fenced first] == $target(framer_bits) && [dict 
   "[dict get $fenced first] first-stage and [dict get $fenced second] second-stage flip-flops in their fences, target $target(framer_bits) each[first_few $astray]"
 
 # -----------------------------------------------------------------------------
+# Supply rails
+# -----------------------------------------------------------------------------
+
+# How far along its M2 rail a cell can sit from the nearest via up to the M5
+# straps. Rails and vias are matched by the row boundary that they lie on.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rail_count 0
+set far_rails  {}
+set farthest   0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    verdict rails 0 "$net_name is missing"
+    continue
+  }
+  set rails [dict create]
+  set feeds [dict create]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set row [expr {round(([$box yMin] + [$box yMax]) / 2.0 / $row_height)}]
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        if {[[$via getBottomLayer] getName] eq "M2"} {
+          dict lappend feeds $row [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M2" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+        dict lappend rails $row [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  dict for {row segments} $rails {
+    set xs [lsort -integer [expr {[dict exists $feeds $row] ? [dict get $feeds $row] : {}}]]
+    foreach segment $segments {
+      lassign $segment x0 x1
+      set on_rail {}
+      foreach x $xs {
+        if {$x >= $x0 && $x <= $x1} {
+          lappend on_rail $x
+        }
+      }
+      if {[llength $on_rail] == 0} {
+        set reach [expr {$x1 - $x0}]
+      } else {
+        set reach [expr {max([lindex $on_rail 0] - $x0, $x1 - [lindex $on_rail end])}]
+        foreach left [lrange $on_rail 0 end-1] right [lrange $on_rail 1 end] {
+          set reach [expr {max($reach, ($right - $left) / 2)}]
+        }
+      }
+      incr rail_count
+      set farthest [expr {max($farthest, $reach)}]
+      if {$reach > [dbu $target(rail_reach)]} {
+        lappend far_rails "$net_name at y [microns [expr {$row * $row_height}]] from x [microns $x0] to [microns $x1], [llength $on_rail] vias, [microns $reach] um"
+      }
+    }
+  }
+}
+verdict rails [expr {$rail_count > 0 && [llength $far_rails] == 0}] \
+  "[expr {$rail_count - [llength $far_rails]}] of $rail_count supply rails within $target(rail_reach) um of a via to the M5 straps, farthest [microns $farthest] um[first_few $far_rails]"
+
+# -----------------------------------------------------------------------------
 # Verdict
 # -----------------------------------------------------------------------------
 

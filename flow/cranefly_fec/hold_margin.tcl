@@ -17,6 +17,11 @@
 #   that the estimate read 8 ps faster than extraction. Such nets feed 119
 #   of the 650 port-fed registers in release 1.1 (run 021) and 167 of 648 in
 #   revision 1.2 (run 023), where the framer pins stand over the tile rows
+#   registers fed by the top's own scan inputs, before routing only, since
+#   their chains start on registers spread over the spine whose leaves reach
+#   them up to 46 ps after the port budget's reference register: repaired to
+#   +5 ps at global route, two of them read +0.2 and +1.0 ps at FF in
+#   sign-off (scan_in[66] and scan_in[69], run 024)
 set block [ord::get_db_block]
 
 # A stage's SDC carries the margins of the stage before it, so every
@@ -89,6 +94,10 @@ if {[info exists ::env(HOLD_ROUTE_MARGIN)]} {
     if {$clock_pin eq ""} continue
     set name [get_full_name $clock_pin]
     dict set port_capture $name 1
+    if {[string match scan_in* [get_full_name [get_property $path_end startpoint]]]} {
+      dict set long_ports $name $clock_pin
+      continue
+    }
     foreach pin [[$path_end path] pins] {
       if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
       if {[hold_margin_net_span [get_full_name [get_nets -of_objects $pin]]] > $long_wire} {
@@ -106,5 +115,5 @@ if {[info exists ::env(HOLD_ROUTE_MARGIN)]} {
   }
   set uncertainty [expr {8 + $::env(HOLD_ROUTE_MARGIN)}]
   set_clock_uncertainty -hold $uncertainty $route_margin
-  utl::info FLW 950 "[llength $route_margin] registers get $uncertainty ps of hold uncertainty until routing: [dict size $long_ports] of [dict size $port_capture] fed by ports over a net longer than $long_wire um, and all fed by no port; the other port-fed registers keep 8 ps"
+  utl::info FLW 950 "[llength $route_margin] registers get $uncertainty ps of hold uncertainty until routing: [dict size $long_ports] of [dict size $port_capture] fed by a scan input or by ports over a net longer than $long_wire um, and all fed by no port; the other port-fed registers keep 8 ps"
 }

@@ -95,9 +95,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Macros
 # =============================================================================
 
-# The tiles' supply pins are M5 straps under the core grid's M6.
+# The tiles' supply pins are M5 straps under the core grid's M6. The rows
+# end 1.08 um from a tile, so with a halo of 1.08 the core grid's M5 straps
+# stopped 72 nm short of the outer rail there, and the spine's top and bottom
+# VDD rails were fed only in the channels, up to 39 um away (run 024: 1.94%
+# drop over the fourth LLR memory). At 0.81 above and below the tiles the
+# straps reach that rail.
 define_pdn_grid -name tiles -macro -cells check_tile -voltage_domains CORE \
-  -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
+  -halo {1.08 0.81 1.08 0.81} -grid_over_boundary
 add_pdn_connect -grid tiles -layers {M5 M6}
 
 # The memories' supply pins are M4 bars under the core grid's M5.

@@ -110,12 +110,12 @@ top-cts: top-place
 top-route: top-cts
 	$(STAMP) $(TOP_RESULTS)/5_route.stamp $(TOP_FLOW_INPUTS) \
 	  --input $(TOP_RESULTS)/4_cts.stamp --input flow/cranefly_fec/global_route.tcl \
-	  --input flow/cranefly_fec/bus_guides.tcl \
+	  --input flow/cranefly_fec/route_repair.tcl --input flow/cranefly_fec/bus_guides.tcl \
 	  --value "$(TOP_DONT_USE)" --value "$(TOP_FILL)" \
 	  --output $(TOP_RESULTS)/5_route.odb -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FILL_CELLS="$(TOP_FILL)" \
 	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/cranefly_fec/global_route.tcl \
-	  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/cranefly_fec/bus_guides.tcl do-route
+	  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/cranefly_fec/route_repair.tcl do-route
 
 top-final: top-route
 	$(STAMP) $(TOP_RESULTS)/6_final.stamp $(TOP_FLOW_INPUTS) \
@@ -227,7 +227,7 @@ top-check-floorplan-bad: top-floorplan
 	  openroad -exit -no_splash -threads 1 tests/cases/top_floorplan_bad.tcl
 	! $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/cranefly_fec/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
 	  CHECK_ODB=$(TOP_DAMAGED) FLOORPLAN_TARGETS=$(CURDIR)/tests/cases/top_floorplan_bad_targets.tcl
-	@for item in framer_pins framer_slots pin_sides bus_layers repeaters spine outline fences; do \
+	@for item in framer_pins framer_slots pin_sides bus_layers repeaters spine outline fences rails; do \
 	  grep -q "^FAIL $$item:" $(TOP_LOGS)/check_floorplan_bad.log || \
 	    { echo "check_floorplan: the bad $$item was not caught"; exit 1; }; \
 	done

@@ -33,3 +33,7 @@ set target(edges)             12.0
 # Framer stage fences
 set target(fence_width)       21.6
 set target(fence_type)        EXCLUSIVE
+
+# Supply rails: each rail has M5 straps every 2.16 um, so no point of it
+# should lie much more than one strap pitch from a via to them
+set target(rail_reach)        2.7

@@ -55,4 +55,9 @@ foreach inst [stage_loads [[$block findBTerm "fbus_in_data\[5\]"] getNet]] {
   }
 }
 
+# Supply rails: a VDD rail over the first tile with no via to the M5 straps
+set rail [odb::dbSWire_create [$block findNet VDD] ROUTED]
+odb::dbSBox_create $rail [[ord::get_db_tech] findLayer M2] [ord::microns_to_dbu 20] [ord::microns_to_dbu 150.111] \
+  [ord::microns_to_dbu 60] [ord::microns_to_dbu 150.129] FOLLOWPIN
+
 write_db $::env(DAMAGED_ODB)
