@@ -539,15 +539,20 @@ In shift mode, ``scan_en`` is driven against clk alone and reaches the
 fabric chain as a crossing timed inside hclk's 10 ns cycle.
 
 Hold is repaired before routing to 5 ps past the clocks' 8 ps of
-uncertainty, and three classes of register are held to 10 ps more. Those
+uncertainty, and four classes of register are held to 10 ps more. Those
 that capture the tiles' outputs keep it in every repair, since flat timing
 reads their paths up to 9 ps shorter than the tile's timing view does.
 Those fed by no port, and those fed by a port through a net longer than
 50 um (half-perimeter of its pins), keep it until routing, since the
 extracted wires read such paths up to 12.5 ps (run 009) and 8 ps (run 016,
 ``scan_in[67]`` through a 179 um net) shorter than the global route's
-estimate. The other port paths have short wires and keep 5 ps: a flat 15 ps
-put 4,324 hold buffers on the 513 framer inputs.
+estimate. The registers fed by the top's own scan inputs also keep it until
+routing. Their chains start on registers spread over the spine, whose
+clock leaves reach them up to 46 ps after the port budget's reference
+register, and two of them, repaired to +5 ps at global route, read +0.2 and
++1.0 ps at FF in sign-off (``scan_in[66]`` and ``scan_in[69]``, run 024).
+The other port paths have short wires and keep 5 ps: a flat 15 ps put 4,324
+hold buffers on the 513 framer inputs.
 
 Timing that routing leaves short is repaired on the routed database by an
 ECO in two steps. The first only exchanges threshold flavours of the same
@@ -778,6 +783,15 @@ rows and memories, M6 straps every 2.688 um that reach the tiles' M5 pins,
 and an M7, M8, M9 mesh with its supply pins on M9. The M6 pitch of 5.376 um
 for a pair (5.4 um in releases 1.0 and 1.1) is a whole number of pin slots,
 so that the straps leave the same slots free along every band.
+
+Every rail must meet a via to the M5 straps at least once a strap pitch.
+Rows end 1.08 um from a tile, and the core grid keeps 1.08 um from a tile at
+its sides but only 0.81 um above and below it, so that its M5 straps reach
+the outermost rail of each band. With 1.08 um all round they ended 72 nm
+short of it, and the spine's top and bottom VDD rails were fed only in the
+channels, up to 39 um away (run 024, where the flow's own grid analysis
+read a 1.94% drop over the fourth LLR memory). The top's floorplan check
+holds every rail within 2.7 um of such a via.
 
 IR drop is judged from feed points at bump sites: each rail has its own
 50 um grid of sites (VSS offset by 25 um in both directions), fed over the
