@@ -17,11 +17,13 @@
 #   that the estimate read 8 ps faster than extraction. Such nets feed 119
 #   of the 650 port-fed registers in release 1.1 (run 021) and 167 of 648 in
 #   revision 1.2 (run 023), where the framer pins stand over the tile rows
-#   registers fed by the top's own scan inputs, before routing only, since
-#   their chains start on registers spread over the spine whose leaves reach
-#   them up to 46 ps after the port budget's reference register: repaired to
-#   +5 ps at global route, two of them read +0.2 and +1.0 ps at FF in
-#   sign-off (scan_in[66] and scan_in[69], run 024)
+# Registers fed by the top's own scan inputs get HOLD_SCAN_MARGIN in place of
+# the route margin, before routing only. Their chains start on registers in
+# the spine, 60 um and more from the south edge's pins, and the global
+# route's estimate reads that wire slower than extraction does: in run 024
+# the path from scan_in[66] read 69 ps at global route and 55 ps in
+# sign-off, which left +0.2 ps at FF (scan_in[69]: +1.0 ps) after repair to
+# 5 ps past the 10 ps route margin.
 set block [ord::get_db_block]
 
 # A stage's SDC carries the margins of the stage before it, so every
@@ -88,6 +90,7 @@ if {[info exists ::env(HOLD_ROUTE_MARGIN)]} {
   }
   set long_wire 50
   set long_ports [dict create]
+  set scan_ports [dict create]
   foreach path_end [find_timing_paths -from $inputs -path_delay min \
                       -group_path_count 100000 -endpoint_path_count 1] {
     set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]/CLK]
@@ -95,7 +98,7 @@ if {[info exists ::env(HOLD_ROUTE_MARGIN)]} {
     set name [get_full_name $clock_pin]
     dict set port_capture $name 1
     if {[string match scan_in* [get_full_name [get_property $path_end startpoint]]]} {
-      dict set long_ports $name $clock_pin
+      dict set scan_ports $name $clock_pin
       continue
     }
     foreach pin [[$path_end path] pins] {
@@ -109,11 +112,17 @@ if {[info exists ::env(HOLD_ROUTE_MARGIN)]} {
 
   set route_margin {}
   dict for {name pin} $registers {
-    if {[dict exists $tile_capture $name]} continue
+    if {[dict exists $tile_capture $name] || [dict exists $scan_ports $name]} continue
     if {[dict exists $port_capture $name] && ![dict exists $long_ports $name]} continue
     lappend route_margin $pin
   }
   set uncertainty [expr {8 + $::env(HOLD_ROUTE_MARGIN)}]
   set_clock_uncertainty -hold $uncertainty $route_margin
-  utl::info FLW 950 "[llength $route_margin] registers get $uncertainty ps of hold uncertainty until routing: [dict size $long_ports] of [dict size $port_capture] fed by a scan input or by ports over a net longer than $long_wire um, and all fed by no port; the other port-fed registers keep 8 ps"
+  utl::info FLW 950 "[llength $route_margin] registers get $uncertainty ps of hold uncertainty until routing: [dict size $long_ports] of [dict size $port_capture] fed by ports over a net longer than $long_wire um, and all fed by no port; the other port-fed registers keep 8 ps"
+
+  set scan_uncertainty [expr {8 + $::env(HOLD_SCAN_MARGIN)}]
+  if {[dict size $scan_ports]} {
+    set_clock_uncertainty -hold $scan_uncertainty [dict values $scan_ports]
+  }
+  utl::info FLW 952 "[dict size $scan_ports] registers fed by the top's scan inputs get $scan_uncertainty ps of hold uncertainty until routing"
 }

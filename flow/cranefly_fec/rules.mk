@@ -48,6 +48,11 @@ TOP_CTS_ARGS  := -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_AS
 # after the tree and at global route only (flow/cranefly_fec/hold_margin.tcl)
 TOP_HOLD_ROUTE_MARGIN := 10
 
+# In place of that margin, for the registers fed by the top's own scan
+# inputs, whose long wires from the south edge the estimate reads up to
+# 14 ps slow (run 024)
+TOP_HOLD_SCAN_MARGIN  := 20
+
 # ECO on the routed database, in the density-fill step (which on this
 # platform only copies it): threshold swaps on the extracted wires
 # (flow/common/eco.tcl), with the constraints read again on them. Setup is
@@ -102,10 +107,10 @@ top-cts: top-place
 	  --input flow/cranefly_fec/clock.tcl --input flow/common/scan_order.tcl \
 	  --input flow/common/scan_common.tcl \
 	  --input flow/cranefly_fec/hold_margin.tcl --input $(TOP_SDC) \
-	  --value "$(TOP_DONT_USE)" --value '$(TOP_CTS_ARGS)' --value "$(TOP_HOLD_ROUTE_MARGIN)" \
+	  --value "$(TOP_DONT_USE)" --value '$(TOP_CTS_ARGS)' --value "$(TOP_HOLD_ROUTE_MARGIN)" --value "$(TOP_HOLD_SCAN_MARGIN)" \
 	  --output $(TOP_RESULTS)/4_cts.odb -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" CTS_ARGS='$(TOP_CTS_ARGS)' \
-	  HOLD_ROUTE_MARGIN=$(TOP_HOLD_ROUTE_MARGIN) do-cts
+	  HOLD_ROUTE_MARGIN=$(TOP_HOLD_ROUTE_MARGIN) HOLD_SCAN_MARGIN=$(TOP_HOLD_SCAN_MARGIN) do-cts
 
 top-route: top-cts
 	$(STAMP) $(TOP_RESULTS)/5_route.stamp $(TOP_FLOW_INPUTS) \
