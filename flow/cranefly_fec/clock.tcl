@@ -206,6 +206,30 @@ proc clock_sinks {net} {
   return $sinks
 }
 
+# Nets below a clock gate, down to the registers
+proc gated_nets {net {below 0}} {
+  set nets [expr {$below ? [list [$net getName]] : {}}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(BUF|CKINV|INV|ICG)} $name]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets {*}[gated_nets [$output getNet] [expr {$below || [string match ICG* $name]}]]
+      }
+    }
+  }
+  return $nets
+}
+
+set gated [dict create]
+foreach clock_port {clk hclk} {
+  foreach name [gated_nets [[$block findBTerm $clock_port] getNet]] {
+    dict set gated $name 1
+  }
+}
+
 set stray_limit [ord::microns_to_dbu 60]
 set stray 0
 set stray_registers {}
@@ -217,7 +241,12 @@ foreach clock_port {clk hclk} {
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
     if {$distance <= $stray_limit} continue
     if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      lappend stray_registers [list $clock_port $iterm $distance]
+      # Hung on the ungated tree below, a gated register would lose its gate
+      if {[dict exists $gated [$net getName]]} {
+        utl::warn FLW 953 "[[$iterm getInst] getName] is [ord::dbu_to_microns $distance] um from the driver of its gated leaf [$net getName]"
+      } else {
+        lappend stray_registers [list $clock_port $iterm $distance]
+      }
       continue
     }
     set halfway [list [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]]
@@ -225,6 +254,41 @@ foreach clock_port {clk hclk} {
     incr stray
     utl::info FLW 933 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] gets its own buffer halfway to the driver of [$net getName], [ord::dbu_to_microns $distance] um away"
   }
+}
+
+# The builder clusters sinks within 30 um. Where it left one or two of a
+# gated leaf's registers further from the leaf's buffer, they get a buffer
+# of their own at their centroid, fed from the same leaf. The feeder's two
+# read-select flip-flops stood 35 and 46 um from their leaf's buffer, in the
+# channel between two LLR memories, and read 93 ps of clock slew at TT
+# against 60 ps on the routed top (run 024).
+set cluster_limit [ord::microns_to_dbu 30]
+set far_sinks [dict create]
+foreach clock_port {clk hclk} {
+  foreach sink [clock_sinks [[$block findBTerm $clock_port] getNet]] {
+    lassign $sink net iterm
+    if {![dict exists $gated [$net getName]]} continue
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [driver_location $net] driver_x driver_y
+    lassign [$iterm getAvgXY] found x y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $cluster_limit} {
+      dict lappend far_sinks [$net getName] [list $iterm $x $y]
+    }
+  }
+}
+set lone 0
+dict for {net_name sinks} $far_sinks {
+  if {[llength $sinks] > 2} continue
+  set x [expr {round(([lindex $sinks 0 1] + [lindex $sinks end 1]) / 2.0)}]
+  set y [expr {round(([lindex $sinks 0 2] + [lindex $sinks end 2]) / 2.0)}]
+  set net [$block findNet $net_name]
+  set buffer [sink_buffer clkbuf_lone_$lone $net [lindex $sinks 0 0] [list $x $y]]
+  foreach sink [lrange $sinks 1 end] {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect [[$buffer findITerm Y] getNet]
+  }
+  incr lone
+  utl::info FLW 954 "[llength $sinks] registers far from the driver of gated leaf $net_name get their own buffer: [join [lmap sink $sinks {[[lindex $sink 0] getInst] getName}] {, }]"
 }
 global_connect
 
@@ -393,7 +457,11 @@ dict for {leaf_name entry} $late_leaves {
   set need [expr {[get_property [get_pins [$leaf_buffer getName]/A] arrival_max_rise] - $late}]
   lassign [$leaf_buffer getLocation] leaf_x leaf_y
 
+  # Among the early nets, the latest within 30 um, else the nearest: the
+  # nearest alone fed the LLR writer's ready leaf from the H-tree's first
+  # level, which eight buffers left 150 ps early (run 024)
   set best ""
+  set best_near 0
   foreach net [tree_nets $port_net] {
     if {$net eq $old_feed || [$net getName] eq $leaf_name} continue
     if {[string match clkbuf_* [$net getName]]} continue
@@ -408,8 +476,12 @@ dict for {leaf_name entry} $late_leaves {
     if {$arrival > $need} continue
     lassign [[$driver getInst] getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $leaf_x) + abs($driver_y - $leaf_y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    set near [expr {$distance <= $cluster_limit}]
+    if {$best eq "" || ($near && (!$best_near || $arrival > $best_arrival)) ||
+        (!$near && !$best_near && $distance < $best_distance)} {
       set best $net
+      set best_near $near
+      set best_arrival $arrival
       set best_distance $distance
     }
   }
@@ -422,14 +494,30 @@ dict for {leaf_name entry} $late_leaves {
   $input connect $best
   set feed $best
   set stages 0
+  set added {}
   while 1 {
     estimate_parasitics -placement
     lassign [slow_latencies clk] latencies mean
     set now [expr {[dict get $latencies $register/CLK] - $mean}]
     if {$now >= -15 || $stages == 8} break
     set buffer [sink_buffer clkbuf_port_${moved}_$stages $feed $input]
+    lappend added $buffer
     set feed [[$buffer findITerm Y] getNet]
     incr stages
+  }
+
+  # A move that leaves the leaf further from the mean is taken back
+  if {abs($now) > $late} {
+    $input disconnect
+    $input connect $old_feed
+    foreach buffer $added {
+      set net [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    estimate_parasitics -placement
+    utl::warn FLW 955 "$leaf_name, [format %.1f $late] ps late at $register, stays on its feed: [$best getName] through $stages buffers gave [format %+.1f $now] ps"
+    continue
   }
   incr moved
   utl::info FLW 938 "$leaf_name, [format %.1f $late] ps late at $register, now fed from [$best getName] [ord::dbu_to_microns $best_distance] um away through $stages buffers, [format %+.1f $now] ps"
