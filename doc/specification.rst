@@ -509,18 +509,28 @@ the tree is built. Each then gets a buffer of its own, fed from the net
 above the nearest leaf of the register tree, so that each memory is clocked
 with the registers around it and no leaf carries a memory's 25 fF. A clock
 gate that lies more than 60 um from its driver gets a buffer halfway
-between them. A register that far away is hung on the nearest net of its
-clock's ungated tree through as many buffers beside it as bring its arrival
-at SS within 15 ps of the mean of the clock's registers. Once the
+between them. An ungated register that far away is hung on the nearest net
+of its clock's ungated tree through as many buffers beside it as bring its
+arrival at SS within 15 ps of the mean of the clock's registers. A gated
+register cannot move to that tree. Where one or two registers of a gated
+leaf lie more than 30 um from the leaf's buffer, they get a buffer of their
+own at their centroid, fed from the same leaf: the feeder's two read-select
+flip-flops stood 35 and 46 um from their leaf's buffer, in the channel
+between two LLR memories, and read 93 ps of clock slew at TT against 60 ps
+(run 024). Once the
 constraints are read again, every leaf that clocks a port register (the
 first and last flip-flop of each scan chain among them, since the
 functional mode times the scan ports too) more than 30 ps later than the
-mean at SS is fed from the nearest net of the
-tree that is early enough, through buffers beside the leaf's own buffer
-where that makes it early. Run 014's tree fed the leaves of the framer's
-second-stage valid flop and three of the output streamer's beat registers
-from a branch buffer 118 um away, and on the routed top they stood 61 ps
-after the mean against the 50 ps that port registers are allowed. hclk
+mean at SS is fed from a net of the tree that is early enough, through
+buffers beside the leaf's own buffer where that makes it early. The feed is
+the latest such net within 30 um, or else the nearest one, and a move that
+leaves the leaf further from the mean than before is taken back. Run 014's
+tree fed the leaves of the framer's second-stage valid flop and three of
+the output streamer's beat registers from a branch buffer 118 um away, and
+on the routed top they stood 61 ps after the mean against the 50 ps that
+port registers are allowed. Taking the nearest early net alone fed the LLR
+writer's ready leaf from the H-tree's first level, and eight buffers left
+it 150 ps before the mean at SS on the routed top (run 024). hclk
 enters on the north edge beside the AHB registers. Port delays count from the mean clock
 arrival at the registers, so the constraints are read again once the tree is
 built and before timing repair.
