@@ -250,9 +250,13 @@ them before the first run.
      - medium
      - Section 7.5 states the risk and the remedy (a VSS strap pair over
        the spine's centre) if the sign-off drop is over the share.
-     - Sign-off ir check on the routed revision (an estimate, from the
-       memories' typical view), not yet run. Run 024's own grid analysis
-       read 1.94% on VDD at one spot in the spine's top margin, open.
+     - Sign-off ir check on run 024 (an estimate, from the memories'
+       typical view): VDD 1.21%, VSS 1.36%, within the share, so no strap
+       pair was added. The flow's own grid analysis of run 024 read 1.94%
+       on VDD where the spine's outer rails met no M5 strap and were fed
+       from the channels, 39 um away. The tile grid's halo above and below
+       the tiles is now 0.81 um, and the floorplan check's rails item holds
+       every rail within 2.7 um of a via to the straps (run 026).
    * - P12-4
      - An M6 strap takes seven tracks, not five (a track within 0.232 um of
        its centre breaks the 0.072 um wide-wire spacing), so a tile row has
