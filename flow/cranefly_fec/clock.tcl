@@ -446,6 +446,23 @@ dict for {register cell} [port_registers] {
   }
 }
 
+proc leads_to_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq "check_tile" || [string match ICG* [$master getName]]} {
+      return 1
+    }
+    if {![regexp {^(BUF|CKINV|INV)} [$master getName]]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [leads_to_gate [$output getNet]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set port_net [[$block findBTerm clk] getNet]
 set moved 0
 dict for {leaf_name entry} $late_leaves {
@@ -459,12 +476,15 @@ dict for {leaf_name entry} $late_leaves {
 
   # Among the early nets, the latest within 30 um, else the nearest: the
   # nearest alone fed the LLR writer's ready leaf from the H-tree's first
-  # level, which eight buffers left 150 ps early (run 024)
+  # level, which eight buffers left 150 ps early (run 024). Nets that lead
+  # to a clock gate or a tile are left out, since the leaf's load would
+  # delay those against the registers.
   set best ""
   set best_near 0
   foreach net [tree_nets $port_net] {
     if {$net eq $old_feed || [$net getName] eq $leaf_name} continue
     if {[string match clkbuf_* [$net getName]]} continue
+    if {[leads_to_gate $net]} continue
     set driver [driver_iterm $net]
     if {$driver eq ""} continue
     set feeds_block 0
