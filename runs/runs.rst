@@ -22,7 +22,8 @@ revision 1.2 without sign-off, so their figures are the flow's estimates at
 the global route (run 023: its third global route; area including the
 framer repeaters), except run 024's slack and hold, which are sign-off's
 (its slack check alone); its DRC column counts the detailed router's last
-violations.
+violations. Run 026 is the scout's global route of commit fc072cc, with
+the flow's estimates.
 
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  ==========================================
 Run    Level         Stage reached               Commit      WNS     TNS     Hold   Overflow  DRC    Area      Record
@@ -57,4 +58,5 @@ Run    Level         Stage reached               Commit      WNS     TNS     Hol
 023    cranefly_fec  global route, three ways    f5bd512     +81.3   0       -0.3   0         --     2,974     023_top_revision_framer_over_tiles.rst
 024    cranefly_fec  GDS, sign-off in part       32a9ea7     +25.2   0       +0.2   0         0      2,862     024_top_revision_route.rst
 025    check_tile    views, no sign-off          12957b5     --      --      --     --        --     --        025_tile_rebuild_check.rst
+026    cranefly_fec  global route, scout         fc072cc     +81.7   0       +4.5   0         --     2,839     026_top_signoff_findings.rst
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  ==========================================
