@@ -56,8 +56,11 @@ TOP_HOLD_SCAN_MARGIN  := 20
 # ECO on the routed database, in the density-fill step (which on this
 # platform only copies it): threshold swaps on the extracted wires
 # (flow/common/eco.tcl), with the constraints read again on them. Setup is
-# repaired 35 ps past zero, since sign-off read the schedule's entry decoder
-# 30 ps worse than the ECO's own extraction did in run 014. Its second step,
+# repaired 50 ps past zero, since sign-off read the schedule's entry decoder
+# 30 ps worse than the ECO's own extraction did in runs 014 and 027 (run
+# 027: +38.7 ps in the ECO, +8.7 ps in sign-off, against the goal of
+# +15 ps). Hold is repaired 8 ps past zero, since sign-off read the framer
+# inputs 1.6 ps below the ECO's 5 ps in run 027. Its second step,
 # buffers and larger drivers with an incremental route, stays off: its route
 # keeps every other wire, but in its trial (run 018) sign-off found three
 # corner-spacing errors between new and kept wires, and the worst
@@ -65,7 +68,7 @@ TOP_HOLD_SCAN_MARGIN  := 20
 # It stands here, not in config.mk, since every change of config.mk redoes
 # the flow from synthesis.
 TOP_ECO       := POST_DENSITY_FILL_TCL=$(CURDIR)/flow/cranefly_fec/eco.tcl \
-                 ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=35 ECO_REROUTE=0 \
+                 ECO_HOLD_MARGIN=8 ECO_SETUP_MARGIN=50 ECO_REROUTE=0 \
                  ECO_SDC=$(CURDIR)/$(TOP_SDC) ECO_CONSTRAINTS=$(CURDIR)/flow/cranefly_fec/hold_margin.tcl
 
 TOP_VIEWS     := $(TOP_WORK)/views
