@@ -382,7 +382,8 @@ channel between two slices on straight M6 wires. The pins stand on a grid of
 two M6 tracks (0.128 um) from y = 0.016 um, in the tile rows beside the
 spine, and the top's M6 straps (every 2.688 um, centred on a pin slot) leave
 out their own slot and one on either side. The pin table is given below,
-with heights from the revision's floorplan (run 023).
+with heights from the revision's floorplan (run 023), which the abstract of
+run 027 repeats.
 
 ==============================  =====  ==========================================  ====================
 Pins                            Layer  Heights                                     Order
@@ -398,8 +399,13 @@ abuts the next one's west edge. Four pairs of stream pins would still short
 south edges five pairs (for example ``hrdata[12]`` against ``rst_n``), so
 slices keep a channel between them for the chip's wires to the streams, the
 AHB-Lite port, the clocks and scan. The framer bus then needs no jog in any
-channel. The revision's abstract is not yet written, so its blockages are
-not given here.
+channel.
+
+The revision's abstract (run 027) obstructs M1 to M9 and the threshold-voltage
+layers over the whole outline of 347.544 x 184.14 um, as release 1.1's
+does, so the chip routes nothing over a slice. Each of its 1,329 pins is a
+0.07 um deep shape on the die edge, and on that LEF all 513 framer pairs
+stand on M6 at x = 0 and x = 347.544 um at equal heights.
 
 10.3 Power feed
 ---------------
