@@ -43,33 +43,34 @@ figures below therefore hold for both releases. Its hand-off set comes from
 -----------
 
 The slice's die is derived from the tile's abstract in
-``flow/cranefly_fec/setup.tcl``. The outline of run 017, built on run 013's
-tile, is listed below.
+``flow/cranefly_fec/setup.tcl``. The outline of release 1.2 (run 028),
+built on run 013's tile, is listed below.
 
 ==================================  ================================================  ====  ===================
 Item                                Value                                             Run   Source
 ==================================  ================================================  ====  ===================
-Slice die                           347.76 x 194.94 um, 67,792.3 um2                  017   sign-off, LEF
-Slice core                          346.68 x 193.86 um                                017   sign-off
+Slice die                           347.544 x 184.14 um, 63,996.8 um2                 028   sign-off, LEF
+Slice core                          346.464 x 183.06 um                               028   sign-off
 Tile die                            75.006 x 60.21 um, 4,516.1 um2                    013   sign-off, LEF
 Tile core                           72.846 x 58.05 um                                 013   sign-off
-Tile pitch                          86.928 um at the west channel, 86.88 um at the    017   floorplan
-                                    other two
-Channel between tiles               11.922 um west, 11.874 um centre and east         017   channels
-Spine between the tile rows         63.72 um high, y = 65.61 to 129.33 um             017   floorplan
-Die edge to the tiles               6.048 um west, 6.018 um east, 5.4 um north and    017   floorplan
+Tile pitch                          86.88 um at the west and centre channels,         028   floorplan
+                                    86.928 um at the east one
+Channel between tiles               11.874 um west and centre, 11.922 um east         028   channels
+Spine between the tile rows         52.92 um high, y = 65.61 to 118.53 um             028   floorplan
+Die edge to the tiles               5.952 um west, 5.898 um east, 5.4 um north and    028   floorplan
                                     south
-Memory and tile area                38,737.2 um2 (8 tiles, 8 memories)                017   sign-off
-Standard-cell area                  2,825.6 um2 at the top, 2,170.9 um2 a tile        017   sign-off
+Memory and tile area                38,737.2 um2 (8 tiles, 8 memories)                028   sign-off
+Standard-cell area                  2,596.6 um2 at the top, 2,170.9 um2 a tile        028   sign-off
                                     (run 013)
 ==================================  ================================================  ====  ===================
 
 Both outlines meet the die area goals of the specification, the tile with
-4,516 um2 against at most 4,800 um2 and the slice with 67,792 um2 against
-at most 71,000 um2. The tiles stand in two rows of four, the north row
-(y = 129.33 to 189.54 um) in R0 and the south row (y = 5.4 to 65.61 um) in
-MX, with the memories and the top-level logic in the spine between them
-(specification, section 7).
+4,516 um2 against at most 4,800 um2 and the slice with 63,997 um2 against
+at most 71,000 um2 (and the revision's goal of 64,400 um2). Release 1.0's
+slice was 347.76 x 194.94 um. The tiles stand in two rows of four, the
+north row (y = 118.53 to 178.74 um) in R0 and the south row (y = 5.4 to
+65.61 um) in MX, with the memories and the top-level logic in the spine
+between them (specification, section 7).
 
 2.2 Pins
 --------
@@ -414,8 +415,8 @@ The IR-drop figures hold only where the chip's bumps stand where section
 3.2 assumes them, on each slice's own 50 um grids. Slices placed at pitches
 that are multiples of 50 um in both directions keep every slice's bumps at
 the same places. Otherwise, the drop must be judged again with the chip's
-bump map. Sixty-four slices draw 64 x 117.6 mW, about 7.5 W at TT on the
-workload (estimate, run 017).
+bump map. Sixty-four slices of release 1.2 draw 64 x 117.2 mW, about 7.5 W
+at TT on the workload (estimate, run 028).
 
 10.4 Clock and reset distribution
 ---------------------------------
@@ -450,26 +451,23 @@ The following stay with the chip:
 11 Open items
 =============
 
-The slice is not signed off. Both die area goals are met (section 2.1).
-Run 017's sign-off gave the slice SIGNOFF OPEN with 28 checks passed, and
-only ``levels`` open, since the tile's own verdict is OPEN on its mutants.
-The items below were open in run 016 or stay open.
+The slice is not signed off. In release 1.2 (run 028) the tile gives
+SIGNOFF OPEN with only ``mutants`` open, and the top passes 27 checks and
+fails the clock check on the two items below, which stand in
+signoff/pending. Sections 2.2 to 9 were measured on release 1.0 (run 017);
+release 1.2's outline is in section 2.1, its framer pins in section 10.2,
+and its other figures in the release notes.
 
 =============================  ==============================================================
-Item                           Figure (run 017 unless named)
+Item                           Figure (run 028 unless named)
 =============================  ==============================================================
-Setup at SS, top               Met, +8.4 ps in the functional mode (``u_schedule.index[5]`` to ``u_schedule.entry[3]``) and +834.1 ps in the shift mode (run 016: +19.1 ps)
-Hold, top                      Met, +5.1 ps at FF, +14.2 ps at TT and +24.0 ps at SS in both modes (run 016: -3.4 ps at FF on ``scan_in[67]``)
-Port skew, top                 Met, 34.8 ps at SS against 50 ps at the worst of 1,116 port registers (``u_framer_pipeline.first_data[452]``), 31.9 ps at TT, 30.3 ps at FF (run 014: 61.0 ps at 5 of 1,115)
-Flat timing                    Met, setup +7.3 ps at SS and hold +5.1 ps at FF, +15.1 ps of hold into the tiles and +11.8 ps out of them (runs 013 and 017)
-Tile mutants                   Open, 23 of 30 caught against a bar of 26 (runs 011, 013, 017 and 021); the SBY miters of run 022 leave all seven survivors undecided under the interface's rules
-Crossing resets                Open on the frozen RTL, 497 of 8,760 cases of ``make check-crossing-reset`` fail; eco/crossing_reset.patch passes all of them on a copy, and release 1.1 carries the ECO on the database (run 019)
+Port skew, top                 Missed, 69.6 ps at SS and 54.5 ps at TT against 50 ps on three registers at the ends of scan chains (``u_feeder.read_memory[0]``, ``[1]`` and ``u_syndrome_check.request_variable[3]``)
+Clock slew, top                Missed, 61.1 ps at TT against 60 ps on five pins of the schedule's gated entry clock
+Setup and hold, top            Met, +21.4 ps at SS and +6.4 ps at FF
+Flat timing                    Met, setup +20.2 ps at SS and hold +6.1 ps at FF, +14.6 ps at the tile boundary
+Tile mutants                   Open, 23 of 30 caught against a bar of 26 (runs 011, 013, 017, 021 and 027); the SBY miters of run 022 leave all seven survivors undecided under the interface's rules
 =============================  ==============================================================
 
-Against run 011, run 017's slew passes (worst 0.291 ns against 0.32 ns),
-clock slew passes (41.8 ps against 60 ps at TT) and port skew falls from
-98 ps to 34.8 ps. Run 016's one hold miss came through a 179 um port wire
-that the estimate before routing read 8 ps short, and run 017 holds such
-port paths to the route margin. DRC ran on 140 of the slice's 700 windows
-(run 017). ``make handoff`` built and checked both sets from run 017's
-build, and the slice has not been checked with real memories.
+DRC ran on a sample of the slice's windows in each run (133 of 665 in run
+028). ``make handoff`` built and checked both sets from run 028's build,
+and the slice has not been checked with real memories.

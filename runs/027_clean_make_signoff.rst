@@ -30,9 +30,11 @@ Top ECO, fill, reports and GDS         09:13     8 min
 Top sign-off, views and scripts        09:22     28 min
 =====================================  ========  ================
 
-The whole run took 3 h 34 min. The tile is byte for byte run 021's (run
-025), and its sign-off gave SIGNOFF OPEN with 26 checks passed and only
-``mutants`` open, as before. ``make signoff`` counted 17 of its 18 targets
+The whole run took 3 h 34 min. The tile's final database, netlist and DEF
+and its LEF and Liberty views are byte for byte run 021's, which are run
+013's, and its GDS differs only in bytes of its date records (compared
+after the run). Its sign-off gave SIGNOFF OPEN with 26 checks passed and
+only ``mutants`` open, as before. ``make signoff`` counted 17 of its 18 targets
 passed; only the top's sign-off failed:
 
 ::

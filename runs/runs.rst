@@ -23,7 +23,7 @@ the global route (run 023: its third global route; area including the
 framer repeaters), except run 024's slack and hold, which are sign-off's
 (its slack check alone); its DRC column counts the detailed router's last
 violations. Run 026 is the scout's global route of commit fc072cc, with
-the flow's estimates.
+the flow's estimates. Run 028 starts from run 027's routed top.
 
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  ==========================================
 Run    Level         Stage reached               Commit      WNS     TNS     Hold   Overflow  DRC    Area      Record
@@ -59,4 +59,7 @@ Run    Level         Stage reached               Commit      WNS     TNS     Hol
 024    cranefly_fec  GDS, sign-off in part       32a9ea7     +25.2   0       +0.2   0         0      2,862     024_top_revision_route.rst
 025    check_tile    views, no sign-off          12957b5     --      --      --     --        --     --        025_tile_rebuild_check.rst
 026    cranefly_fec  global route, scout         fc072cc     +81.7   0       +4.5   0         --     2,839     026_top_signoff_findings.rst
+027    check_tile    GDS and sign-off            fc072cc     +78.7   0       +12.5  0         0      2,171     027_clean_make_signoff.rst
+027    cranefly_fec  GDS and sign-off            fc072cc     +8.7    0       +3.4   0         0      2,597     027_clean_make_signoff.rst
+028    cranefly_fec  ECO and sign-off            02fc9e6     +21.4   0       +6.4   0         0      2,597     028_release_1_2.rst
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  ==========================================
