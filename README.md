@@ -15,7 +15,9 @@ Release 1.2 is the design of commit 02fc9e6, built by runs 027 and 028:
 folder (run 027, brought forward to commit fc072cc before the top's first
 stage), then again in the same clone at commit 02fc9e6, whose only change
 to the flow is the top ECO's margins, so that only the ECO and what follows
-it ran (run 028), and `make handoff` on that build (doc/release.rst). It is
+it ran (run 028), and `make handoff` on that build, whose manifests name
+commit 20ba599 (signoff/pending and records only after 02fc9e6;
+doc/release.rst). It is
 a full-layer revision of the top with the tile unchanged: the framer bus
 runs over the tile rows on M6 with each input pin and its output pin at the
 same height, the spine is 10.8 um lower, the die 5.6% smaller, and the
