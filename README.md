@@ -190,9 +190,8 @@ Closed, by runs 027 and 028 unless another run is named:
   (run 028).
 - Supply pins in the Liberty views of both levels, checked by the hand-off
   read-back.
-- CI in lanes sized from the machine's cores: 25 passed, 12 min 2 s on a
-  clean clone of commit fc072cc (the later commits change the ECO's
-  margins, documents and run records).
+- CI in lanes sized from the machine's cores: 25 passed, 15 min 9 s on a
+  clean clone of commit e2d75bf (the later commits change the README only).
 
 Open (each stands in signoff/pending with its figure):
 
