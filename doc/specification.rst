@@ -500,6 +500,19 @@ than it launches. Scan hops between leaves had carried 1,838 of the tile's
 1,983 hold buffers. The routed tile of run 013 has 247, and its chains change
 leaf 257 times in place of 1,561.
 
+At the top, the first and last flip-flop of each chain are port registers,
+because the functional mode times the scan ports like the streams, so they
+are chosen before the port registers are balanced (below). Each end is
+taken from the chain's own flip-flops within 10 ps of the clock's mean
+arrival at SS and FF, an ungated one first and the one nearest the chain's
+port among those, and moved to its end of the chain. Only the two hops at
+the ends then capture later than they launch. In run 027 the chains were
+cut after the balancing, from their latest flip-flop, and started on the
+feeder's two read-select flip-flops and on a syndrome-check register that
+no balancing had seen: on the routed top they stood 70, 69 and 59 ps after
+the mean at SS against 50 ps. The read-select flip-flops are gated, and no
+leaf move can bring a gated register forward without moving its gate.
+
 The core clock enters on the south edge below the channel between the two
 middle tiles of the south row. The tree builder puts the tiles and the clock
 gates on one tree, which it balances with each tile's own insertion delay
@@ -512,28 +525,57 @@ gate that lies more than 60 um from its driver gets a buffer halfway
 between them. An ungated register that far away is hung on the nearest net
 of its clock's ungated tree through as many buffers beside it as bring its
 arrival at SS within 15 ps of the mean of the clock's registers. A gated
-register cannot move to that tree. Where one or two registers of a gated
-leaf lie more than 30 um from the leaf's buffer, they get a buffer of their
-own at their centroid, fed from the same leaf: the feeder's two read-select
-flip-flops stood 35 and 46 um from their leaf's buffer, in the channel
-between two LLR memories, and read 93 ps of clock slew at TT against 60 ps
-(run 024). Once the
-constraints are read again, every leaf that clocks a port register (the
-first and last flip-flop of each scan chain among them, since the
-functional mode times the scan ports too) more than 30 ps later than the
-mean at SS is fed from a net of the tree that is early enough, through
-buffers beside the leaf's own buffer where that makes it early. The feed is
-the latest such net within 30 um, or else the nearest one, and a move that
-leaves the leaf further from the mean than before is taken back. Run 014's
-tree fed the leaves of the framer's second-stage valid flop and three of
-the output streamer's beat registers from a branch buffer 118 um away, and
-on the routed top they stood 61 ps after the mean against the 50 ps that
-port registers are allowed. Taking the nearest early net alone fed the LLR
+register cannot move to that tree.
+
+The builder splits a gate's registers into leaves by count and puts each
+leaf's buffer on its H-tree's grid, not among the registers. A gate's
+registers can lie far apart, because they feed logic in different places.
+The schedule's entry register feeds the LLR address at the west end of the
+centre and the rotation and half flag at its east end, so its 25 registers
+stand in three places up to 67 um apart, and one leaf buffer stood 16 um
+west of the 26 um column of registers that it fed, which read 61.1 ps of
+clock slew at TT on the routed top against 60 ps (run 027). The registers of
+every gated leaf are therefore grouped by position, none more than 15 um
+from its group's centroid. The leaf's buffer moves to the centroid of its
+largest group, and every other group gets a buffer of its own at its
+centroid, fed from the net that feeds the leaf's buffer, so that it is
+clocked at the leaf's level and stays behind the gate.
+
+Once the constraints are read again, every ungated leaf that clocks a port
+register more than 30 ps later than the mean at SS is fed from a net of the
+tree that is early enough, through buffers beside the leaf's own buffer
+where that makes it early. Nets that lead to a clock gate or a tile are
+never taken. The four latest such nets within 30 um, or else the four
+nearest, are tried in turn. A net further than 30 um feeds the leaf through
+a buffer placed at the net's driver, so that the net carries no long wire.
+The candidate kept leaves the least sum of port-register offsets beyond
+25 ps at SS and FF, counting 2 ps for each buffer added, and no move is
+made if none lowers that sum. Run 014's tree fed
+the leaves of the framer's second-stage valid flop and three of the output
+streamer's beat registers from a branch buffer 118 um away, and on the
+routed top they stood 61 ps after the mean against the 50 ps that port
+registers are allowed. Taking the nearest early net alone fed the LLR
 writer's ready leaf from the H-tree's first level, and eight buffers left
-it 150 ps before the mean at SS on the routed top (run 024). hclk
-enters on the north edge beside the AHB registers. Port delays count from the mean clock
+it 150 ps before the mean at SS on the routed top (run 024). Judging a move
+by its own register alone, a first scout of run 029 fed a leaf from a
+first-level net 74 um away, whose wire delayed the leaves under that net
+and left 16 other port registers more than 40 ps late. A gated group of
+registers far from the driver of its feed is fed from the gated net above
+that arrives nearest its leaf's time, but never from the gate's own
+output, whose ICGx1 cannot drive a long wire. hclk enters on the
+north edge beside the AHB registers. Port delays count from the mean clock
 arrival at the registers, so the constraints are read again once the tree is
 built and before timing repair.
+
+The tree stage and the global route each report, at SS, TT and FF, how far
+the port registers stand from the mean and the worst clock-pin slew of the
+registers, by net (``make top-clock-tree`` and ``make top-clock-grt``). The
+port registers must stand within 40 ps of the mean at every corner and the
+clock pins within 55 ps of slew at TT, 10 ps and 5 ps inside the limits, or
+the stage fails and the detailed route does not start. The global route's
+estimate is the one that counts: in run 027 it read 75.8 ps of slew on the
+schedule's entry clock, where the tree stage's placement estimate read
+31.4 ps and sign-off 61.1 ps.
 
 The top's register sinks are clustered by six within 30 um, which gives the
 register tree 70 leaves under an H-tree of three levels. With the builder's

@@ -27,18 +27,3 @@ cranefly_fec,setup_slack_ns,0.021398
 cranefly_fec,synth_cells,13505
 cranefly_fec,timed_endpoints,15053
 cranefly_fec,wire_length_um,487385
-cranefly_fec_eco,bench_frame_cycles,3072
-cranefly_fec_eco,bench_framer_latency,2
-cranefly_fec_eco,cell_area_um2,2825.5
-cranefly_fec_eco,core_area_um2,67207.4
-cranefly_fec_eco,die_area_um2,67792.3
-cranefly_fec_eco,excepted_endpoints,344
-cranefly_fec_eco,exceptions,30
-cranefly_fec_eco,hold_slack_ns,0.005072
-cranefly_fec_eco,max_delays_ns,1
-cranefly_fec_eco,period_ns,1
-cranefly_fec_eco,power_mw,117.697
-cranefly_fec_eco,setup_slack_ns,0.008365
-cranefly_fec_eco,synth_cells,13428
-cranefly_fec_eco,timed_endpoints,15028
-cranefly_fec_eco,wire_length_um,436036

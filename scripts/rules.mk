@@ -197,7 +197,7 @@ SIGNOFF_SCRIPTS := check-reset-x check-reset-x-final check-vt-final check-regfil
                    check-utilization-final check-channels-final \
                    check-scan-shift-tile check-scan-shift-top check-scan-shift-bad \
                    check-flat-timing check-flat-timing-bad \
-                   check-crossing-reset check-crossing-reset-bad
+                   check-crossing-reset check-crossing-reset-bad top-clock-report-bad
 
 .PHONY: check-reset-x-final check-vt-final check-regfile-final check-utilization-final check-channels-final
 

@@ -108,22 +108,88 @@ top-cts: top-place
 	$(STAMP) $(TOP_RESULTS)/4_cts.stamp $(TOP_FLOW_INPUTS) \
 	  --input $(TOP_RESULTS)/3_place.stamp --input flow/cranefly_fec/clock_prepare.tcl \
 	  --input flow/cranefly_fec/clock.tcl --input flow/common/scan_order.tcl \
-	  --input flow/common/scan_common.tcl \
+	  --input flow/common/scan_common.tcl --input flow/cranefly_fec/scan_ends.tcl \
+	  --input flow/cranefly_fec/port_registers.tcl \
 	  --input flow/cranefly_fec/hold_margin.tcl --input $(TOP_SDC) \
 	  --value "$(TOP_DONT_USE)" --value '$(TOP_CTS_ARGS)' --value "$(TOP_HOLD_ROUTE_MARGIN)" --value "$(TOP_HOLD_SCAN_MARGIN)" \
 	  --output $(TOP_RESULTS)/4_cts.odb -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" CTS_ARGS='$(TOP_CTS_ARGS)' \
 	  HOLD_ROUTE_MARGIN=$(TOP_HOLD_ROUTE_MARGIN) HOLD_SCAN_MARGIN=$(TOP_HOLD_SCAN_MARGIN) do-cts
 
-top-route: top-cts
-	$(STAMP) $(TOP_RESULTS)/5_route.stamp $(TOP_FLOW_INPUTS) \
+top-grt: top-clock-tree
+	$(STAMP) $(TOP_RESULTS)/5_1_grt.stamp $(TOP_FLOW_INPUTS) \
 	  --input $(TOP_RESULTS)/4_cts.stamp --input flow/cranefly_fec/global_route.tcl \
 	  --input flow/cranefly_fec/route_repair.tcl --input flow/cranefly_fec/bus_guides.tcl \
-	  --value "$(TOP_DONT_USE)" --value "$(TOP_FILL)" \
+	  --value "$(TOP_DONT_USE)" \
+	  --output $(TOP_RESULTS)/5_1_grt.odb -- \
+	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/cranefly_fec/global_route.tcl \
+	  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/cranefly_fec/route_repair.tcl do-5_1_grt
+
+top-route: top-clock-grt
+	$(STAMP) $(TOP_RESULTS)/5_route.stamp $(TOP_FLOW_INPUTS) \
+	  --input $(TOP_RESULTS)/5_1_grt.stamp --value "$(TOP_DONT_USE)" --value "$(TOP_FILL)" \
 	  --output $(TOP_RESULTS)/5_route.odb -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" FILL_CELLS="$(TOP_FILL)" \
-	  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/cranefly_fec/global_route.tcl \
-	  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/cranefly_fec/route_repair.tcl do-route
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# -----------------------------------------------------------------------------
+# Clock reports before routing
+# -----------------------------------------------------------------------------
+
+# Port-register arrivals against the mean and the registers' clock-pin slew
+# at each corner, one session a corner, on the tree stage's placement
+# estimate and on the global route's. The port registers must stand within
+# 40 ps of the mean at every corner and the clock pins within 55 ps of slew
+# at TT, 10 ps and 5 ps inside sign-off's limits, or the stage fails and the
+# detailed route does not start.
+TOP_REPORTS      := $(TOP_WORK)/reports/asap7/cranefly_fec/base
+TOP_CLOCK_REPORT := flow/cranefly_fec/clock_report.tcl
+TOP_PORT_SKEW    := 40
+TOP_CLOCK_SLEW   := 55
+
+.PHONY: top-grt top-clock-tree top-clock-grt top-clock-report top-clock-report-bad
+
+top-clock-tree: top-cts
+	$(STAMP) $(TOP_REPORTS)/clock_tree.stamp --input $(TOP_RESULTS)/4_cts.stamp \
+	  --input $(TOP_CLOCK_REPORT) --input flow/cranefly_fec/port_registers.tcl --input $(TOP_SDC) \
+	  --value "$(TOP_PORT_SKEW) $(TOP_CLOCK_SLEW)" \
+	  $(foreach corner,$(TOP_CORNERS),--output $(TOP_REPORTS)/clock_tree_$(corner).rpt) -- \
+	  $(MAKE) --no-print-directory top-clock-report CLOCK_STAGE=tree \
+	    CLOCK_DB=$(TOP_RESULTS)/4_cts.odb CLOCK_PARASITICS=placement
+
+top-clock-grt: top-grt
+	$(STAMP) $(TOP_REPORTS)/clock_grt.stamp --input $(TOP_RESULTS)/5_1_grt.stamp \
+	  --input $(TOP_CLOCK_REPORT) --input flow/cranefly_fec/port_registers.tcl --input $(TOP_SDC) \
+	  --value "$(TOP_PORT_SKEW) $(TOP_CLOCK_SLEW)" \
+	  $(foreach corner,$(TOP_CORNERS),--output $(TOP_REPORTS)/clock_grt_$(corner).rpt) -- \
+	  $(MAKE) --no-print-directory top-clock-report CLOCK_STAGE=grt \
+	    CLOCK_DB=$(TOP_RESULTS)/5_1_grt.odb CLOCK_PARASITICS=global_routing
+
+# Every corner runs before the verdict, so that a miss at one shows all three
+top-clock-report:
+	@mkdir -p $(TOP_REPORTS); status=0; \
+	for corner in $(TOP_CORNERS); do \
+	  slew=; [ $$corner = typical ] && slew=CLOCK_SLEW_LIMIT=$(TOP_CLOCK_SLEW); \
+	  rm -f $(TOP_REPORTS)/clock_$(CLOCK_STAGE)_$$corner.rpt; \
+	  $(TOP_ORFS) $(TOP_TYPICAL_LIBS) run RUN_SCRIPT=$(CURDIR)/$(TOP_CLOCK_REPORT) \
+	    RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)_$$corner CORNERS=$$corner \
+	    CLOCK_REPORT_DB=$(CLOCK_DB) CLOCK_REPORT_PARASITICS=$(CLOCK_PARASITICS) \
+	    CLOCK_REPORT_FILE=$(TOP_REPORTS)/clock_$(CLOCK_STAGE)_$$corner.rpt \
+	    PORT_SKEW_LIMIT=$(TOP_PORT_SKEW) $$slew > /dev/null || status=1; \
+	  cat $(TOP_REPORTS)/clock_$(CLOCK_STAGE)_$$corner.rpt; \
+	  grep -h "^FAIL" $(TOP_LOGS)/clock_$(CLOCK_STAGE)_$$corner.log || true; \
+	done; exit $$status
+
+# The tree stage's report against limits of 1 ps, which every layout misses
+top-clock-report-bad: top-cts
+	@mkdir -p $(TOP_REPORTS)
+	! $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_bad CORNERS=slow \
+	  CLOCK_REPORT_DB=$(TOP_RESULTS)/4_cts.odb CLOCK_REPORT_PARASITICS=placement \
+	  CLOCK_REPORT_FILE=$(TOP_REPORTS)/clock_bad_slow.rpt PORT_SKEW_LIMIT=1 CLOCK_SLEW_LIMIT=1 > /dev/null
+	grep -q "^FAIL clock report slow: .* port registers of clk more than 1 ps from the mean" $(TOP_LOGS)/clock_bad.log
+	grep -q "^FAIL clock report slow: register clock-pin slew over 1 ps" $(TOP_LOGS)/clock_bad.log
+	@echo "clock report: limits of 1 ps fail on port skew and clock slew"
 
 top-final: top-route
 	$(STAMP) $(TOP_RESULTS)/6_final.stamp $(TOP_FLOW_INPUTS) \
