@@ -534,38 +534,35 @@ The schedule's entry register feeds the LLR address at the west end of the
 centre and the rotation and half flag at its east end, so its 25 registers
 stand in three places up to 67 um apart, and one leaf buffer stood 16 um
 west of the 26 um column of registers that it fed, which read 61.1 ps of
-clock slew at TT on the routed top against 60 ps (run 027). The registers of
-every gated leaf are therefore grouped by position, none more than 15 um
-from its group's centroid. The leaf's buffer moves to the centroid of its
-largest group, and every other group gets a buffer of its own at its
-centroid, fed from the net that feeds the leaf's buffer, so that it is
-clocked at the leaf's level and stays behind the gate.
+clock slew at TT on the routed top against 60 ps (run 027). Where a
+register of a gated leaf lies more than 30 um from the leaf's buffer, the
+leaf's registers are grouped by position, none more than 15 um from its
+group's centroid. The leaf's buffer moves to the centroid of its largest
+group, and every other group gets a buffer of its own at its centroid, fed
+from the leaf, so that it stays behind the gate. (Until release 1.2 this
+was done only for one or two registers, and the entry leaf's three were
+left.) A scout of run 029 fed such groups from the net above the leaf, to
+clock them at the leaf's level, but the feeder's read-address group then
+hung at the end of a 60 um wire that the global route read far slower than
+the placement did, and a scan hop into it missed hold by 83 ps, which
+repair could not mend.
 
 Once the constraints are read again, every ungated leaf that clocks a port
 register more than 30 ps later than the mean at SS is fed from a net of the
 tree that is early enough, through buffers beside the leaf's own buffer
 where that makes it early. Nets that lead to a clock gate or a tile are
-never taken. The four latest such nets within 30 um, or else the four
-nearest, are tried in turn. A net further than 30 um feeds the leaf through
-a buffer placed at the net's driver, so that the net carries no long wire.
-The candidate kept leaves the least sum of port-register offsets beyond
-25 ps at SS and FF, counting 2 ps for each buffer added, and no move is
-made if none lowers that sum. Run 014's tree fed
-the leaves of the framer's second-stage valid flop and three of the output
-streamer's beat registers from a branch buffer 118 um away, and on the
-routed top they stood 61 ps after the mean against the 50 ps that port
-registers are allowed. Taking the nearest early net alone fed the LLR
-writer's ready leaf from the H-tree's first level, and eight buffers left
-it 150 ps before the mean at SS on the routed top (run 024). Judging a move
-by its own register alone, a first scout of run 029 fed a leaf from a
-first-level net 74 um away, whose wire delayed the leaves under that net
-and left 16 other port registers more than 40 ps late. A gated group of
-registers far from the driver of its feed is fed from the gated net above
-that arrives nearest its leaf's time, but never from the gate's own
-output, whose ICGx1 cannot drive a long wire. hclk enters on the
-north edge beside the AHB registers. Port delays count from the mean clock
-arrival at the registers, so the constraints are read again once the tree is
-built and before timing repair.
+never taken. The feed is the latest such net within 30 um, or else the
+nearest one, and a move that leaves the leaf further from the mean than
+before is taken back. Run 014's tree fed the leaves of the framer's
+second-stage valid flop and three of the output streamer's beat registers
+from a branch buffer 118 um away, and on the routed top they stood 61 ps
+after the mean against the 50 ps that port registers are allowed. Taking
+the nearest early net alone fed the LLR writer's ready leaf from the
+H-tree's first level, and eight buffers left it 150 ps before the mean at SS
+on the routed top (run 024). hclk enters on the north edge beside the AHB
+registers. Port delays count from the mean clock arrival at the registers,
+so the constraints are read again once the tree is built and before timing
+repair.
 
 The tree stage and the global route each report, at SS, TT and FF, how far
 the port registers stand from the mean and the worst clock-pin slew of the

@@ -240,12 +240,15 @@ foreach clock_port {clk hclk} {
 # centre and the rotation and half flag at the east end, so its 25 registers
 # stand in three places up to 67 um apart, and one leaf's buffer stood 16 um
 # west of the 26 um column of registers that it fed: 61.1 ps of clock slew
-# at TT on the routed top against 60 ps (run 027). The registers of every
-# gated leaf are therefore grouped by position, none more than 15 um from
-# its group's centroid. The leaf's buffer moves to the centroid of the
-# largest group, and each other group gets a buffer of its own at its
-# centroid, fed from the net that feeds the leaf's buffer, so that it is
-# clocked at the leaf's level and stays behind the gate.
+# at TT on the routed top against 60 ps (run 027). The registers of a gated
+# leaf with one of them more than 30 um from the leaf's buffer are therefore
+# grouped by position, none more than 15 um from its group's centroid. The
+# leaf's buffer moves to the centroid of the largest group, and each other
+# group gets a buffer of its own at its centroid, fed from the leaf, so that
+# it stays behind the gate. Fed from the net above the leaf instead, the
+# feeder's read-address group hung at the end of a 60 um wire that the
+# global route read far slower than the placement, and a scan hop into it
+# missed hold by 83 ps, which repair could not mend (scout of run 029).
 proc centroid {members} {
   set sum_x 0
   set sum_y 0
@@ -288,7 +291,6 @@ proc position_groups {members limit} {
 
 set group_limit [ord::microns_to_dbu 15]
 set group_buffers 0
-set group_feeds {}
 set moved_leaves 0
 foreach net_name [dict keys $gated] {
   set net [$block findNet $net_name]
@@ -307,6 +309,14 @@ foreach net_name [dict keys $gated] {
     lappend members [list $iterm $x $y]
   }
   if {$members eq {} || $branches} continue
+  lassign [driver_location $net] driver_x driver_y
+  set far 0
+  foreach member $members {
+    if {abs([lindex $member 1] - $driver_x) + abs([lindex $member 2] - $driver_y) > [ord::microns_to_dbu 30]} {
+      set far 1
+    }
+  }
+  if {!$far} continue
 
   set groups [position_groups $members $group_limit]
   set leaf_buffer [$driver getInst]
@@ -317,10 +327,8 @@ foreach net_name [dict keys $gated] {
     $leaf_buffer setPlacementStatus PLACED
     incr moved_leaves
   }
-  set feed [[$leaf_buffer findITerm A] getNet]
   foreach group [lrange $groups 1 end] {
-    set buffer [sink_buffer clkbuf_group_$group_buffers $feed [lindex $group 0 0] [centroid $group]]
-    lappend group_feeds [list $buffer $leaf_buffer]
+    set buffer [sink_buffer clkbuf_group_$group_buffers $net [lindex $group 0 0] [centroid $group]]
     set group_net [[$buffer findITerm Y] getNet]
     foreach member [lrange $group 1 end] {
       [lindex $member 0] disconnect
@@ -375,55 +383,6 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
-
-# -----------------------------------------------------------------------------
-# Far groups of gated registers
-# -----------------------------------------------------------------------------
-
-# A group buffer more than 30 um from the driver of its feed arrives late on
-# that wire. The feeder's read-address registers stand beside the LLR
-# memories, 60 um west of their gate, and their group came 27 ps later than
-# its scan neighbour on the global route, a hold miss that repair could not
-# mend (scout of run 029). Such a buffer is tried on each gated net above
-# its feed that a buffer drives, and kept on the one that brings its
-# registers nearest the arrival of the leaf that it came from at SS. The
-# gate's own output is never taken, since the ICGx1 would drive the wire:
-# 328 ps of slew at the group buffer in a scout of run 029.
-proc slow_pin_arrival {iterm} {
-  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-}
-
-foreach entry $group_feeds {
-  lassign $entry buffer leaf_buffer
-  set input [$buffer findITerm A]
-  set feed [$input getNet]
-  lassign [driver_location $feed] driver_x driver_y
-  lassign [$buffer getLocation] x y
-  if {abs($driver_x - $x) + abs($driver_y - $y) <= $cluster_limit} continue
-
-  set target [slow_pin_arrival [$leaf_buffer findITerm Y]]
-  set offset [expr {[slow_pin_arrival [$buffer findITerm Y]] - $target}]
-  set best [list $feed $offset]
-  set net $feed
-  while 1 {
-    set driver [driver_iterm $net]
-    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
-    set net [[[$driver getInst] findITerm A] getNet]
-    set driver [driver_iterm $net]
-    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
-    $input disconnect
-    $input connect $net
-    estimate_parasitics -placement
-    set offset [expr {[slow_pin_arrival [$buffer findITerm Y]] - $target}]
-    if {abs($offset) < abs([lindex $best 1])} {
-      set best [list $net $offset]
-    }
-  }
-  $input disconnect
-  $input connect [lindex $best 0]
-  estimate_parasitics -placement
-  utl::info FLW 934 "[$buffer getName] feeds from [[lindex $best 0] getName], [format %+.1f [lindex $best 1]] ps from its leaf [$leaf_buffer getName]"
-}
 
 # -----------------------------------------------------------------------------
 # Registers far from their driver
@@ -536,29 +495,6 @@ proc slow_latencies {clock} {
   return [list $latencies [sta::time_sta_ui [dict get $means slow]]]
 }
 
-# Offset of one register from the mean at the slow corner, the largest
-# offset of any port register at either corner, and the sum of the port
-# registers' offsets beyond 25 ps at both corners, in ps
-proc port_offsets {register ports} {
-  lassign [::clock_arrival::measure clk] name pins means
-  set offset 0.0
-  set spread 0.0
-  set excess 0.0
-  dict for {pin corners} $pins {
-    set name [string range [get_full_name $pin] 0 end-4]
-    if {![dict exists $ports $name]} continue
-    dict for {corner time} $corners {
-      set late [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
-      set spread [expr {max($spread, abs($late))}]
-      set excess [expr {$excess + max(0.0, abs($late) - 25.0)}]
-      if {$name eq $register && $corner eq "slow"} {
-        set offset $late
-      }
-    }
-  }
-  return [list $offset $spread $excess]
-}
-
 set port_limit 30
 lassign [slow_latencies clk] latencies mean
 set late_leaves [dict create]
@@ -603,10 +539,7 @@ proc leads_to_gate {net} {
 
 set port_net [[$block findBTerm clk] getNet]
 set moved 0
-set leaf_order [lsort -real -decreasing -index 1 [lmap {name entry} $late_leaves {list $name [dict get $entry late]}]]
-foreach leaf_entry $leaf_order {
-  set leaf_name [lindex $leaf_entry 0]
-  set entry [dict get $late_leaves $leaf_name]
+dict for {leaf_name entry} $late_leaves {
   set register [dict get $entry register]
   set late [dict get $entry late]
   set leaf_buffer [[driver_iterm [$block findNet $leaf_name]] getInst]
@@ -615,13 +548,13 @@ foreach leaf_entry $leaf_order {
   set need [expr {[get_property [get_pins [$leaf_buffer getName]/A] arrival_max_rise] - $late}]
   lassign [$leaf_buffer getLocation] leaf_x leaf_y
 
-  # Among the early nets, the latest within 30 um first, then the nearest:
-  # the nearest alone fed the LLR writer's ready leaf from the H-tree's first
+  # Among the early nets, the latest within 30 um, else the nearest: the
+  # nearest alone fed the LLR writer's ready leaf from the H-tree's first
   # level, which eight buffers left 150 ps early (run 024). Nets that lead
   # to a clock gate or a tile are left out, since the leaf's load would
   # delay those against the registers.
-  set near {}
-  set far {}
+  set best ""
+  set best_near 0
   foreach net [tree_nets $port_net] {
     if {$net eq $old_feed || [$net getName] eq $leaf_name} continue
     if {[string match clkbuf_* [$net getName]]} continue
@@ -637,87 +570,51 @@ foreach leaf_entry $leaf_order {
     if {$arrival > $need} continue
     lassign [[$driver getInst] getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $leaf_x) + abs($driver_y - $leaf_y)}]
-    if {$distance <= $cluster_limit} {
-      lappend near [list $net $arrival $distance]
-    } else {
-      lappend far [list $net $arrival $distance]
+    set near [expr {$distance <= $cluster_limit}]
+    if {$best eq "" || ($near && (!$best_near || $arrival > $best_arrival)) ||
+        (!$near && !$best_near && $distance < $best_distance)} {
+      set best $net
+      set best_near $near
+      set best_arrival $arrival
+      set best_distance $distance
     }
   }
-  set candidates [concat [lsort -real -decreasing -index 1 $near] [lsort -integer -index 2 $far]]
-  if {$candidates eq {}} {
+  if {$best eq ""} {
     utl::warn FLW 937 "No tree net is early enough to feed $leaf_name, [format %.1f $late] ps late at $register"
     continue
   }
 
-  # The first four candidates are tried in turn. A net further than 30 um
-  # feeds the leaf through a buffer at the net's driver, so that it carries
-  # no long wire: a first-level net of the H-tree that fed a leaf over 74 um
-  # of wire delayed the leaves below it and left 16 other port registers
-  # more than 40 ps late (scout of run 029). Buffers beside the leaf then
-  # bring it within 15 ps before the mean. The candidate kept leaves the
-  # least sum of port-register offsets beyond 25 ps at both corners, at 2 ps
-  # a buffer, and none is kept that does not lower that sum.
-  lassign [port_offsets $register $ports] now base_spread base_excess
-  set best [list "" $now 0 0 $base_excess $base_spread]
-  foreach candidate [lrange $candidates 0 3] {
-    lassign $candidate net arrival distance
-    set added {}
-    set stages 0
-    if {$distance > $cluster_limit} {
-      set buffer [sink_buffer clkbuf_port_${moved}_tap $net $input [driver_location $net]]
-      lappend added $buffer
-      set feed [[$buffer findITerm Y] getNet]
-      set stages 1
-    } else {
-      $input disconnect
-      $input connect $net
-      set feed $net
-    }
-    while 1 {
-      estimate_parasitics -placement
-      lassign [port_offsets $register $ports] now spread excess
-      if {$now >= -15 || $stages == 8} break
-      set buffer [sink_buffer clkbuf_port_${moved}_$stages $feed $input]
-      lappend added $buffer
-      set feed [[$buffer findITerm Y] getNet]
-      incr stages
-    }
+  $input disconnect
+  $input connect $best
+  set feed $best
+  set stages 0
+  set added {}
+  while 1 {
+    estimate_parasitics -placement
+    lassign [slow_latencies clk] latencies mean
+    set now [expr {[dict get $latencies $register/CLK] - $mean}]
+    if {$now >= -15 || $stages == 8} break
+    set buffer [sink_buffer clkbuf_port_${moved}_$stages $feed $input]
+    lappend added $buffer
+    set feed [[$buffer findITerm Y] getNet]
+    incr stages
+  }
+
+  # A move that leaves the leaf further from the mean is taken back
+  if {abs($now) > $late} {
     $input disconnect
     $input connect $old_feed
     foreach buffer $added {
-      set buffer_net [[$buffer findITerm Y] getNet]
+      set net [[$buffer findITerm Y] getNet]
       odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $buffer_net
+      odb::dbNet_destroy $net
     }
-    set score [expr {$excess + 2 * $stages}]
-    if {$score < [lindex $best 4]} {
-      set best [list $net $now $stages $distance $score $spread]
-    }
-  }
-  lassign $best net now stages distance score spread
-  estimate_parasitics -placement
-
-  if {$net eq ""} {
-    utl::warn FLW 955 "$leaf_name, [format %.1f $late] ps late at $register, stays on its feed, since no move lowers the port registers' offsets beyond 25 ps"
+    estimate_parasitics -placement
+    utl::warn FLW 955 "$leaf_name, [format %.1f $late] ps late at $register, stays on its feed: [$best getName] through $stages buffers gave [format %+.1f $now] ps"
     continue
   }
-  set stage 0
-  if {$distance > $cluster_limit} {
-    set buffer [sink_buffer clkbuf_port_${moved}_tap $net $input [driver_location $net]]
-    set feed [[$buffer findITerm Y] getNet]
-    set stage 1
-  } else {
-    $input disconnect
-    $input connect $net
-    set feed $net
-  }
-  for {} {$stage < $stages} {incr stage} {
-    set buffer [sink_buffer clkbuf_port_${moved}_$stage $feed $input]
-    set feed [[$buffer findITerm Y] getNet]
-  }
-  estimate_parasitics -placement
   incr moved
-  utl::info FLW 938 "$leaf_name, [format %.1f $late] ps late at $register, now fed from [$net getName] [ord::dbu_to_microns $distance] um away through $stages buffers, [format %+.1f $now] ps, every port register within [format %.1f $spread] ps of the mean"
+  utl::info FLW 938 "$leaf_name, [format %.1f $late] ps late at $register, now fed from [$best getName] [ord::dbu_to_microns $best_distance] um away through $stages buffers, [format %+.1f $now] ps"
 }
 global_connect
 estimate_parasitics -placement
