@@ -566,13 +566,15 @@ repair.
 
 The tree stage and the global route each report, at SS, TT and FF, how far
 the port registers stand from the mean and the worst clock-pin slew of the
-registers, by net (``make top-clock-tree`` and ``make top-clock-grt``). The
-port registers must stand within 40 ps of the mean at every corner and the
-clock pins within 55 ps of slew at TT, 10 ps and 5 ps inside the limits, or
-the stage fails and the detailed route does not start. The global route's
-estimate is the one that counts: in run 027 it read 75.8 ps of slew on the
-schedule's entry clock, where the tree stage's placement estimate read
-31.4 ps and sign-off 61.1 ps.
+registers, by net (``make top-clock-tree`` and ``make top-clock-grt``). On
+the global route's estimate the port registers must stand within 40 ps of
+the mean at every corner and the clock pins within 55 ps of slew at TT,
+10 ps and 5 ps inside the limits, or the stage fails and the detailed route
+does not start. The tree stage's report is read only, because the
+placement estimate reads long clock wires far faster than the global route
+does: in run 027 the global route read 75.8 ps of slew on the schedule's
+entry clock, where the placement estimate read 31.4 ps and sign-off
+61.1 ps.
 
 The top's register sinks are clustered by six within 30 um, which gives the
 register tree 70 leaves under an H-tree of three levels. With the builder's

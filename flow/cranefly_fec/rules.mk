@@ -139,10 +139,12 @@ top-route: top-clock-grt
 
 # Port-register arrivals against the mean and the registers' clock-pin slew
 # at each corner, one session a corner, on the tree stage's placement
-# estimate and on the global route's. The port registers must stand within
-# 40 ps of the mean at every corner and the clock pins within 55 ps of slew
-# at TT, 10 ps and 5 ps inside sign-off's limits, or the stage fails and the
-# detailed route does not start.
+# estimate and on the global route's. On the global route's estimate the
+# port registers must stand within 40 ps of the mean at every corner and the
+# clock pins within 55 ps of slew at TT, 10 ps and 5 ps inside sign-off's
+# limits, or the stage fails and the detailed route does not start. The
+# tree stage's report is read only, since the placement estimate reads long
+# clock wires far faster than the global route does (run 029).
 TOP_REPORTS      := $(TOP_WORK)/reports/asap7/cranefly_fec/base
 TOP_CLOCK_REPORT := flow/cranefly_fec/clock_report.tcl
 TOP_PORT_SKEW    := 40
@@ -156,7 +158,7 @@ top-clock-tree: top-cts
 	  --value "$(TOP_PORT_SKEW) $(TOP_CLOCK_SLEW)" \
 	  $(foreach corner,$(TOP_CORNERS),--output $(TOP_REPORTS)/clock_tree_$(corner).rpt) -- \
 	  $(MAKE) --no-print-directory top-clock-report CLOCK_STAGE=tree \
-	    CLOCK_DB=$(TOP_RESULTS)/4_cts.odb CLOCK_PARASITICS=placement
+	    CLOCK_DB=$(TOP_RESULTS)/4_cts.odb CLOCK_PARASITICS=placement CLOCK_LIMITS=0
 
 top-clock-grt: top-grt
 	$(STAMP) $(TOP_REPORTS)/clock_grt.stamp --input $(TOP_RESULTS)/5_1_grt.stamp \
@@ -170,13 +172,14 @@ top-clock-grt: top-grt
 top-clock-report:
 	@mkdir -p $(TOP_REPORTS); status=0; \
 	for corner in $(TOP_CORNERS); do \
-	  slew=; [ $$corner = typical ] && slew=CLOCK_SLEW_LIMIT=$(TOP_CLOCK_SLEW); \
+	  limits="PORT_SKEW_LIMIT=$(TOP_PORT_SKEW)"; [ $$corner = typical ] && limits="$$limits CLOCK_SLEW_LIMIT=$(TOP_CLOCK_SLEW)"; \
+	  [ "$(CLOCK_LIMITS)" = 0 ] && limits=; \
 	  rm -f $(TOP_REPORTS)/clock_$(CLOCK_STAGE)_$$corner.rpt; \
 	  $(TOP_ORFS) $(TOP_TYPICAL_LIBS) run RUN_SCRIPT=$(CURDIR)/$(TOP_CLOCK_REPORT) \
 	    RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)_$$corner CORNERS=$$corner \
 	    CLOCK_REPORT_DB=$(CLOCK_DB) CLOCK_REPORT_PARASITICS=$(CLOCK_PARASITICS) \
 	    CLOCK_REPORT_FILE=$(TOP_REPORTS)/clock_$(CLOCK_STAGE)_$$corner.rpt \
-	    PORT_SKEW_LIMIT=$(TOP_PORT_SKEW) $$slew > /dev/null || status=1; \
+	    $$limits > /dev/null || status=1; \
 	  cat $(TOP_REPORTS)/clock_$(CLOCK_STAGE)_$$corner.rpt; \
 	  grep -h "^FAIL" $(TOP_LOGS)/clock_$(CLOCK_STAGE)_$$corner.log || true; \
 	done; exit $$status
