@@ -551,15 +551,21 @@ Once the constraints are read again, every ungated leaf that clocks a port
 register more than 30 ps later than the mean at SS is fed from a net of the
 tree that is early enough, through buffers beside the leaf's own buffer
 where that makes it early. Nets that lead to a clock gate or a tile are
-never taken. The feed is the latest such net within 30 um, or else the
-nearest one, and a move that leaves the leaf further from the mean than
-before is taken back. Run 014's tree fed the leaves of the framer's
+never taken. The three latest such nets within 30 um, or else the three
+nearest, are tried in turn, and a move is kept only if it brings the
+register nearer the mean and leaves no port register further from the mean
+at SS or FF than before. Among those, the one that leaves the least such
+offset wins. Run 014's tree fed the leaves of the framer's
 second-stage valid flop and three of the output streamer's beat registers
 from a branch buffer 118 um away, and on the routed top they stood 61 ps
 after the mean against the 50 ps that port registers are allowed. Taking
 the nearest early net alone fed the LLR writer's ready leaf from the
 H-tree's first level, and eight buffers left it 150 ps before the mean at SS
-on the routed top (run 024). hclk enters on the north edge beside the AHB
+on the routed top (run 024). Taking the first candidate alone left the
+output streamer's upper-half leaf 37.9 ps late on a 64 um wire, and
+judging a move by its own register alone fed a leaf from a first-level net
+whose wire delayed the leaves below it and left 16 other port registers
+more than 40 ps late (scouts of run 029). hclk enters on the north edge beside the AHB
 registers. Port delays count from the mean clock arrival at the registers,
 so the constraints are read again once the tree is built and before timing
 repair.
@@ -597,8 +603,14 @@ Those fed by no port, and those fed by a port through a net longer than
 50 um (half-perimeter of its pins), keep it until routing, since the
 extracted wires read such paths up to 12.5 ps (run 009) and 8 ps (run 016,
 ``scan_in[67]`` through a 179 um net) shorter than the global route's
-estimate. The registers fed by the top's own scan inputs also keep it until
-routing. Their chains start on registers spread over the spine, whose
+estimate. The memories' clock pins get 60 ps more until routing, because each
+memory's clock buffer ends a long wire that the global route reads far
+slower than the placement does, and the global route's design repair
+resizes the weak delay cells of their input paths. The decision store's
+write data read +0.7 ps on the global route's wires alone and -78 ps once
+its repairs had run, which its hold repair could not mend (run 029). The
+memories' inputs keep more than 480 ps of setup slack. The registers fed by
+the top's own scan inputs also keep it until routing. Their chains start on registers spread over the spine, whose
 clock leaves reach them up to 46 ps after the port budget's reference
 register, and two of them, repaired to +5 ps at global route, read +0.2 and
 +1.0 ps at FF in sign-off (``scan_in[66]`` and ``scan_in[69]``, run 024).

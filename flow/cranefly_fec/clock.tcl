@@ -495,6 +495,29 @@ proc slow_latencies {clock} {
   return [list $latencies [sta::time_sta_ui [dict get $means slow]]]
 }
 
+# Offset of one register from the mean at the slow corner, the largest
+# offset of any port register at either corner, and the sum of the port
+# registers' offsets beyond 25 ps at both corners, in ps
+proc port_offsets {register ports} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set offset 0.0
+  set spread 0.0
+  set excess 0.0
+  dict for {pin corners} $pins {
+    set name [string range [get_full_name $pin] 0 end-4]
+    if {![dict exists $ports $name]} continue
+    dict for {corner time} $corners {
+      set late [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
+      set spread [expr {max($spread, abs($late))}]
+      set excess [expr {$excess + max(0.0, abs($late) - 25.0)}]
+      if {$name eq $register && $corner eq "slow"} {
+        set offset $late
+      }
+    }
+  }
+  return [list $offset $spread $excess]
+}
+
 set port_limit 30
 lassign [slow_latencies clk] latencies mean
 set late_leaves [dict create]
@@ -548,13 +571,13 @@ dict for {leaf_name entry} $late_leaves {
   set need [expr {[get_property [get_pins [$leaf_buffer getName]/A] arrival_max_rise] - $late}]
   lassign [$leaf_buffer getLocation] leaf_x leaf_y
 
-  # Among the early nets, the latest within 30 um, else the nearest: the
-  # nearest alone fed the LLR writer's ready leaf from the H-tree's first
+  # Among the early nets, the latest within 30 um first, then the nearest:
+  # the nearest alone fed the LLR writer's ready leaf from the H-tree's first
   # level, which eight buffers left 150 ps early (run 024). Nets that lead
   # to a clock gate or a tile are left out, since the leaf's load would
   # delay those against the registers.
-  set best ""
-  set best_near 0
+  set near {}
+  set far {}
   foreach net [tree_nets $port_net] {
     if {$net eq $old_feed || [$net getName] eq $leaf_name} continue
     if {[string match clkbuf_* [$net getName]]} continue
@@ -570,51 +593,73 @@ dict for {leaf_name entry} $late_leaves {
     if {$arrival > $need} continue
     lassign [[$driver getInst] getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $leaf_x) + abs($driver_y - $leaf_y)}]
-    set near [expr {$distance <= $cluster_limit}]
-    if {$best eq "" || ($near && (!$best_near || $arrival > $best_arrival)) ||
-        (!$near && !$best_near && $distance < $best_distance)} {
-      set best $net
-      set best_near $near
-      set best_arrival $arrival
-      set best_distance $distance
+    if {$distance <= $cluster_limit} {
+      lappend near [list $net $arrival $distance]
+    } else {
+      lappend far [list $net $arrival $distance]
     }
   }
-  if {$best eq ""} {
+  set candidates [concat [lsort -real -decreasing -index 1 $near] [lsort -integer -index 2 $far]]
+  if {$candidates eq {}} {
     utl::warn FLW 937 "No tree net is early enough to feed $leaf_name, [format %.1f $late] ps late at $register"
     continue
   }
 
-  $input disconnect
-  $input connect $best
-  set feed $best
-  set stages 0
-  set added {}
-  while 1 {
-    estimate_parasitics -placement
-    lassign [slow_latencies clk] latencies mean
-    set now [expr {[dict get $latencies $register/CLK] - $mean}]
-    if {$now >= -15 || $stages == 8} break
-    set buffer [sink_buffer clkbuf_port_${moved}_$stages $feed $input]
-    lappend added $buffer
-    set feed [[$buffer findITerm Y] getNet]
-    incr stages
-  }
-
-  # A move that leaves the leaf further from the mean is taken back
-  if {abs($now) > $late} {
+  # The first three candidates are tried in turn, each with as many buffers
+  # beside the leaf as bring it within 15 ps before the mean. A move is kept
+  # only if it brings the register nearer the mean and leaves no port
+  # register further from the mean at SS or FF than before, and among those
+  # the one with the least such offset wins. Taking the first candidate
+  # alone left the output streamer's upper-half leaf 37.9 ps late on a 64 um
+  # wire, and judging a move by its own register alone fed a leaf from a
+  # first-level net that delayed the leaves below it and left 16 other port
+  # registers more than 40 ps late (scouts of run 029).
+  lassign [port_offsets $register $ports] now base_spread excess
+  set best ""
+  foreach candidate [lrange $candidates 0 2] {
+    lassign $candidate net arrival distance
+    $input disconnect
+    $input connect $net
+    set feed $net
+    set stages 0
+    set added {}
+    while 1 {
+      estimate_parasitics -placement
+      lassign [port_offsets $register $ports] now spread excess
+      if {$now >= -15 || $stages == 8} break
+      set buffer [sink_buffer clkbuf_port_${moved}_$stages $feed $input]
+      lappend added $buffer
+      set feed [[$buffer findITerm Y] getNet]
+      incr stages
+    }
     $input disconnect
     $input connect $old_feed
     foreach buffer $added {
-      set net [[$buffer findITerm Y] getNet]
+      set buffer_net [[$buffer findITerm Y] getNet]
       odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
+      odb::dbNet_destroy $buffer_net
     }
-    estimate_parasitics -placement
-    utl::warn FLW 955 "$leaf_name, [format %.1f $late] ps late at $register, stays on its feed: [$best getName] through $stages buffers gave [format %+.1f $now] ps"
+    if {abs($now) >= $late || $spread > $base_spread + 0.5} continue
+    if {$best eq "" || $spread < [lindex $best 4] || ($spread == [lindex $best 4] && abs($now) < abs([lindex $best 1]))} {
+      set best [list $net $now $stages $distance $spread]
+    }
+  }
+  estimate_parasitics -placement
+  if {$best eq ""} {
+    utl::warn FLW 955 "$leaf_name, [format %.1f $late] ps late at $register, stays on its feed, since no move brings it nearer the mean without moving a port register further"
     continue
   }
+  lassign $best net now stages distance spread
+  $input disconnect
+  $input connect $net
+  set feed $net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [sink_buffer clkbuf_port_${moved}_$stage $feed $input]
+    set feed [[$buffer findITerm Y] getNet]
+  }
+  estimate_parasitics -placement
   incr moved
-  utl::info FLW 938 "$leaf_name, [format %.1f $late] ps late at $register, now fed from [$best getName] [ord::dbu_to_microns $best_distance] um away through $stages buffers, [format %+.1f $now] ps"
+  utl::info FLW 938 "$leaf_name, [format %.1f $late] ps late at $register, now fed from [$net getName] [ord::dbu_to_microns $distance] um away through $stages buffers, [format %+.1f $now] ps, every port register within [format %.1f $spread] ps of the mean"
 }
 global_connect
 estimate_parasitics -placement

@@ -17,6 +17,13 @@
 #   that the estimate read 8 ps faster than extraction. Such nets feed 119
 #   of the 650 port-fed registers in release 1.1 (run 021) and 167 of 648 in
 #   revision 1.2 (run 023), where the framer pins stand over the tile rows
+# The memories' inputs get HOLD_MEMORY_MARGIN over the 8 ps until routing.
+# Each memory's clock buffer ends a long wire, which the global route reads
+# far slower than the placement, and the global route's design repair
+# resizes the weak delay cells of their paths: the decision store's write
+# data read +0.7 ps on the global route's wires alone and -78 ps once its
+# repairs had run, which its hold repair could not mend (run 029). Their
+# setup slack is above 480 ps.
 # Registers fed by the top's own scan inputs get HOLD_SCAN_MARGIN in place of
 # the route margin, before routing only. Their chains start on registers in
 # the spine, 60 um and more from the south edge's pins, and the global
@@ -125,4 +132,19 @@ if {[info exists ::env(HOLD_ROUTE_MARGIN)]} {
     set_clock_uncertainty -hold $scan_uncertainty [dict values $scan_ports]
   }
   utl::info FLW 952 "[dict size $scan_ports] registers fed by the top's scan inputs get $scan_uncertainty ps of hold uncertainty until routing"
+
+  # Memory inputs
+  set memory_pins {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "check_tile"} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
+        lappend memory_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set memory_uncertainty [expr {8 + $::env(HOLD_MEMORY_MARGIN)}]
+  set_clock_uncertainty -hold $memory_uncertainty $memory_pins
+  utl::info FLW 949 "[llength $memory_pins] memory clock pins get $memory_uncertainty ps of hold uncertainty until routing"
 }

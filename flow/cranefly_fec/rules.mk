@@ -53,6 +53,11 @@ TOP_HOLD_ROUTE_MARGIN := 10
 # 14 ps slow (run 024)
 TOP_HOLD_SCAN_MARGIN  := 20
 
+# In place of it too, for the memories' inputs, whose setup slack is above
+# 480 ps and whose hold the global route's repairs read up to 79 ps shorter
+# than the tree stage (run 029)
+TOP_HOLD_MEMORY_MARGIN := 60
+
 # ECO on the routed database, in the density-fill step (which on this
 # platform only copies it): threshold swaps on the extracted wires
 # (flow/common/eco.tcl), with the constraints read again on them. Setup is
@@ -111,10 +116,11 @@ top-cts: top-place
 	  --input flow/common/scan_common.tcl --input flow/cranefly_fec/scan_ends.tcl \
 	  --input flow/cranefly_fec/port_registers.tcl \
 	  --input flow/cranefly_fec/hold_margin.tcl --input $(TOP_SDC) \
-	  --value "$(TOP_DONT_USE)" --value '$(TOP_CTS_ARGS)' --value "$(TOP_HOLD_ROUTE_MARGIN)" --value "$(TOP_HOLD_SCAN_MARGIN)" \
+	  --value "$(TOP_DONT_USE)" --value '$(TOP_CTS_ARGS)' --value "$(TOP_HOLD_ROUTE_MARGIN)" --value "$(TOP_HOLD_SCAN_MARGIN)" --value "$(TOP_HOLD_MEMORY_MARGIN)" \
 	  --output $(TOP_RESULTS)/4_cts.odb -- \
 	  $(TOP_ORFS) DONT_USE_CELLS="$(TOP_DONT_USE)" CTS_ARGS='$(TOP_CTS_ARGS)' \
-	  HOLD_ROUTE_MARGIN=$(TOP_HOLD_ROUTE_MARGIN) HOLD_SCAN_MARGIN=$(TOP_HOLD_SCAN_MARGIN) do-cts
+	  HOLD_ROUTE_MARGIN=$(TOP_HOLD_ROUTE_MARGIN) HOLD_SCAN_MARGIN=$(TOP_HOLD_SCAN_MARGIN) \
+	  HOLD_MEMORY_MARGIN=$(TOP_HOLD_MEMORY_MARGIN) do-cts
 
 top-grt: top-clock-tree
 	$(STAMP) $(TOP_RESULTS)/5_1_grt.stamp $(TOP_FLOW_INPUTS) \
