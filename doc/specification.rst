@@ -553,9 +553,8 @@ tree that is early enough, through buffers beside the leaf's own buffer
 where that makes it early. Nets that lead to a clock gate or a tile are
 never taken. The three latest such nets within 30 um, or else the three
 nearest, are tried in turn, and a move is kept only if it brings the
-register nearer the mean and leaves no port register further from the mean
-at SS or FF than before. Among those, the one that leaves the least such
-offset wins. Run 014's tree fed the leaves of the framer's
+register nearer the mean and lowers the sum of the port registers' offsets
+beyond 30 ps at SS and FF. Among those, the one with the least sum wins. Run 014's tree fed the leaves of the framer's
 second-stage valid flop and three of the output streamer's beat registers
 from a branch buffer 118 um away, and on the routed top they stood 61 ps
 after the mean against the 50 ps that port registers are allowed. Taking

@@ -497,7 +497,7 @@ proc slow_latencies {clock} {
 
 # Offset of one register from the mean at the slow corner, the largest
 # offset of any port register at either corner, and the sum of the port
-# registers' offsets beyond 25 ps at both corners, in ps
+# registers' offsets beyond 30 ps at both corners, in ps
 proc port_offsets {register ports} {
   lassign [::clock_arrival::measure clk] name pins means
   set offset 0.0
@@ -509,7 +509,7 @@ proc port_offsets {register ports} {
     dict for {corner time} $corners {
       set late [sta::time_sta_ui [expr {$time - [dict get $means $corner]}]]
       set spread [expr {max($spread, abs($late))}]
-      set excess [expr {$excess + max(0.0, abs($late) - 25.0)}]
+      set excess [expr {$excess + max(0.0, abs($late) - 30.0)}]
       if {$name eq $register && $corner eq "slow"} {
         set offset $late
       }
@@ -607,14 +607,16 @@ dict for {leaf_name entry} $late_leaves {
 
   # The first three candidates are tried in turn, each with as many buffers
   # beside the leaf as bring it within 15 ps before the mean. A move is kept
-  # only if it brings the register nearer the mean and leaves no port
-  # register further from the mean at SS or FF than before, and among those
-  # the one with the least such offset wins. Taking the first candidate
-  # alone left the output streamer's upper-half leaf 37.9 ps late on a 64 um
-  # wire, and judging a move by its own register alone fed a leaf from a
-  # first-level net that delayed the leaves below it and left 16 other port
-  # registers more than 40 ps late (scouts of run 029).
-  lassign [port_offsets $register $ports] now base_spread excess
+  # only if it brings the register nearer the mean and lowers the sum of
+  # the port registers' offsets beyond 30 ps at SS and FF, and among those
+  # the one with the least sum wins. Taking the first candidate alone left
+  # the output streamer's upper-half leaf 37.9 ps late on a 64 um wire,
+  # judging a move by its own register alone fed a leaf from a first-level
+  # net that delayed the leaves below it and left 16 other port registers
+  # more than 40 ps late, and refusing any move that left one port register
+  # further from the mean kept two leaves 46 and 48 ps late for 2 ps on
+  # another late leaf (scouts of run 029).
+  lassign [port_offsets $register $ports] now base_spread base_excess
   set best ""
   foreach candidate [lrange $candidates 0 2] {
     lassign $candidate net arrival distance
@@ -639,17 +641,17 @@ dict for {leaf_name entry} $late_leaves {
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $buffer_net
     }
-    if {abs($now) >= $late || $spread > $base_spread + 0.5} continue
-    if {$best eq "" || $spread < [lindex $best 4] || ($spread == [lindex $best 4] && abs($now) < abs([lindex $best 1]))} {
-      set best [list $net $now $stages $distance $spread]
+    if {abs($now) >= $late || $excess >= $base_excess} continue
+    if {$best eq "" || $excess < [lindex $best 5]} {
+      set best [list $net $now $stages $distance $spread $excess]
     }
   }
   estimate_parasitics -placement
   if {$best eq ""} {
-    utl::warn FLW 955 "$leaf_name, [format %.1f $late] ps late at $register, stays on its feed, since no move brings it nearer the mean without moving a port register further"
+    utl::warn FLW 955 "$leaf_name, [format %.1f $late] ps late at $register, stays on its feed, since no move brings it nearer the mean and lowers the port registers' offsets beyond 30 ps"
     continue
   }
-  lassign $best net now stages distance spread
+  lassign $best net now stages distance spread excess
   $input disconnect
   $input connect $net
   set feed $net

@@ -1,0 +1,124 @@
+.. ============================================================================
+.. 029_top_clock_tree_scouts.rst : scouts of the top's clock tree for 1.3
+.. ============================================================================
+
+=====================================
+Run 029: Scouts of the Top Clock Tree
+=====================================
+
+1 Cause
+=======
+
+Release 1.2 (run 028) missed two clock items in sign-off. Its scan chains
+were cut again by clock leaf after the tree step had balanced the port
+leaves, and their new first flip-flops were never balanced: the feeder's
+gated read-select flip-flops and a syndrome-check register stood 70, 69 and
+59 ps after the mean at SS. The schedule's gated entry clock had a leaf
+buffer 16 um west of the column of registers that it fed, which gave
+61.1 ps of clock slew at TT.
+
+The new clock report (``flow/cranefly_fec/clock_report.tcl``, one session a
+corner) was run on run 027's own databases. It fails there on both items,
+which was its first bad input. The tree stage's lines below come from its
+placement estimate and the global route's lines from the global route's
+wires:
+
+::
+
+  tree  port_skew  clk   slow       61.1 ps  mean  420.6 ps  1089 registers  latest  +61.1 ps u_syndrome_check.request_variable[3]$_DFFE_PP_
+  tree  clock_slew  typical    44.5 ps  u_feeder.tile_message\[16\]$_DFF_P_/CLK on clknet_2_0_0_u_feeder.broadcast_clock
+  tree    net  clknet_1_1__leaf_u_schedule.entry_clock         31.4 ps  u_schedule.entry\[9\]$_DFF_P_/CLK
+  grt   port_skew  clk   slow       78.3 ps  mean  447.7 ps  1089 registers  latest  +78.3 ps u_feeder.read_memory[0]$_DFF_P_
+  grt   port_skew  clk   typical    62.0 ps  mean  335.3 ps  1089 registers  latest  +62.0 ps u_feeder.read_memory[0]$_DFF_P_
+  grt   clock_slew  typical    75.8 ps  u_schedule.entry\[22\]$_DFF_P_/CLK on clknet_1_1__leaf_u_schedule.entry_clock
+  FAIL clock report typical: 3 port registers of clk more than 40 ps from the mean
+  FAIL clock report typical: register clock-pin slew over 55 ps on 2 nets
+
+The placement estimate reads the entry leaf at 31.4 ps, the global route at
+75.8 ps and sign-off at 61.1 ps. The global route gave that leaf guides on
+M1 to M3 only, although the clock layers are M4 to M7 (read from its
+database), while the placement estimate takes clock wires on M5. So the
+global route's estimate is the one that can gate the detailed route.
+
+2 Scouts
+========
+
+Each scout ran the top's tree stage, and most ran its global route, on run
+027's placement (copied with the tile's views into a build of its own),
+while the tile of run 030 was built beside them. They are listed below.
+
+=====  ==========================================  ===========================================================
+Scout  Change                                       Result
+=====  ==========================================  ===========================================================
+1      Chains cut before the port leaves are        Error FLW-0958: chain 64 holds only the framer's gated
+       balanced, ends on ungated flip-flops         first-stage data flip-flops
+       within 10 ps of the mean
+2      Gated ends where no ungated one is near;     Tree: 52.7 ps at SS, 16 port registers over 40 ps. A leaf
+       late leaves try four feeds, judged at        was fed over 74 um from a first-level net of the H-tree
+       their own register                           and its wire delayed the leaves below it
+3      Feeds judged by the sum of port-register     Tree: 39.4 / 34.4 / 31.8 ps (SS / TT / FF), slew 34.7 ps
+       offsets beyond 25 ps; every gated leaf       at TT. Global route: hold repair stuck at -27.1 ps on
+       grouped, groups fed from the net above       ``u_feeder.read_memory[0]/SI``, whose group hung 60 um
+       the leaf                                     from its feed
+4      Far groups fed from the net above that       Stopped at the tree stage: the output streamer's beat leaf
+       arrives nearest the leaf                     stayed 45.7 ps late, no single feed lowering the sum
+5      Far feeds through a buffer at the net's      Tree: 26.8 / 20.3 / 17.1 ps, slew 34.2 ps at TT, but a
+       driver                                       group fed from the broadcast gate's own output read 328 ps
+                                                    of slew at its buffer. Global route: hold repair stuck at
+                                                    -58.4 ps on ``u_decision_ram.u_macro/wd_in[39]``
+6      First clean attempt, commit d9d5f47          Tree: 25.0 / 19.5 / 17.8 ps, slew 34.2 ps at TT. Global
+                                                    route: 1,012 hold endpoints, repair stuck at -60.8 ps on
+                                                    ``read_memory[0]/SI``; stopped
+7      Commit 3b5f094: groups fed from their own    Tree: 42.2 ps at SS on ``u_output_streamer.upper_half``,
+       leaf and only where a register lies beyond   whose leaf the first feed left 37.9 ps late; the tree
+       30 um; release 1.2's feed choice             stage's limit stopped the run
+=====  ==========================================  ===========================================================
+
+Scout 6's global route, read again without its repairs, showed how far the
+two estimates part on long clock wires. Its port registers stood up to
+71.5 ps from the mean at SS (the framer's first stage late, its second
+early), where the tree stage had read 25.0 ps, and 772 hold endpoints were
+negative, against 89 on run 027's tree read the same way. On the decision
+store's clock, the buffer at the end of a 50 um branch wire read 110.5 ps
+at FF on the global route against 57 ps on the placement. The global
+route's design and setup repairs then resized the weak delay cells on the
+store's write-data paths: one path read +0.7 ps on the global route's wires
+and -78 ps when its hold repair began, and that repair inserted buffers for
+hundreds of iterations without moving it. Run 027 passed only because its
+tree stage had left that path with four delay cells, not three.
+
+3 Fixes
+=======
+
+The fixes that went into run 030 are:
+
+- Chain ends. After ``scan_order.tcl`` has cut the chains by leaf, and
+  before the port leaves are balanced, ``scan_ends.tcl`` takes each chain's
+  first and last flip-flop from the chain's own flip-flops within 10 ps of
+  the mean at SS and FF. It prefers an ungated one, then the one nearest
+  the chain's port, and falls back to a gated one where the chain has no
+  other (chain 64, the framer's first stage). The tile's chains are
+  untouched.
+- Gated leaves. Where a register of a gated leaf lies more than 30 um from
+  the leaf's buffer, the leaf's registers are grouped within 15 um of each
+  group's centroid. The buffer moves to its largest group, and each other
+  group gets its own buffer, fed from the leaf. This replaces the
+  lone-register rule, which took at most two.
+- Late port leaves. Three feeds are tried. A move is kept only if it
+  brings the register nearer the mean and lowers the sum of the port
+  registers' offsets beyond 30 ps at SS and FF. A gated leaf is never
+  re-fed. (Commit 791570a refused any move that left one port register
+  further from the mean, which kept the output streamer's beat leaf 47.9 ps
+  and the framer's output-valid leaf 45.9 ps late for 2 ps on another late
+  leaf; that attempt was stopped after its tree stage.)
+- Memory hold. The memories' clock pins get 60 ps more hold margin until
+  routing. Their inputs keep more than 480 ps of setup slack.
+- Clock report. The report runs at the tree stage (read only) and at the
+  global route, where port registers beyond 40 ps of the mean at any corner,
+  or register clock pins beyond 55 ps of slew at TT, stop the run before
+  the detailed route. ``top-clock-report-bad`` runs it against limits of
+  1 ps and must see both fail.
+
+Not checked: scouts 3 and 5 were stopped before their global routes wrote a
+database, so their global-route clock reports were not read. No scout was
+detail-routed.
