@@ -24,7 +24,7 @@ figures keep run 013's name. Its top has run 016's floorplan, placement,
 clock tree and LEF abstract, and differs from it in the hold buffers added
 before routing, and therefore in its routing, its ECO and every timing
 figure. Figures marked as measured were read from the final databases,
-views and sign-off reports of runs 013 and 017 for these notes. Any figure on a path to or from a memory is an
+views and sign-off reports of runs 013 and 028 for these notes. Any figure on a path to or from a memory is an
 estimate, because the memories have a typical view only (section 8).
 
 Release 1.1 (runs/019_crossing_reset_eco.rst) is run 017's top with the
@@ -75,30 +75,32 @@ between them (specification, section 7).
 2.2 Pins
 --------
 
-Every signal pin lies on the die edge. The pins of run 017's LEF abstract,
-which is the same file as runs 014 and 016, are listed below by edge
-(measured).
+Every signal pin lies on the die edge. The pins of run 028's LEF abstract
+are listed below by edge (measured).
 
 ======  ===================================================  =====  ==============  ==========================
 Edge    Ports                                                Pins   Layers          Span along the edge
 ======  ===================================================  =====  ==============  ==========================
-West    ``llr_*``, ``fbus_in_*``                             548    M4 324, M6 224  y 67.0 to 128.0 um
-East    ``dec_*``, ``fbus_out_*``                            548    M4 334, M6 214  y 67.0 to 127.9 um
-North   ``hclk``, ``hresetn`` and AHB-Lite                   84     M5 76, M7 8     x 147.5 to 203.9 um
-South   ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,        147    M5 99, M7 48    x 27.0 to 331.2 um
+West    ``llr_*``, ``fbus_in_*``                             548    M4 18, M6 530   y 26.5 to 158.2 um
+East    ``dec_*``, ``fbus_out_*``                            548    M4 18, M6 530   y 26.5 to 158.2 um
+North   ``hclk``, ``hresetn`` and AHB-Lite                   84     M5 84           x 144.7 to 203.8 um
+South   ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,        147    M5 98, M7 49    x 26.9 to 326.1 um
         ``scan_out``
 ======  ===================================================  =====  ==============  ==========================
 
-The stream and framer pins stay within the spine's height. On the south
-edge, ``clk`` is at x = 143.96 um, ``scan_en`` at 146.27 um and ``rst_n``
-at 203.87 um, with the chains of the top level (64 to 71) near the centre
-and each tile column's chains below that column. ``hclk`` is at
-x = 199.84 um on the north edge.
+The 70 stream pins stay within the spine's height (y = 65.61 to
+118.53 um). The 1,026 framer pins stand on M6 over the tile rows, none
+within the spine's height, and each bit enters and leaves at the same
+height (section 10.2). On the south edge, ``clk`` is at x = 143.77 um,
+``scan_en`` at 146.36 um and ``rst_n`` at 180.43 um, with the chains of the
+top level near the centre (``scan_in[64]`` to ``[71]`` at x = 143.9 to
+144.6 um) and each tile column's chains below that column. ``hclk`` is at
+x = 199.74 um on the north edge.
 
 The abstract blocks every metal layer from M1 to M9 over the whole die, so
 the chip can route nothing across a slice. The slice routes its signals on
 M2 to M7 and its supply on M1, M2 and M5 to M9 (sign-off ``routing`` and
-the final database, run 017). Inside it, each tile blocks M1 to M5 and has
+the final database, run 028). Inside it, each tile blocks M1 to M5 and has
 its 37 signal pins on M5 along its south edge and its supply pins on M5
 (LEF of run 013).
 
@@ -110,7 +112,7 @@ its 37 signal pins on M5 along its south edge and its supply pins on M5
 
 The slice has one supply, VDD with VSS, and no power switch. Its supply
 pins are the M9 straps of its grid: 42 VDD and 43 VSS straps, 1.6 um wide,
-running north to south from y = 0.531 to 194.409 um (LEF of run 017). A VDD
+running north to south from y = 0.531 to 183.609 um (LEF of run 028). A VDD
 and VSS pair lies every 10.8 um, and every 5.4 um over the memory columns
 (``flow/cranefly_fec/pdn.tcl``). M8 carries the same pattern east to west,
 dense over the spine. Below it, the M7 and M6 straps reach the tiles' M5
@@ -122,26 +124,26 @@ supply pins, and the M5 straps the memories' M4 pins.
 The IR-drop analysis assumes bumps on a 50 um grid for each rail, counted
 from the slice's origin: VDD bumps at (25 + 50i, 25 + 50j) um and VSS bumps
 25 um further in both directions. A bump feeds every strap of its rail that
-runs under its 16 um pad. On run 017's die this gives 28 VDD bumps and
+runs under its 16 um pad. On run 028's die this gives 28 VDD bumps and
 18 VSS bumps, with 180 VDD and 108 VSS feed points
 (``scripts/bump_sources.tcl``). VSS has fewer bumps because its sites at
-x = 350 um and y = 200 um now lie outside the die. The limit of 2% per rail
+x = 350 um and y = 200 um lie outside the die. The limit of 2% per rail
 is shared as 0.4% in the tile and 1.6% at the top (specification,
 section 7). The static drop at TT (0.70 V), from the sign-off runs of the
-tile (run 013) and the slice (run 017), is listed below.
+tile (run 013) and the slice (run 028), is listed below.
 
 =======  ======  ================  ======  =================================================
 Level    Rail    Drop              Limit   Worst point
 =======  ======  ================  ======  =================================================
 Tile     VDD     0.28%, 1.95 mV    0.4%    XNOR gate of extrinsic unit A at the east edge
 Tile     VSS     0.31%, 2.16 mV    0.4%    clock buffer of a stage clock of extrinsic unit B
-Slice    VDD     1.25%, 8.73 mV    1.6%    extrinsic bank 1 (``u_extrinsic_bank_1``)
-Slice    VSS     1.36%, 9.50 mV    1.6%    extrinsic bank 0 (``u_extrinsic_bank_0``)
+Slice    VDD     1.20%, 8.43 mV    1.6%    extrinsic bank 1 (``u_extrinsic_bank_1``)
+Slice    VSS     1.36%, 9.52 mV    1.6%    extrinsic bank 0 (``u_extrinsic_bank_0``)
 =======  ======  ================  ======  =================================================
 
 The slice's figures are estimates, since each memory's power is only what
 its Liberty view and the 3 mW at 1 GHz of the sign-off configuration give.
-Power at TT on the top-level workload is 117.6 mW a slice (run 017), of
+Power at TT on the top-level workload is 117.2 mW a slice (run 028), of
 which 5.65 mW is each tile's (run 013, estimate). The whole 2% is spent
 between the bump sites and the cells, so no drop above the bumps is
 budgeted here.
@@ -155,7 +157,7 @@ budgeted here.
 ``clk`` (1.0 GHz) clocks the decoder, the tiles and the framer, and
 ``hclk`` (250 MHz, asynchronous to ``clk``) clocks the AHB-Lite registers.
 Both run at 100 MHz in the scan shift mode. The delays from each clock pin
-to the clock pins of the sinks of run 017, measured on the slice's
+to the clock pins of the sinks of run 028, measured on the slice's
 extracted parasitics with run 013's tile views, are listed below (late
 arrival of the rising edge, in ps). The register files of the extrinsic
 store have a write and a read clock pin each, so the eight memories have
@@ -164,17 +166,17 @@ store have a write and a read clock pin each, so the eight memories have
 ======================================  ==========  =============  =============  =============
 Sinks                                   Count       SS             TT             FF
 ======================================  ==========  =============  =============  =============
-``clk`` at the top's registers          2,348       429 to 545     315 to 410     252 to 334
-``clk`` at the tiles' clock pins        8           177 to 223     133 to 174     110 to 153
+``clk`` at the top's registers          2,351       417 to 521     307 to 392     244 to 327
+``clk`` at the tiles' clock pins        8           158 to 203     122 to 159     102 to 137
 ``clk`` inside a tile, from its view    2,146       163 to 251     121 to 180     97 to 144
-``clk`` at the memories' clock pins     11          458 to 489     345 to 373     281 to 309
-``hclk`` at the top's registers         82          158 to 167     117 to 120     93 to 95
+``clk`` at the memories' clock pins     11          462 to 496     344 to 378     278 to 313
+``hclk`` at the top's registers         84          157 to 164     116 to 118     91 to 95
 ======================================  ==========  =============  =============  =============
 
 The slice's Liberty views carry the insertion delay as their clock-tree
-paths: 134 to 508 ps for ``clk`` and 115 to 133 ps for ``hclk`` at SS, and
-90 to 321 ps and 72 to 81 ps at FF (run 017). The registers to which the
-port budgets refer are clocked about 433 ps after the ``clk`` pin at SS
+paths: 117 to 490 ps for ``clk`` and 116 to 132 ps for ``hclk`` at SS, and
+83 to 316 ps and 71 to 81 ps at FF (run 028). The registers to which the
+port budgets refer are clocked about 415 ps after the ``clk`` pin at SS
 (section 4.2).
 
 4.2 Reference of the port budgets
@@ -184,27 +186,27 @@ Every port budget of the specification, section 8, counts from the mean
 arrival of the port's clock at the slice's own registers, not from the clock
 pin. The SDC files take this point from the built tree and write it as the
 clock pin of the register nearest the mean at every corner. The means of
-run 017, from sign-off, are listed below.
+run 028, from sign-off, are listed below.
 
 =======  ============  ============  ============  ====================================================
 Clock    SS            TT            FF            Reference register in the SDC view
 =======  ============  ============  ============  ====================================================
-clk      433.0 ps      324.9 ps      265.0 ps      ``u_status_crossing.hold[38]$_DFF_P_/CLK``
-hclk     151.0 ps      110.1 ps      87.3 ps       ``u_status_crossing.fabric_status[37]$_SDFF_PN0_/CLK``
+clk      415.2 ps      311.3 ps      254.0 ps      ``u_decision_packer.write_address[5]$_DFFE_PP_/CLK``
+hclk     148.6 ps      108.4 ps      85.9 ps       ``u_status_crossing.fabric_status[40]$_SDFF_PN0_/CLK``
 =======  ============  ============  ============  ====================================================
 
 At the pins, this shows as large hold requirements on the ``clk`` inputs,
 and as negative setup requirements on all of them but ``dec_ready``. The
 requirements of the slice's Liberty views, worst over each group and
-relative to the rising edge at the clock pin, are listed below (run 017).
+relative to the rising edge at the clock pin, are listed below (run 028).
 
 ===========================================  ===========  ==========  ==========
 Pins                                         Setup at SS  Hold at SS  Hold at FF
 ===========================================  ===========  ==========  ==========
-``llr_data``, ``llr_valid``, ``llr_last``    -38.4 ps     300.8 ps    194.4 ps
-``fbus_in_data``, ``fbus_in_valid``          -152.7 ps    307.5 ps    197.0 ps
-``dec_ready``                                10.6 ps      289.7 ps    205.9 ps
-AHB-Lite inputs and ``hresetn`` (hclk)       184.7 ps     52.5 ps     41.0 ps
+``llr_data``, ``llr_valid``, ``llr_last``    -100.2 ps    253.7 ps    172.7 ps
+``fbus_in_data``, ``fbus_in_valid``          -136.3 ps    293.4 ps    197.7 ps
+``dec_ready``                                1.7 ps       275.8 ps    186.6 ps
+AHB-Lite inputs and ``hresetn`` (hclk)       219.7 ps     55.0 ps     42.2 ps
 ===========================================  ===========  ==========  ==========
 
 The delays from the clock pin to the outputs in the same views, at a load
@@ -213,16 +215,16 @@ of 5.76 fF, are listed below.
 ===========================================  =====================  =====================
 Outputs                                      Clock to output at SS  Clock to output at FF
 ===========================================  =====================  =====================
-``llr_ready``                                770 ps                 470 ps
-``dec_data``, ``dec_valid``, ``dec_last``    776 ps                 473 ps
-``fbus_out_data``, ``fbus_out_valid``        589 ps                 349 ps
-``hrdata``, ``hreadyout``, ``hresp``         468 ps                 266 ps
+``llr_ready``                                693 ps                 405 ps
+``dec_data``, ``dec_valid``, ``dec_last``    843 ps                 476 ps
+``fbus_out_data``, ``fbus_out_valid``        565 ps                 341 ps
+``hrdata``, ``hreadyout``, ``hresp``         464 ps                 264 ps
 ===========================================  =====================  =====================
 
 A chip register that exchanges data with a slice must therefore be clocked
 at about the time of the slice's own registers, as the top level does for
 its tiles. ``hresetn`` also reaches ``hrdata``, ``hresp`` and ``hreadyout``
-without a register, by up to 405 ps at SS, because the port answers OKAY
+without a register, by up to 284 ps at SS, because the port answers OKAY
 while in reset.
 
 5 Resets
@@ -265,15 +267,15 @@ scan_in       72      Chain inputs
 scan_out      72      Chain outputs
 ============  ======  ============================================================
 
-The chains of run 017 are listed below (scan shift simulation on the final
-netlists of runs 013 and 017, 19,598 flip-flops).
+The chains of run 028 are listed below (scan shift simulation on the final
+netlists of runs 013 and 028, 19,603 flip-flops).
 
 ==========  =========  ===========  ==============================
 Chains      Clock      Length       Owner
 ==========  =========  ===========  ==============================
 0 to 63     clk        268 or 269   Tile t holds chains 8t to 8t+7
 64 to 70    clk        335 or 336   Top level, core domain
-71          hclk       82           Top level, fabric domain
+71          hclk       84           Top level, fabric domain
 ==========  =========  ===========  ==============================
 
 Both clocks shift at 100 MHz, and each scan port has 4 ns outside the slice
@@ -281,26 +283,28 @@ in the shift mode, counted as in section 4.2. ``scan_en`` is timed against
 ``clk`` alone and reaches chain 71 within ``hclk``'s 10 ns cycle. Every
 stage of every chain inverts, because the kit's scan flip-flop has an
 inverting output only, so a chain of odd length returns its data inverted.
-Cutting the chains again by clock leaf after the tree (runs 013 and 017)
+Cutting the chains again by clock leaf after the tree (runs 013 and 028)
 kept every chain's length.
 
 7 Framer pipeline
 =================
 
 The framer bus passes 512 data bits and a valid through two register stages
-on ``clk``, with a latency of exactly two cycles (top testbench, run 017).
-It enters on the west edge and leaves on the east edge within the spine's
-height. The first stage sits in a 16.2 um band at the west end of the spine
-and the second in one at the east end, so the 513 wires cross about 315 um
-of the slice with repeaters in between. Each stage's data flip-flops are
-clock-gated by the valid that the stage captures, and the valid flip-flops
-have no reset. The bus has no ready.
+on ``clk``, with a latency of exactly two cycles (top testbench, run 028).
+It enters on the west edge and leaves on the east edge on M6 over the tile
+rows (section 2.2). The first stage's flip-flops lie in a band 20.8 um wide
+at the west end of the spine and the second stage's in one 20.7 um wide at
+its east end, so the 513 wires run 302.6 um from one band to the other,
+with repeaters on the way. Each stage's data flip-flops are clock-gated by
+the valid that the stage captures, and the valid flip-flops have no reset.
+The bus has no ready.
 
-The budgets are 550 ps in and 500 ps out. In run 017 the bus's worst setup
-path at SS runs from ``fbus_in_data[137]`` to its first-stage flip-flop,
-with +109.5 ps, and its outputs keep +280.8 ps (measured with sign-off's
-settings). Its inputs need up to 308 ps of hold after the edge at the
-``clk`` pin at SS (section 4.2).
+The budgets are 550 ps in and 500 ps out. In run 028 the bus's worst setup
+path at SS runs from ``fbus_in_valid`` to the enable of the first stage's
+clock gate, with +110.7 ps. The worst data bit (``fbus_in_data[155]``)
+keeps +120.8 ps at its first-stage flip-flop, and the outputs keep
++282.4 ps (measured with sign-off's settings). The inputs need up to 293 ps
+of hold after the edge at the ``clk`` pin at SS (section 4.2).
 
 8 Memories
 ==========
@@ -323,7 +327,7 @@ drop. Their GDS cells are empty. The slice's GDS holds the memories as
 named cells with no layout, and its DRC and LVS took them as their LEF pins,
 so the chip must merge real memory layouts and check the slice again with
 them. The decision store's minimum period passes at 843 ps of slack at SS
-on the typical view (run 017).
+on the typical view (run 028).
 
 9 Hand-off views
 ================
@@ -332,10 +336,10 @@ The hand-off views are built by ``make handoff`` into
 ``build/handoff/<level>/``, one folder for ``check_tile`` and one for
 ``cranefly_fec``. It reads each set back as a new user would, and writes a
 manifest only when the set passes, so a set without a manifest has failed.
-For release 1.0 it ran on run 017's build, and its manifests name commit
-a1d66a5. The sets hold the views that ``make tile-views`` and ``make
-top-views`` write into ``build/<level>/views/`` (the tile's are run 013's),
-listed below, and the SDC of each mode.
+For release 1.2 it ran on run 028's build, and its manifests name commit
+20ba599. Each set holds 11 files: the views that ``make tile-views`` and
+``make top-views`` write into ``build/<level>/views/`` (the tile's are run
+013's), listed below, with the SDC of each mode in place of the single SDC.
 
 ===============  ================================  ===========================================================
 View             Corners or modes                  Notes
@@ -351,11 +355,12 @@ SPEF             SS, TT, FF                        One set of extraction rules, 
 SDC              func                              Written at SS on the extracted parasitics
 ===============  ================================  ===========================================================
 
-``make handoff`` adds an SDC for each mode (func and shift), written with
-sign-off's setting of the mode. The single SDC among the views is read
-without it, so it leaves ``scan_en`` free under the flow's 10-cycle
-multicycle instead of holding it at 0. A chip that times with that file
-sees the scan enable paths, which sign-off does not.
+``make handoff`` writes the SDC of each mode (func and shift) from the
+final database with sign-off's setting of the mode, and leaves the single
+SDC of the views out of the set. That file is read without a mode, so it
+leaves ``scan_en`` free under the flow's 10-cycle multicycle instead of
+holding it at 0 (run 028). A chip that times with it sees the scan enable
+paths, which sign-off does not.
 
 10 Placing 64 slices
 ====================
@@ -364,12 +369,12 @@ sees the scan enable paths, which sign-off does not.
 ------------
 
 Slices cannot abut. Their abstracts block M1 to M9 over the whole die, and
-pins lie on all four edges. Measured on run 017's LEF, abutting one slice's
-east edge to the next one's west edge would short 104 pairs of pins that
-carry different signals on the same layer and height, and north to south 5
-pairs. Only 15 of the 512 framer bits leave at the same layer and height at
-which the bit enters (offsets up to 3.54 um), so a framer bus chained from
-slice to slice needs jogs in a channel too. Each slice is therefore placed with
+pins lie on all four edges. Measured on run 028's LEF, abutting one slice's
+east edge to the next one's west edge would short 2 pairs of pins that
+carry different signals on the same layer and height (``dec_data[25]``
+against ``llr_data[4]`` and ``dec_data[28]`` against ``llr_data[7]``), and
+north to south 4 pairs. All 513 framer bits leave at the layer and height
+at which they enter (section 10.2). Each slice is therefore placed with
 a routing channel on every side, wide enough for the chip's wires to 548
 pins on each of the west and east edges, 84 on the north and 147 on the
 south. The channel widths are the chip's choice.
@@ -454,7 +459,7 @@ The following stay with the chip:
 The slice is not signed off. In release 1.2 (run 028) the tile gives
 SIGNOFF OPEN with only ``mutants`` open, and the top passes 27 checks and
 fails the clock check on the two items below, which stand in
-signoff/pending. Sections 2.2 to 9 were measured on release 1.0 (run 017);
+signoff/pending. Sections 2.2 to 9 were measured on release 1.2 (run 028);
 release 1.2's outline is in section 2.1, its framer pins in section 10.2,
 and its other figures in the release notes.
 

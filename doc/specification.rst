@@ -535,7 +535,8 @@ centre and the rotation and half flag at its east end, so its 25 registers
 stand in three places up to 67 um apart, and one leaf buffer stood 16 um
 west of the 26 um column of registers that it fed, which read 61.1 ps of
 clock slew at TT on the routed top against 60 ps (run 027). Where a
-register of a gated leaf lies more than 30 um from the leaf's buffer, the
+register of a gated leaf lies more than 30 um from the leaf's buffer, or
+the leaf's buffer and registers span more than 50 um (half-perimeter), the
 leaf's registers are grouped by position, none more than 15 um from its
 group's centroid. The leaf's buffer moves to the centroid of its largest
 group, and every other group gets a buffer of its own at its centroid, fed
@@ -554,7 +555,12 @@ where that makes it early. Nets that lead to a clock gate or a tile are
 never taken. The three latest such nets within 30 um, or else the three
 nearest, are tried in turn, and a move is kept only if it brings the
 register nearer the mean and lowers the sum of the port registers' offsets
-beyond 30 ps at SS and FF. Among those, the one with the least sum wins. Run 014's tree fed the leaves of the framer's
+beyond 30 ps at SS and FF. Among those, the one with the least sum wins.
+Because the global route reads a long clock wire slower than the placement
+does, a feed further than 30 um must leave the leaf 0.3 ps a um earlier
+than the mean: the output streamer's upper-half leaf, fed over 71 um, stood
++21.7 ps from the mean on the placement and +43.4 ps on the global route
+(run 029). Run 014's tree fed the leaves of the framer's
 second-stage valid flop and three of the output streamer's beat registers
 from a branch buffer 118 um away, and on the routed top they stood 61 ps
 after the mean against the 50 ps that port registers are allowed. Taking

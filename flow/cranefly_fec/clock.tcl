@@ -245,7 +245,11 @@ foreach clock_port {clk hclk} {
 # grouped by position, none more than 15 um from its group's centroid. The
 # leaf's buffer moves to the centroid of the largest group, and each other
 # group gets a buffer of its own at its centroid, fed from the leaf, so that
-# it stays behind the gate. Fed from the net above the leaf instead, the
+# it stays behind the gate. A leaf whose buffer and registers span more
+# than 50 um (half-perimeter) is grouped too: the entry leaf of 61.1 ps had
+# no register beyond 30 um, but spanned 58 um with its buffer at one end,
+# and read 74.2 ps at TT on the global route when left (run 029). Fed from
+# the net above the leaf instead, the
 # feeder's read-address group hung at the end of a 60 um wire that the
 # global route read far slower than the placement, and a scan hop into it
 # missed hold by 83 ps, which repair could not mend (scout of run 029).
@@ -311,12 +315,19 @@ foreach net_name [dict keys $gated] {
   if {$members eq {} || $branches} continue
   lassign [driver_location $net] driver_x driver_y
   set far 0
+  set xs [list $driver_x]
+  set ys [list $driver_y]
   foreach member $members {
     if {abs([lindex $member 1] - $driver_x) + abs([lindex $member 2] - $driver_y) > [ord::microns_to_dbu 30]} {
       set far 1
     }
+    lappend xs [lindex $member 1]
+    lappend ys [lindex $member 2]
   }
-  if {!$far} continue
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {!$far && $span <= [ord::microns_to_dbu 50]} continue
 
   set groups [position_groups $members $group_limit]
   set leaf_buffer [$driver getInst]
@@ -560,6 +571,14 @@ proc leads_to_gate {net} {
   return 0
 }
 
+# The global route reads a long clock wire slower than the placement does:
+# the output streamer's upper-half leaf, fed over 71 um, stood +21.7 ps from
+# the mean on the placement and +43.4 ps on the global route (run 029), so
+# a feed further than 30 um must leave the leaf 0.3 ps a um earlier.
+proc wire_allowance {distance} {
+  return [expr {0.3 * max(0.0, [ord::dbu_to_microns $distance] - 30.0)}]
+}
+
 set port_net [[$block findBTerm clk] getNet]
 set moved 0
 dict for {leaf_name entry} $late_leaves {
@@ -590,9 +609,9 @@ dict for {leaf_name entry} $late_leaves {
     }
     if {$feeds_block} continue
     set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
-    if {$arrival > $need} continue
     lassign [[$driver getInst] getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $leaf_x) + abs($driver_y - $leaf_y)}]
+    if {$arrival > $need - [wire_allowance $distance]} continue
     if {$distance <= $cluster_limit} {
       lappend near [list $net $arrival $distance]
     } else {
@@ -628,7 +647,7 @@ dict for {leaf_name entry} $late_leaves {
     while 1 {
       estimate_parasitics -placement
       lassign [port_offsets $register $ports] now spread excess
-      if {$now >= -15 || $stages == 8} break
+      if {$now + [wire_allowance $distance] >= -15 || $stages == 8} break
       set buffer [sink_buffer clkbuf_port_${moved}_$stages $feed $input]
       lappend added $buffer
       set feed [[$buffer findITerm Y] getNet]
