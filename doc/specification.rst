@@ -556,11 +556,13 @@ never taken. The three latest such nets within 30 um, or else the three
 nearest, are tried in turn, and a move is kept only if it brings the
 register nearer the mean and lowers the sum of the port registers' offsets
 beyond 30 ps at SS and FF. Among those, the one with the least sum wins.
-Because the global route reads a long clock wire slower than the placement
-does, a feed further than 30 um must leave the leaf 0.3 ps a um earlier
-than the mean: the output streamer's upper-half leaf, fed over 71 um, stood
-+21.7 ps from the mean on the placement and +43.4 ps on the global route
-(run 029). Run 014's tree fed the leaves of the framer's
+The global route reads such long clock wires slower than the placement
+does: the output streamer's upper-half leaf, fed over 71 um, stood +21.7 ps
+from the mean on the placement and +43.4 ps on the global route (run 029).
+Asking far feeds for 0.3 ps a um of earliness to cover it put a third long
+wire on a first-level net of the H-tree, and the global route then found
+952 hold endpoints that its repair could not close (run 029), so the
+placement's figure stands. Run 014's tree fed the leaves of the framer's
 second-stage valid flop and three of the output streamer's beat registers
 from a branch buffer 118 um away, and on the routed top they stood 61 ps
 after the mean against the 50 ps that port registers are allowed. Taking

@@ -72,6 +72,12 @@ Scout  Change                                       Result
 7      Commit 3b5f094: groups fed from their own    Tree: 42.2 ps at SS on ``u_output_streamer.upper_half``,
        leaf and only where a register lies beyond   whose leaf the first feed left 37.9 ps late; the tree
        30 um; release 1.2's feed choice             stage's limit stopped the run
+8      Commit 840d598: three feeds judged by the    Tree: 28.1 / 22.2 / 19.6 ps, slew 34.8 ps at TT. Global
+       sum of offsets beyond 30 ps; memory clock    route: 43.4 / 38.4 / 35.5 ps on ``upper_half``, slew
+       pins 60 ps of hold margin until routing      74.2 ps at TT on the entry leaf that no register beyond
+                                                    30 um had put in a group; the gate stopped the run. Hold
+                                                    repair reached -28.9 ps against the memories' 68 ps of
+                                                    uncertainty, +31 ps against the clocks' own 8 ps
 =====  ==========================================  ===========================================================
 
 Scout 6's global route, read again without its repairs, showed how far the
@@ -90,6 +96,15 @@ tree stage had left that path with four delay cells, not three.
 3 Fixes
 =======
 
+Attempt 8's global route reports, which the gate refused:
+
+::
+
+  port_skew  clk   slow       43.4 ps  mean  452.7 ps  1088 registers  latest  +43.4 ps u_output_streamer.upper_half$_SDFFE_PN0P_  earliest  -39.3 ps u_framer_pipeline.fbus_out_data[157]$_DFF_P_
+  clock_slew  typical    74.2 ps  u_schedule.entry\[22\]$_DFF_P_/CLK on clknet_1_1__leaf_u_schedule.entry_clock, 2435 register clock pins
+  FAIL clock report slow: 1 port registers of clk more than 40 ps from the mean
+  FAIL clock report typical: register clock-pin slew over 55 ps on 1 nets
+
 The fixes that went into run 030 are:
 
 - Chain ends. After ``scan_order.tcl`` has cut the chains by leaf, and
@@ -102,12 +117,16 @@ The fixes that went into run 030 are:
 - Gated leaves. Where a register of a gated leaf lies more than 30 um from
   the leaf's buffer, the leaf's registers are grouped within 15 um of each
   group's centroid. The buffer moves to its largest group, and each other
-  group gets its own buffer, fed from the leaf. This replaces the
-  lone-register rule, which took at most two.
+  group gets its own buffer, fed from the leaf. A leaf whose buffer and
+  registers span more than 50 um is grouped too, which takes the entry
+  leaf (58 um, no register beyond 30 um). This replaces the lone-register
+  rule, which took at most two.
 - Late port leaves. Three feeds are tried. A move is kept only if it
   brings the register nearer the mean and lowers the sum of the port
-  registers' offsets beyond 30 ps at SS and FF. A gated leaf is never
-  re-fed. (Commit 791570a refused any move that left one port register
+  registers' offsets beyond 30 ps at SS and FF. A feed further than 30 um
+  must leave the leaf 0.3 ps a um early, for the global route's slower
+  reading of the wire (attempt 8: +21.7 ps on the placement, +43.4 ps on
+  the global route over 71 um). A gated leaf is never re-fed. (Commit 791570a refused any move that left one port register
   further from the mean, which kept the output streamer's beat leaf 47.9 ps
   and the framer's output-valid leaf 45.9 ps late for 2 ps on another late
   leaf; that attempt was stopped after its tree stage.)

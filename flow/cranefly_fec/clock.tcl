@@ -571,14 +571,6 @@ proc leads_to_gate {net} {
   return 0
 }
 
-# The global route reads a long clock wire slower than the placement does:
-# the output streamer's upper-half leaf, fed over 71 um, stood +21.7 ps from
-# the mean on the placement and +43.4 ps on the global route (run 029), so
-# a feed further than 30 um must leave the leaf 0.3 ps a um earlier.
-proc wire_allowance {distance} {
-  return [expr {0.3 * max(0.0, [ord::dbu_to_microns $distance] - 30.0)}]
-}
-
 set port_net [[$block findBTerm clk] getNet]
 set moved 0
 dict for {leaf_name entry} $late_leaves {
@@ -611,7 +603,7 @@ dict for {leaf_name entry} $late_leaves {
     set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
     lassign [[$driver getInst] getLocation] driver_x driver_y
     set distance [expr {abs($driver_x - $leaf_x) + abs($driver_y - $leaf_y)}]
-    if {$arrival > $need - [wire_allowance $distance]} continue
+    if {$arrival > $need} continue
     if {$distance <= $cluster_limit} {
       lappend near [list $net $arrival $distance]
     } else {
@@ -647,7 +639,7 @@ dict for {leaf_name entry} $late_leaves {
     while 1 {
       estimate_parasitics -placement
       lassign [port_offsets $register $ports] now spread excess
-      if {$now + [wire_allowance $distance] >= -15 || $stages == 8} break
+      if {$now >= -15 || $stages == 8} break
       set buffer [sink_buffer clkbuf_port_${moved}_$stages $feed $input]
       lappend added $buffer
       set feed [[$buffer findITerm Y] getNet]
