@@ -16,6 +16,13 @@ hand-off sets and ``make eco-crossing-reset-handoff`` release 1.1's. A whole
 ``make signoff`` of commit ea0029e, whose flow is the same, rebuilt every
 final database, netlist and DEF of both releases byte for byte (run 021).
 
+The work toward release 1.3 changes the top's clock tree step only and
+has not been routed (runs/029_top_clock_tree_scouts.rst). Its global route
+meets the flow's clock-slew figure but misses its port-skew figure at SS by
+4.9 ps on one register, and the flow stops there, so release 1.2 stays the
+current release. It is rebuilt from a checkout of commit 02fc9e6 with
+``make signoff SIGNOFF_ARGS=--record`` and ``make handoff``.
+
 1 Release 1.2
 =============
 

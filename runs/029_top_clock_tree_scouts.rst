@@ -45,40 +45,50 @@ global route's estimate is the one that can gate the detailed route.
 
 Each scout ran the top's tree stage, and most ran its global route, on run
 027's placement (copied with the tile's views into a build of its own),
-while the tile of run 030 was built beside them. They are listed below.
+while a clean checkout built the tile beside them. Attempts 6 to 10 ran
+in that checkout, with the tile that it had built. They are listed below.
 
-=====  ==========================================  ===========================================================
-Scout  Change                                       Result
-=====  ==========================================  ===========================================================
-1      Chains cut before the port leaves are        Error FLW-0958: chain 64 holds only the framer's gated
-       balanced, ends on ungated flip-flops         first-stage data flip-flops
+=====  ==========================================  ==========================================================
+Scout  Change                                      Result
+=====  ==========================================  ==========================================================
+1      Chains cut before the port leaves are       Error FLW-0958: chain 64 holds only the framer's gated
+       balanced, ends on ungated flip-flops        first-stage data flip-flops
        within 10 ps of the mean
-2      Gated ends where no ungated one is near;     Tree: 52.7 ps at SS, 16 port registers over 40 ps. A leaf
-       late leaves try four feeds, judged at        was fed over 74 um from a first-level net of the H-tree
-       their own register                           and its wire delayed the leaves below it
-3      Feeds judged by the sum of port-register     Tree: 39.4 / 34.4 / 31.8 ps (SS / TT / FF), slew 34.7 ps
-       offsets beyond 25 ps; every gated leaf       at TT. Global route: hold repair stuck at -27.1 ps on
-       grouped, groups fed from the net above       ``u_feeder.read_memory[0]/SI``, whose group hung 60 um
-       the leaf                                     from its feed
-4      Far groups fed from the net above that       Stopped at the tree stage: the output streamer's beat leaf
-       arrives nearest the leaf                     stayed 45.7 ps late, no single feed lowering the sum
-5      Far feeds through a buffer at the net's      Tree: 26.8 / 20.3 / 17.1 ps, slew 34.2 ps at TT, but a
-       driver                                       group fed from the broadcast gate's own output read 328 ps
-                                                    of slew at its buffer. Global route: hold repair stuck at
-                                                    -58.4 ps on ``u_decision_ram.u_macro/wd_in[39]``
-6      First clean attempt, commit d9d5f47          Tree: 25.0 / 19.5 / 17.8 ps, slew 34.2 ps at TT. Global
-                                                    route: 1,012 hold endpoints, repair stuck at -60.8 ps on
-                                                    ``read_memory[0]/SI``; stopped
-7      Commit 3b5f094: groups fed from their own    Tree: 42.2 ps at SS on ``u_output_streamer.upper_half``,
-       leaf and only where a register lies beyond   whose leaf the first feed left 37.9 ps late; the tree
-       30 um; release 1.2's feed choice             stage's limit stopped the run
-8      Commit 840d598: three feeds judged by the    Tree: 28.1 / 22.2 / 19.6 ps, slew 34.8 ps at TT. Global
-       sum of offsets beyond 30 ps; memory clock    route: 43.4 / 38.4 / 35.5 ps on ``upper_half``, slew
-       pins 60 ps of hold margin until routing      74.2 ps at TT on the entry leaf that no register beyond
-                                                    30 um had put in a group; the gate stopped the run. Hold
-                                                    repair reached -28.9 ps against the memories' 68 ps of
-                                                    uncertainty, +31 ps against the clocks' own 8 ps
-=====  ==========================================  ===========================================================
+2      Gated ends where no ungated one is near;    Tree: 52.7 ps at SS, 16 port registers over 40 ps. A leaf
+       late leaves try four feeds, judged at       was fed over 74 um from a first-level net of the H-tree
+       their own register                          and its wire delayed the leaves below it
+3      Feeds judged by the sum of port-register    Tree: 39.4 / 34.4 / 31.8 ps (SS / TT / FF), slew 34.7 ps
+       offsets beyond 25 ps; every gated leaf      at TT. Global route: hold repair stuck at -27.1 ps on
+       grouped, groups fed from the net above the  read_memory[0]/SI, whose group hung 60 um from its feed
+       leaf
+4      Far groups fed from the net above that      Stopped at the tree stage: the output streamer's beat leaf
+       arrives nearest the leaf                    stayed 45.7 ps late, no single feed lowering the sum
+5      Far feeds through a buffer at the net's     Tree: 26.8 / 20.3 / 17.1 ps, slew 34.2 ps at TT, but a
+       driver                                      group fed from the broadcast gate's own output read 328 ps
+                                                   of slew at its buffer. Global route: hold repair stuck at
+                                                   -58.4 ps on the decision store's wd_in[39]
+6      First clean attempt, commit d9d5f47         Tree: 25.0 / 19.5 / 17.8 ps, slew 34.2 ps at TT. Global
+                                                   route: 1,012 hold endpoints, repair stuck at -60.8 ps on
+                                                   read_memory[0]/SI; stopped
+7      Commit 3b5f094: groups fed from their own   Tree: 42.2 ps at SS on the output streamer's upper_half,
+       leaf and only where a register lies beyond  whose leaf the first feed left 37.9 ps late; the tree
+       30 um; release 1.2's feed choice            stage's limit stopped the run
+8      Commit 840d598: three feeds judged by the   Tree: 28.1 / 22.2 / 19.6 ps, slew 34.8 ps at TT. Global
+       sum of offsets beyond 30 ps; memory clock   route: 43.4 / 38.4 / 35.5 ps on upper_half, slew 74.2 ps
+       pins 60 ps of hold margin until routing     at TT on the entry leaf that no register beyond 30 um had
+                                                   put in a group; the gate stopped the run. Hold repair
+                                                   reached -28.9 ps against the memories' 68 ps of
+                                                   uncertainty, +31 ps against the clocks' own 8 ps
+9      Commit f94d936: gated leaves spanning more  Tree: 29.3 / 23.0 / 20.3 ps, slew 34.9 ps at TT. Global
+       than 50 um grouped too; far feeds must      route: 952 hold endpoints, repair stuck at -71.4 ps on a
+       leave the leaf 0.3 ps a um early            scan hop into read_half after 1,103 buffers; stopped. The
+                                                   allowance had put the upper-half leaf on a first-level net
+                                                   over 74 um, the third long wire there
+10     Commit d9e96b7: the span rule without the   Tree: 28.0 / 22.1 / 19.5 ps, slew 34.8 ps at TT. Global
+       allowance                                   route: 44.9 / 39.4 / 36.0 ps, slew 50.1 ps at TT, hold
+                                                   closed; the gate stopped the run on one register (section
+                                                   4)
+=====  ==========================================  ==========================================================
 
 Scout 6's global route, read again without its repairs, showed how far the
 two estimates part on long clock wires. Its port registers stood up to
@@ -105,7 +115,7 @@ Attempt 8's global route reports, which the gate refused:
   FAIL clock report slow: 1 port registers of clk more than 40 ps from the mean
   FAIL clock report typical: register clock-pin slew over 55 ps on 1 nets
 
-The fixes that went into run 030 are:
+The flow at attempt 10 holds these fixes:
 
 - Chain ends. After ``scan_order.tcl`` has cut the chains by leaf, and
   before the port leaves are balanced, ``scan_ends.tcl`` takes each chain's
@@ -138,6 +148,52 @@ The fixes that went into run 030 are:
   the detailed route. ``top-clock-report-bad`` runs it against limits of
   1 ps and must see both fail.
 
+4 Result
+========
+
+Attempt 10 (commit d9e96b7) is the flow as it stands. Its tree stage and
+global route reported:
+
+::
+
+  tree  port_skew  clk   slow       28.0 ps  mean  421.1 ps  1088 registers  latest  +28.0 ps u_frame_control.stream_finished[1]$_SDFFE_PP0P_
+  tree  clock_slew  typical    34.8 ps  u_output_streamer.beat\[0\]$_SDFFE_PN0P_/CLK on clknet_leaf_28_clk_regs
+  grt   port_skew  clk   slow       44.9 ps  mean  447.6 ps  1088 registers  latest  +44.9 ps u_output_streamer.upper_half$_SDFFE_PN0P_  earliest  -31.7 ps u_framer_pipeline.fbus_out_data[157]$_DFF_P_
+  grt   port_skew  clk   typical    39.4 ps  mean  335.6 ps  1088 registers  latest  +39.4 ps u_output_streamer.upper_half$_SDFFE_PN0P_
+  grt   port_skew  clk   fast       36.0 ps  mean  274.1 ps  1088 registers  latest  +36.0 ps u_output_streamer.upper_half$_SDFFE_PN0P_
+  grt   clock_slew  typical    50.1 ps  u_output_streamer.beat\[0\]$_SDFFE_PN0P_/CLK on clknet_leaf_28_clk_regs
+  grt     net  clknet_1_1__leaf_u_schedule.entry_clock         26.8 ps  u_schedule.entry\[17\]$_DFF_P_/CLK
+  FAIL clock report slow: 1 port registers of clk more than 40 ps from the mean
+
+The figures against release 1.2 are listed below (ps). Sign-off's figures
+exist only for run 028, since attempt 10 was not routed.
+
+=====================================  ========================  ========================  ==========
+Figure                                 Run 027/028               Attempt 10                Limit
+=====================================  ========================  ========================  ==========
+Port skew, tree stage, SS / TT / FF    61.1 / 51.3 / 46.3        28.0 / 22.1 / 19.5        --
+Port skew, global route, SS / TT / FF  78.3 / 62.0 / 52.2        44.9 / 39.4 / 36.0        40
+Port skew, sign-off, SS / TT           69.6 / 54.5               not routed                50
+Clock slew at TT, tree stage           44.5                      34.8                      --
+Clock slew at TT, global route         75.8 (entry leaf)         50.1 (entry leaf 26.8)    55
+Clock slew at TT, sign-off             61.1                      not routed                60
+Hold endpoints at the global route     205, worst -37.9          202, worst -42.5          --
+Setup at the global route (estimate)   --                        +68.5                     --
+=====================================  ========================  ========================  ==========
+
+The clock slew now meets the flow's 55 ps at the global route, with the
+entry leaf split into groups of 11, 3 and 1 registers and its buffer moved
+to the largest. The port skew misses the flow's 40 ps at SS on one
+register. The output streamer's upper-half leaf was 43.7 ps late on the
+tree, is fed from a branch net 71 um away, and stands +21.6 ps from the
+mean on the placement and +44.9 ps on the global route. Run 027's global
+route read its port registers 8.7 ps later than sign-off did, so the leaf
+would likely stand near 36 ps in sign-off, inside the limit of 50 ps but
+not inside the flow's 40 ps. Neither the clock-tree figures nor the hold
+repair's share against the ECO's swaps could be judged on a routed layout
+in this run.
+
 Not checked: scouts 3 and 5 were stopped before their global routes wrote a
-database, so their global-route clock reports were not read. No scout was
-detail-routed.
+database, so their global-route clock reports were not read. The cause of
+attempt 9's hold endpoints was not isolated beyond the leaf moves that it
+made. No attempt was detail-routed, so no sign-off ran.

@@ -28,7 +28,8 @@ columns give the clock tree stage's report on its placement estimate
 (``make top-clock-tree``): the largest offset of a port register from its
 clock's mean arrival at SS, and the worst clock-pin slew of the registers
 at TT, both in ps. Runs 027 and 028 share one tree, reported afterwards
-with the same script.
+with the same script. Run 029 is the last of its attempts at the global
+route, with the flow's estimates; the clock report stopped it there.
 
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  =========  =========  ==========================================
 Run    Level         Stage reached               Commit      WNS     TNS     Hold   Overflow  DRC    Area      Tree skew  Tree slew  Record
@@ -48,7 +49,7 @@ Run    Level         Stage reached               Commit      WNS     TNS     Hol
 012    cranefly_fec  GDS, partial sign-off       a8c4620     +14.7   0       -13.2  0         0      --        --         --         012_top_clock_buffers.rst
 013    check_tile    GDS and sign-off            8c49d43     +78.7   0       +12.5  0         0      2,171     --         --         013_tile_at_52_percent.rst
 014    cranefly_fec  GDS and sign-off            70e2ac7     -18.8   -18.8   -3.5   0         0      2,832     --         --         014_top_closure_margins.rst
-014b   cranefly_fec  ECO and sign-off            c05e769     +11.4   0       +1.0   0         0      2,832     014_top_closure_margins.rst
+014b   cranefly_fec  ECO and sign-off            c05e769     +11.4   0       +1.0   0         0      2,832     --         --         014_top_closure_margins.rst
 015    cranefly_fec  GDS, partial sign-off       c0a8158     +8.9    0       -9.2   0         0      --        --         --         015_top_late_leaves.rst
 016    check_tile    GDS and sign-off            c0a8158     +78.7   0       +12.5  0         0      2,171     --         --         016_clean_make_signoff.rst
 016    cranefly_fec  GDS and sign-off            d899f23     +19.1   0       -3.4   0         0      2,839     --         --         016_clean_make_signoff.rst
@@ -67,4 +68,5 @@ Run    Level         Stage reached               Commit      WNS     TNS     Hol
 027    check_tile    GDS and sign-off            fc072cc     +78.7   0       +12.5  0         0      2,171     --         --         027_clean_make_signoff.rst
 027    cranefly_fec  GDS and sign-off            fc072cc     +8.7    0       +3.4   0         0      2,597     61.1       44.5       027_clean_make_signoff.rst
 028    cranefly_fec  ECO and sign-off            02fc9e6     +21.4   0       +6.4   0         0      2,597     61.1       44.5       028_release_1_2.rst
+029    cranefly_fec  global route, clock gate    d9e96b7     +68.5   0       +5.1   0         --     2,888     28.0       34.8       029_top_clock_tree_scouts.rst
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  =========  =========  ==========================================

@@ -39,6 +39,20 @@ after the clock tree step has balanced the port leaves, and a clock slew of
 its 18 targets passed, the top's sign-off failing on those two items before
 they were listed; its sign-off run with them listed gave SIGNOFF OPEN.
 
+The work toward release 1.3 (run 029) changed the top's clock tree step
+only: each scan chain's ends are chosen near the mean arrival before the
+port leaves are balanced, gated leaves that reach too far are split into
+groups by position, and a clock report at the tree stage and at the
+global route stops the run before the detailed route when a port register
+stands more than 40 ps from the mean or a register clock pin reads more
+than 55 ps of slew at TT on the global route's estimate. No run of it has
+been routed yet: in run 029 the tree stage met both figures, but each
+global route missed one of them or left hold paths that its repair could
+not close; the last one meets the slew and misses the port skew at SS by
+4.9 ps on one register (runs/029_top_clock_tree_scouts.rst), so `make
+signoff` at the current commit stops at that report. Release 1.2 stays the
+release, built from commit 02fc9e6 as below.
+
 Releases 1.0 and 1.1 (runs 017 and 019) are built from commit 362c394, the
 last before revision 1.2 changed the top's RTL and floorplan: `git checkout
 362c394`, then `make signoff` (both levels, release 1.1's ECO and its
@@ -190,8 +204,16 @@ Closed, by runs 027 and 028 unless another run is named:
   (run 028).
 - Supply pins in the Liberty views of both levels, checked by the hand-off
   read-back.
-- CI in lanes sized from the machine's cores: 25 passed, 15 min 9 s on a
-  clean clone of commit e2d75bf (the later commits change the README only).
+- The top's clock tree step (run 029): scan chain ends chosen near the
+  mean arrival before the port leaves are balanced, gated leaves split by
+  position, late port leaves fed where no port register ends further out,
+  60 ps of hold margin on the memories until routing, and a clock report at
+  the tree stage and at the global route that stops the run before the
+  detailed route (`make top-clock-tree`, `make top-clock-grt`; `make
+  top-clock-report-bad` shows it failing on limits of 1 ps).
+- CI in lanes sized from the machine's cores: 25 passed, 15 min 31 s on a
+  clean clone of commit d9e96b7 (the later commits change documents and
+  run records only).
 
 Open (each stands in signoff/pending with its figure):
 
@@ -204,16 +226,29 @@ Open (each stands in signoff/pending with its figure):
   -8, in_first in consecutive cycles). The top's `levels` check stays open
   while the tile is OPEN.
 - Port skew at the top: 69.6 ps at SS against 50 ps on the feeder's two
-  read-select flip-flops and `u_syndrome_check.request_variable[3]`. The
-  scan chains are cut again by clock leaf after the clock tree step has
-  balanced the port leaves, and their new first and last flip-flops fell
-  on these registers. A trial that cut the chains first brought every port
-  leaf within 30 ps on the estimate, but moved a clock gate for one
-  register and put 1,405 hold buffers in at the tree step, so it was not
-  taken and not routed (run 027).
-- Clock slew at the top: 61.1 ps at TT against 60 ps on five pins of the
-  schedule's gated entry clock, whose leaf has three registers more than
-  30 um from its buffer.
+  read-select flip-flops and `u_syndrome_check.request_variable[3]` (run
+  028), the ends of scan chains that were cut after the port leaves had
+  been balanced. Run 029 chooses the chain ends near the mean before the
+  balancing and brought every port register within 29.3 ps at SS on the
+  tree stage, but the global route reads the long clock wires of the
+  re-fed port leaves far slower than the placement: its best attempt stood
+  at 43.4 ps at SS on the output streamer's upper-half leaf, fed over
+  71 um, against the 40 ps that the flow asks before routing.
+- Clock slew at the top: 61.1 ps at TT against 60 ps on the schedule's
+  gated entry clock (run 028), whose leaf buffer stood at one end of a
+  58 um leaf. Run 029 splits such leaves into groups by position, and its
+  last global route reads 50.1 ps at TT at worst and 26.8 ps on the entry
+  leaf (run 027: 75.8 ps), inside the flow's 55 ps. The row leaves
+  signoff/pending only when a routed run passes sign-off.
+- The global route's design repair resizes the weak delay cells that hold
+  repair put on the memories' input paths, and its hold repair then cannot
+  close them (the decision store's write data, run 029). The memories'
+  clock pins now get 60 ps of hold margin until routing, and run 029's
+  last global route closed its hold.
+- Release 1.3 is not made: `make signoff` at the current commit stops at
+  the global route's clock report, 44.9 ps at SS on the output streamer's
+  upper-half register against the flow's 40 ps (sign-off allows 50 ps).
+  The integration notes are restated from release 1.2's run (run 028).
 - The ECO's resizer round stays off in the top's flow: in its trial (run
   018) sign-off found three M3 corner-spacing errors between new and kept
   wires, which the route step does not see, and one tile-capture hold path
