@@ -17,24 +17,18 @@ reset behaviour are defined in the interface document and its limits in the
 specification, section 8.
 
 Every figure below names the run that made it. Run 013 built the tile at
-52% utilization (runs/013_tile_at_52_percent.rst). Run 017 is the clean
-build of release 1.0 (runs/017_clean_make_signoff.rst, doc/release.rst).
-Its tile came out with run 013's final database and views, so the tile's
-figures keep run 013's name. Its top has run 016's floorplan, placement,
-clock tree and LEF abstract, and differs from it in the hold buffers added
-before routing, and therefore in its routing, its ECO and every timing
-figure. Figures marked as measured were read from the final databases,
-views and sign-off reports of runs 013 and 028 for these notes. Any figure on a path to or from a memory is an
-estimate, because the memories have a typical view only (section 8).
+52% utilization (runs/013_tile_at_52_percent.rst), and every later run
+rebuilt that tile byte for byte, so the tile's figures keep run 013's name.
+Run 028 is release 1.2 (runs/028_release_1_2.rst, doc/release.rst), the
+top of revision 1.2 routed in run 027 and finished with the ECO's wider
+margins. Figures marked as measured were read from the final databases,
+views and sign-off reports of runs 013 and 028 for these notes. Any figure
+on a path to or from a memory is an estimate, because the memories have a
+typical view only (section 8).
 
-Release 1.1 (runs/019_crossing_reset_eco.rst) is run 017's top with the
-crossing reset ECO made in its final database: two gates exchanged in
-place and six nets routed again. Its ports, pins, outline, clock tree and
-placement are run 017's (the sign-off command's frozen check), and its
-timing, power and IR figures are within 0.1 ps and 0.1 mW of run 017's,
-except hold at SS on ``scan_in[66]`` (+25.4 ps against +24.0 ps). The
-figures below therefore hold for both releases. Its hand-off set comes from
-``make eco-crossing-reset-handoff``.
+Releases 1.0 and 1.1 (runs 017 and 019) have the taller die of release
+1.1 and their own pins and clock tree. Their figures are in the notes of
+commit 362c394, from which both are built.
 
 2 Outline and pins
 ==================
@@ -88,11 +82,11 @@ South   ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,        147    M5 98, M7 49
         ``scan_out``
 ======  ===================================================  =====  ==============  ==========================
 
-The 70 stream pins stay within the spine's height (y = 65.61 to
-118.53 um). The 1,026 framer pins stand on M6 over the tile rows, none
-within the spine's height, and each bit enters and leaves at the same
-height (section 10.2). On the south edge, ``clk`` is at x = 143.77 um,
-``scan_en`` at 146.36 um and ``rst_n`` at 180.43 um, with the chains of the
+The 70 stream pins stay within the spine's height (section 2.1). The
+1,026 framer pins stand on M6 over the tile rows, none within the spine's
+height, and each bit enters and leaves at the same height (section 10.2).
+On the south edge, ``clk`` is at x = 143.77 um, ``scan_en`` at 146.36 um
+and ``rst_n`` at 180.43 um, with the chains of the
 top level near the centre (``scan_in[64]`` to ``[71]`` at x = 143.9 to
 144.6 um) and each tile column's chains below that column. ``hclk`` is at
 x = 199.74 um on the north edge.
@@ -399,11 +393,11 @@ Pins                            Layer  Heights                                  
 ``fbus_*_data[255]`` to [0]     M6     64.528 down to 26.512 um                    downward, one free slot apart
 ==============================  =====  ==========================================  ====================
 
-Measured on run 023's pins, all 513 pairs meet when one slice's east edge
-abuts the next one's west edge. Four pairs of stream pins would still short
-(for example ``dec_data[28]`` against ``llr_data[2]``), and on the north and
-south edges five pairs (for example ``hrdata[12]`` against ``rst_n``), so
-slices keep a channel between them for the chip's wires to the streams, the
+Measured on run 028's pins, all 513 pairs meet when one slice's east edge
+abuts the next one's west edge. Two pairs of stream pins would still short
+(``dec_data[25]`` against ``llr_data[4]`` and ``dec_data[28]`` against
+``llr_data[7]``), and on the north and south edges four pairs, so slices
+keep a channel between them for the chip's wires to the streams, the
 AHB-Lite port, the clocks and scan. The framer bus then needs no jog in any
 channel.
 
