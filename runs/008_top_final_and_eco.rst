@@ -22,11 +22,11 @@ Detailed routing repeated run 007 violation for violation and ended clean
 after 20 iterations, in 3 h 6 min. Iterations 0 to 3 took 27, 35, 20 and 14
 minutes, and the stubborn-tile iteration 16 took 15.
 
-=========  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===  =======  =======
-Iteration  0       1      2      3    4    5    6    7    8    9    10-15    16-19
-=========  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===  =======  =======
+=========  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===  ========  =======
+Iteration  0       1      2      3    4    5    6    7    8    9    10-15     16-19
+=========  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===  ========  =======
 Left       10,526  3,056  2,734  529  335  215  180  142  141  86   68 to 12  1 to 0
-=========  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===  =======  =======
+=========  ======  =====  =====  ===  ===  ===  ===  ===  ===  ===  ========  =======
 
 3 Timing on the routed wires
 ============================

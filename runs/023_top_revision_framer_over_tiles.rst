@@ -86,15 +86,15 @@ run 024 had by then reached the same stage on the final RTL.
 The table below compares the three global routes with run 021's. Wire
 lengths are the global router's.
 
-=============================  ==========  ==========  ==========  ==========
-Figure                         Run 021     023, first  023, second 023, third
-=============================  ==========  ==========  ==========  ==========
-Extra iterations               4           17          17          12
-Global route time              1 min 26 s  17 min 35 s 10 min 49 s 6 min 1 s
-Wire length                    470.8 mm    570.9 mm    545.2 mm    425.8 mm and 89 mm of runs
-Runs through the spine         all (plan)  not counted 149 of 513  none (guides)
-Slew violations after repair   0           not read    247         2
-=============================  ==========  ==========  ==========  ==========
+=============================  ==========  ===========  ===========  ==========================
+Figure                         Run 021     023, first   023, second  023, third
+=============================  ==========  ===========  ===========  ==========================
+Extra iterations               4           17           17           12
+Global route time              1 min 26 s  17 min 35 s  10 min 49 s  6 min 1 s
+Wire length                    470.8 mm    570.9 mm     545.2 mm     425.8 mm and 89 mm of runs
+Runs through the spine         all (plan)  not counted  149 of 513   none (guides)
+Slew violations after repair   0           not read     247          2
+=============================  ==========  ===========  ===========  ==========================
 
 Not checked: detailed routing and sign-off of this run's layout, and the
 second global route's timing, which the run was stopped before reading.

@@ -147,7 +147,7 @@ margin, and it must be settled before the sign-off run, whose IR share at
 the top is 1.6%.
 
 5 Sign-off, in part
-==================
+===================
 
 The sign-off command ran on the final database with ``--only
 parasitics,slack,electrical`` (``-j 6``, build/signoff/cranefly_fec.slack):
