@@ -562,7 +562,12 @@ from the mean on the placement and +43.4 ps on the global route (run 029).
 Asking far feeds for 0.3 ps a um of earliness to cover it put a third long
 wire on a first-level net of the H-tree, and the global route then found
 952 hold endpoints that its repair could not close (run 029), so the
-placement's figure stands. Run 014's tree fed the leaves of the framer's
+placement's figure stands. Feeding a far leaf through a tap buffer beside
+the feed net's driver gave the long wire a driver of its own and put the
+upper-half leaf at +2.9 ps on the placement, but the extra wires through
+the schedule's entry decoder, the most congested part of the spine, sent
+the global route into detours there (setup -822 ps before repair) or into
+a router error (GRT-0183), so far feeds stay direct (run 029). Run 014's tree fed the leaves of the framer's
 second-stage valid flop and three of the output streamer's beat registers
 from a branch buffer 118 um away, and on the routed top they stood 61 ps
 after the mean against the 50 ps that port registers are allowed. Taking
@@ -587,7 +592,10 @@ does not start. The tree stage's report is read only, because the
 placement estimate reads long clock wires far faster than the global route
 does: in run 027 the global route read 75.8 ps of slew on the schedule's
 entry clock, where the placement estimate read 31.4 ps and sign-off
-61.1 ps.
+61.1 ps. The global route of release 1.3 read the upper-half leaf 44.9 ps
+from the mean at SS (39.4 ps at TT), so its detailed route was started
+with this gate at 45 ps (``TOP_PORT_SKEW=45``), and sign-off read
+38.2 ps at SS and 33.3 ps at TT there (run 030).
 
 The top's register sinks are clustered by six within 30 um, which gives the
 register tree 70 leaves under an H-tree of three levels. With the builder's
@@ -681,18 +689,18 @@ The sizes of revision 1.2 are listed below, beside those of releases 1.0 and
 1.1. The west and east edges stand 5.94 um from the tiles, so that the tiles
 of two abutted slices are 11.88 um apart, as in a channel.
 
-=====================================  ==================  ==================
-Item                                   Releases 1.0, 1.1   Revision 1.2
-=====================================  ==================  ==================
-Tile pitch across (tile + channel)     86.89 um            86.89 um
-Channel between tiles                  11.88 um            11.88 um
-Die edge to the tiles, west and east   6.05 um             5.94 um
-Die edge to the tiles, north and south 5.40 um             5.40 um
-Spine margin above and below memories  10.86 um            5.46 um
-Spine height                           63.72 um            52.92 um
-Die                                    347.76 x 194.94 um  347.54 x 184.14 um
-Die area                               67,792 um2          63,997 um2
-=====================================  ==================  ==================
+=======================================  ==================  ==================
+Item                                     Releases 1.0, 1.1   Revision 1.2
+=======================================  ==================  ==================
+Tile pitch across (tile + channel)       86.89 um            86.89 um
+Channel between tiles                    11.88 um            11.88 um
+Die edge to the tiles, west and east     6.05 um             5.94 um
+Die edge to the tiles, north and south   5.40 um             5.40 um
+Spine margin above and below memories    10.86 um            5.46 um
+Spine height                             63.72 um            52.92 um
+Die                                      347.76 x 194.94 um  347.54 x 184.14 um
+Die area                                 67,792 um2          63,997 um2
+=======================================  ==================  ==================
 
 7.2 Spine
 ---------

@@ -87,7 +87,14 @@ Scout  Change                                      Result
 10     Commit d9e96b7: the span rule without the   Tree: 28.0 / 22.1 / 19.5 ps, slew 34.8 ps at TT. Global
        allowance                                   route: 44.9 / 39.4 / 36.0 ps, slew 50.1 ps at TT, hold
                                                    closed; the gate stopped the run on one register (section
-                                                   4)
+                                                   4). Routed with the gate at 45 ps in run 030
+11     Far feeds through a tap buffer beside the   Tree: 24.6 / 19.8 / 18.0 ps, slew 34.2 ps at TT. Global
+       feed net's driver, one tap a leaf           route: 28 congestion iterations (attempt 10: 12), setup
+                                                   -822 ps and 1,198 hold endpoints before repair, framer
+                                                   first stage +117 ps at SS; stopped (section 5)
+12     One tap a feed net, shared by the leaves    Tree: 24.2 / 18.7 / 16.3 ps, slew 34.8 ps at TT. Global
+       moved to it                                 route: setup repaired to +80.9 ps, 181 hold endpoints,
+                                                   then the router stopped with GRT-0183 (section 5)
 =====  ==========================================  ==========================================================
 
 Scout 6's global route, read again without its repairs, showed how far the
@@ -165,8 +172,8 @@ global route reported:
   grt     net  clknet_1_1__leaf_u_schedule.entry_clock         26.8 ps  u_schedule.entry\[17\]$_DFF_P_/CLK
   FAIL clock report slow: 1 port registers of clk more than 40 ps from the mean
 
-The figures against release 1.2 are listed below (ps). Sign-off's figures
-exist only for run 028, since attempt 10 was not routed.
+The figures against release 1.2 are listed below (ps). Attempt 10 was
+routed afterwards in run 030, whose sign-off figures are in its record.
 
 =====================================  ========================  ========================  ==========
 Figure                                 Run 027/028               Attempt 10                Limit
@@ -193,7 +200,69 @@ not inside the flow's 40 ps. Neither the clock-tree figures nor the hold
 repair's share against the ECO's swaps could be judged on a routed layout
 in this run.
 
+5 Taps at the feed net's driver
+===============================
+
+Attempts 11 and 12 came after attempt 10's global route and aim at the
+upper-half leaf's cause. On attempt 10's global route the third-level net
+that feeds that leaf carries 14 leaf buffers and the new 71 um wire, and its
+far sinks read 208 ps of slew at SS against 108 ps on the placement, so the
+leaf arrives 41 ps later at its buffer's input. A tap buffer beside the feed
+net's driver gives the long wire a driver of its own and keeps its load off
+the branch net. Both attempts met the tree stage's figures with room:
+
+::
+
+  tree  port_skew  clk   slow       24.2 ps  mean  419.5 ps  1088 registers  latest  +20.9 ps u_frame_control.stream_finished[1]$_SDFFE_PP0P_
+  tree  clock_slew  typical    34.8 ps  u_output_streamer.beat\[0\]$_SDFFE_PN0P_/CLK on clknet_leaf_28_clk_regs
+  [INFO FLW-0938] clknet_leaf_44_clk_regs, 43.7 ps late at u_output_streamer.upper_half$_SDFFE_PN0P_, now fed from clknet_1_1_0_clk_regs 74.25 um away through a tap and 0 buffers, +2.9 ps
+
+Attempt 11 gave each moved leaf a tap of its own, so two leaves of one
+first-level net had two wires west through the schedule's entry decoder,
+where every global route of this top overflows first (about 250 gcells
+after five iterations in attempts 10 and 11 alike). The router needed 28
+congestion iterations in place of 12, with 7% more wire, and its detours
+broke both timing and the tree. The same nets, from the same placement,
+compare as follows (length of the global route's guides, um):
+
+=====================================  ==========  ==========  ==========
+Net                                    Pins        Attempt 10  Attempt 11
+=====================================  ==========  ==========  ==========
+delaynet_72_clk (framer first stage)   3           154.5       330.6
+_07857_ (entry decoder)                11          114.6       369.9
+_08447_ (entry decoder)                11          156.7       385.9
+_10925_ (entry decoder)                2           55.3        287.3
+=====================================  ==========  ==========  ==========
+
+Before its repairs that global route read setup at -821.9 ps on
+``u_schedule.entry[1]`` and hold at -103.4 ps on the framer outputs, and
+the clock report put the framer's first stage +117.0 ps from the mean at
+SS, all on the long wires above. The hold repair moved 1,198 endpoints by
+a few ps an iteration, so the run was stopped. Attempt 12 shares one tap
+among the leaves of a feed net, which gives back attempt 10's wires. Its
+global route converged after 12 congestion iterations in 5 min 18 s, with
+setup repaired to +80.9 ps and
+181 hold endpoints (worst -39.5 ps on ``u_output_streamer.beat[0]``'s scan
+input), and then the router stopped:
+
+::
+
+  [ERROR GRT-0183] Net _06899_: heap underflow during 3D maze routing.
+
+The net is a four-pin net of the entry decoder (x = 106 to 135 um, y = 81
+um), rerouted during the hold repair's first iteration in the same
+congested area. The router is deterministic at a fixed thread count, so a
+rerun would stop the same way, and the flow was left at attempt 10, whose
+route followed in run 030. Both attempts point at the same cause: the
+entry decoder's area is at the edge of the router's capacity, and any wire
+added through it can turn into detours on the clock and decoder nets. A
+next attempt would keep the clock nets out of the router's congestion
+repair, with guides or a routing rule of their own, before feed wires are
+added there.
+
 Not checked: scouts 3 and 5 were stopped before their global routes wrote a
 database, so their global-route clock reports were not read. The cause of
 attempt 9's hold endpoints was not isolated beyond the leaf moves that it
-made. No attempt was detail-routed, so no sign-off ran.
+made. Attempt 11's clock report was read on its global route without the
+repairs, and attempt 12's global route wrote no database. Attempts 11 and
+12 are not on main: the flow stays at attempt 10.
