@@ -29,7 +29,9 @@ columns give the clock tree stage's report on its placement estimate
 clock's mean arrival at SS, and the worst clock-pin slew of the registers
 at TT, both in ps. Runs 027 and 028 share one tree, reported afterwards
 with the same script. Run 029 is the last of its attempts at the global
-route, with the flow's estimates; the clock report stopped it there.
+route, with the flow's estimates; the clock report stopped it there. Run
+030 routes that tree with the global route's port-skew gate at 45 ps, and
+its tile is the same clone's build of run 013's tile.
 
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  =========  =========  ==========================================
 Run    Level         Stage reached               Commit      WNS     TNS     Hold   Overflow  DRC    Area      Tree skew  Tree slew  Record
@@ -69,4 +71,6 @@ Run    Level         Stage reached               Commit      WNS     TNS     Hol
 027    cranefly_fec  GDS and sign-off            fc072cc     +8.7    0       +3.4   0         0      2,597     61.1       44.5       027_clean_make_signoff.rst
 028    cranefly_fec  ECO and sign-off            02fc9e6     +21.4   0       +6.4   0         0      2,597     61.1       44.5       028_release_1_2.rst
 029    cranefly_fec  global route, clock gate    d9e96b7     +68.5   0       +5.1   0         --     2,888     28.0       34.8       029_top_clock_tree_scouts.rst
+030    check_tile    GDS and sign-off            c9a7ccd     +78.7   0       +12.5  0         0      2,171     --         --         030_release_1_3.rst
+030    cranefly_fec  GDS and sign-off            c9a7ccd     +22.9   0       +7.3   0         0      2,646     28.0       34.8       030_release_1_3.rst
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  =========  =========  ==========================================

@@ -14,16 +14,16 @@ check_tile,timed_endpoints,10989
 check_tile,wire_length_um,74944.8
 cranefly_fec,bench_frame_cycles,3072
 cranefly_fec,bench_framer_latency,2
-cranefly_fec,cell_area_um2,2596.55
+cranefly_fec,cell_area_um2,2646.28
 cranefly_fec,core_area_um2,63423.7
 cranefly_fec,die_area_um2,63996.8
 cranefly_fec,excepted_endpoints,344
 cranefly_fec,exceptions,30
-cranefly_fec,hold_slack_ns,0.006419
+cranefly_fec,hold_slack_ns,0.007311
 cranefly_fec,max_delays_ns,1
 cranefly_fec,period_ns,1
-cranefly_fec,power_mw,117.245
-cranefly_fec,setup_slack_ns,0.021398
+cranefly_fec,power_mw,117.355
+cranefly_fec,setup_slack_ns,0.022925
 cranefly_fec,synth_cells,13505
 cranefly_fec,timed_endpoints,15053
-cranefly_fec,wire_length_um,487385
+cranefly_fec,wire_length_um,488310

@@ -8,50 +8,45 @@ the write-back, a syndrome check of the output word, two 32-bit streams, a
 512-bit framer pipeline and AHB-Lite registers on a fabric clock. The tile is
 hardened once and placed eight times.
 
-![Routed top of release 1.2 (run 028), each tile's cells drawn in from its own layout](runs/images/028_cranefly_fec_routed.png)
+![Routed top of release 1.3 (run 030), each tile's cells drawn in from its own layout](runs/images/030_cranefly_fec_routed.png)
 
-Release 1.2 is the design of commit 02fc9e6, built by runs 027 and 028:
-`make signoff SIGNOFF_ARGS=--record` from a clean clone with an empty build
-folder (run 027, brought forward to commit fc072cc before the top's first
-stage), then again in the same clone at commit 02fc9e6, whose only change
-to the flow is the top ECO's margins, so that only the ECO and what follows
-it ran (run 028), and `make handoff` on that build, whose manifests name
-commit 20ba599 (signoff/pending and records only after 02fc9e6;
-doc/release.rst). It is
-a full-layer revision of the top with the tile unchanged: the framer bus
-runs over the tile rows on M6 with each input pin and its output pin at the
-same height, the spine is 10.8 um lower, the die 5.6% smaller, and the
-crossing change of release 1.1 is in the RTL (specification, sections 4.5
-and 7; review findings P12-1 to P12-9 in doc/design_review.rst).
+Release 1.3 is the design of commit c9a7ccd, built by run 030: `make
+signoff SIGNOFF_ARGS=--record TOP_PORT_SKEW=45` in a clean clone whose
+stages that clone had built itself (from an empty build folder at commit
+c4b0e8b, brought forward before the top's clock tree to commit d9e96b7 and
+routed at commit 95bf2b1, which differ from c9a7ccd in records only), and
+`make power-groups` and `make handoff` on that build. It keeps release
+1.2's RTL, floorplan, placement and tile, and changes the top's clock tree
+step only: each scan chain's ends are chosen near the mean arrival before
+the port leaves are balanced, gated leaves that reach too far are split
+into groups by position, and a clock report at the tree stage and at the
+global route stops the run before the detailed route (specification,
+section 6; runs/029_top_clock_tree_scouts.rst and
+runs/030_release_1_3.rst).
 
 The design is **not signed off**, because SIGNOFF PASS is the only verdict
 that signs a level off. The check tile prints SIGNOFF OPEN with 26 checks
 passed and only `mutants` open (23 of 30 against a bar of 26; the seven
 survivors change nothing that a legal input reaches, and four attempts,
-the last with SBY miters, caught none). The top prints SIGNOFF OPEN with 27
-checks passed, among them setup (+21.4 ps), hold (+6.4 ps), slew, routing,
-DRC, LVS, IR drop and its revision goals. Its clock check misses two items,
-which stand in signoff/pending: port skew of 69.6 ps at SS against 50 ps on
-three registers at the ends of scan chains, which the chains are cut onto
-after the clock tree step has balanced the port leaves, and a clock slew of
-61.1 ps at TT against 60 ps on the schedule's gated entry clock. Its
-`levels` check waits for the tile. In run 028 `make signoff` counted 17 of
-its 18 targets passed, the top's sign-off failing on those two items before
-they were listed; its sign-off run with them listed gave SIGNOFF OPEN.
+the last with SBY miters, caught none). The top prints SIGNOFF OPEN with 28
+checks passed, among them the clock check (port skew 38.2 ps at SS against
+50 ps, clock slew 44.3 ps at TT against 60 ps), setup (+22.9 ps), hold
+(+7.3 ps), slew, routing, DRC, LVS, IR drop and the revision's goals, and
+only `levels` open, which waits for the tile. `make signoff` counted 19 of
+its 19 targets passed.
 
-The work toward release 1.3 (run 029) changed the top's clock tree step
-only: each scan chain's ends are chosen near the mean arrival before the
-port leaves are balanced, gated leaves that reach too far are split into
-groups by position, and a clock report at the tree stage and at the
-global route stops the run before the detailed route when a port register
-stands more than 40 ps from the mean or a register clock pin reads more
-than 55 ps of slew at TT on the global route's estimate. No run of it has
-been routed yet: in run 029 the tree stage met both figures, but each
-global route missed one of them or left hold paths that its repair could
-not close; the last one meets the slew and misses the port skew at SS by
-4.9 ps on one register (runs/029_top_clock_tree_scouts.rst), so `make
-signoff` at the current commit stops at that report. Release 1.2 stays the
-release, built from commit 02fc9e6 as below.
+The flow asks the global route to place every port register within 40 ps
+of the mean before the detailed route starts. Release 1.3's global route
+read 44.9 ps at SS on one register (39.4 ps at TT), so its route was
+started with that gate at 45 ps (`TOP_PORT_SKEW=45`), and sign-off read
+38.2 ps there. Five attempts at that register's feed are recorded in run
+029. The gate stays at 40 ps, so `make signoff` without the setting stops
+at the global route's clock report.
+
+Release 1.2 (runs 027 and 028) is built from a checkout of commit 02fc9e6
+with `make signoff SIGNOFF_ARGS=--record` and `make handoff`. It missed
+port skew (69.6 ps at SS) and clock slew (61.1 ps at TT), which release 1.3
+closes (doc/release.rst).
 
 Releases 1.0 and 1.1 (runs 017 and 019) are built from commit 362c394, the
 last before revision 1.2 changed the top's RTL and floorplan: `git checkout
@@ -62,36 +57,37 @@ rebuilt every layout of both releases byte for byte (run 021).
 
 ## Targets and results
 
-The figures below come from run 028 (release 1.2) unless another run is
-named. Its tile is byte for byte run 013's (commit 8c49d43), so tile figures
-name run 013 too. Figures are the sign-off command's unless another source
+The figures below come from run 030 (release 1.3, commit c9a7ccd) unless
+another run is named. Its tile is run 013's (commit 8c49d43): database,
+netlist, DEF, LEF and Liberty byte for byte, GDS and SPEF but for their
+date records, so tile figures name run 013 too. Figures are the sign-off command's unless another source
 is named. Slack is at the slow corner with 5% OCV and 30 ps uncertainty,
 and hold at the fast corner. runs/runs.rst lists every run.
 
 | Target | Limit | Measured | Run, source |
 |---|---|---|---|
-| Core clock, tile | 1.0 GHz at SS | WNS +78.7 ps, TNS 0 | 013, 028 |
-| Hold, tile | met at FF | +12.5 ps | 013, 028 |
-| Core clock, top | 1.0 GHz at SS | WNS +21.4 ps in the functional mode (goal +15 ps), +808.8 ps in the shift mode | 028 |
-| Hold, top | met at FF | +6.4 ps at FF (goal +5 ps) | 028 |
-| Port skew, top | at most 50 ps | **69.6 ps at SS, 54.5 ps at TT, missed** on 3 of 1,116 port registers (signoff/pending) | 028 |
-| Clock slew, top | at most 60 ps at TT | **61.1 ps, missed** on 5 of 2,435 clock pins (signoff/pending) | 028 |
-| Slew and capacitance | within Liberty limits | met at both levels | 013, 028 |
+| Core clock, tile | 1.0 GHz at SS | WNS +78.7 ps, TNS 0 | 013, 030 |
+| Hold, tile | met at FF | +12.5 ps | 013, 030 |
+| Core clock, top | 1.0 GHz at SS | WNS +22.9 ps in the functional mode (goal +15 ps), +810.2 ps in the shift mode | 030 |
+| Hold, top | met at FF | +7.3 ps at FF (goal +5 ps) | 030 |
+| Port skew, top | at most 50 ps | 38.2 ps at SS, 33.3 ps at TT, 30.4 ps at FF (release 1.2: 69.6 ps at SS); the flow's 40 ps on the global route missed at SS (44.9 ps) | 030 |
+| Clock slew, top | at most 60 ps at TT | 44.3 ps (release 1.2: 61.1 ps) | 030 |
+| Slew and capacitance | within Liberty limits | met at both levels | 013, 030 |
 | Tile latency | at most 20 cycles | 20 | tile bench, FIGURE tile_latency |
 | Frame rate, four iterations | at most 3,200 cycles | 3,072 | top bench, FIGURE frame_cycles |
 | Framer bus latency | exactly 2 cycles | 2 | top bench, FIGURE framer_latency |
 | Register files | at most 40% of tile cell area | 27.6% (message file 6.0%, metric file 21.6%) | 013, make regfile-report |
 | Register-file slack per port | reported at SS | worst +170.0 ps (backward branch read); table in the specification, section 3.4 | 013, make regfile-report |
-| SLVT share | at most 35% at each level | tile 0.5%, top 0.9% | 028, scripts/vt_share.tcl |
-| Tile utilization | 52% | 51.8% routed | 028, scripts/utilization.tcl |
-| Tile die area | at most 4,800 um2 | 4,516 um2 (75.01 x 60.21 um) | 013, 028 |
-| Top die area | at most 71,000 um2; revision goal 64,400 um2 | 63,997 um2 (347.54 x 184.14 um) | 028 |
-| Channels between tiles | at most 12 um | 11.874 to 11.922 um | 028, scripts/channels.tcl |
-| Framer pins, revision goal | every bit in and out at equal layer and height | 513 of 513 pairs on M6 (release 1.1: 15 of 512) | 027 views, top floorplan check |
-| Static IR drop | 0.4% tile, 1.6% top | tile 0.31%; top 1.20% VDD, 1.36% VSS (estimate) | 013, 028 |
-| Power at TT | reported; revision goal below 117.7 mW | tile 5.65 mW, top 117.2 mW (estimate); framer group with its gated clock 8.79 mW (goal below 9.50 mW) | 028, make power-groups |
-| DRC, LVS | clean | clean at both levels | 028 |
-| Coverage | 90% of lines and branches | tile 100%, top 100% | 028 |
+| SLVT share | at most 35% at each level | tile 0.5%, top 0.9% | 030, scripts/vt_share.tcl |
+| Tile utilization | 52% | 51.8% routed | 030, scripts/utilization.tcl |
+| Tile die area | at most 4,800 um2 | 4,516 um2 (75.01 x 60.21 um) | 013, 030 |
+| Top die area | at most 71,000 um2; revision goal 64,400 um2 | 63,997 um2 (347.54 x 184.14 um) | 030 |
+| Channels between tiles | at most 12 um | 11.874 to 11.922 um | 030, scripts/channels.tcl |
+| Framer pins, revision goal | every bit in and out at equal layer and height | 513 of 513 pairs on M6 (release 1.1: 15 of 512) | 030 views (pins as run 028's), top floorplan check |
+| Static IR drop | 0.4% tile, 1.6% top | tile 0.31%; top 1.21% VDD, 1.36% VSS (estimate) | 013, 030 |
+| Power at TT | reported; revision goal below 117.7 mW | tile 5.65 mW, top 117.4 mW (estimate); framer group with its gated clock 8.78 mW (goal below 9.50 mW) | 030, make power-groups |
+| DRC, LVS | clean | clean at both levels | 030 |
+| Coverage | 90% of lines and branches | tile 100%, top 100% | 030 |
 | Tile cells | planned 26,000, corrected to 14,200 | 14,206 synthesized, 14,185 routed | 001, 013 |
 
 The memories have a typical-only Liberty view, so every figure on a path to or
@@ -155,7 +151,8 @@ Stages rerun when the content of their inputs changes.
 
 ## Closed and open
 
-Closed, by runs 027 and 028 unless another run is named:
+Closed, by runs 027 and 028 (release 1.2) and 030 (release 1.3) unless
+another run is named:
 
 - The specification, interface and design review table, the reference model
   with its tests, the section table and its check, and the RTL of both levels.
@@ -179,10 +176,11 @@ Closed, by runs 027 and 028 unless another run is named:
   (flow/cranefly_fec/framer.tcl), the framer runs routed on straight M6
   guides, and the top's floorplan check in CI, which fails on a damaged
   floorplan in every item, the supply rails' feed among them.
-- The revision's goals: die 63,997 um2 (goal 64,400), power 117.2 mW (goal
-  below 117.7), framer group 8.79 mW (goal below 9.50), setup +21.4 ps
-  (goal +15), hold +6.4 ps (goal +5), all 513 framer pairs at equal layer
-  and height, flat timing passing. The spine carries 315.5 mm of wire
+- The revision's goals: die 63,997 um2 (goal 64,400), power 117.4 mW (goal
+  below 117.7), framer group 8.78 mW (goal below 9.50), setup +22.9 ps
+  (goal +15), hold +7.3 ps (goal +5), all 513 framer pairs at equal layer
+  and height, flat timing passing (run 030; run 028: 117.2 mW, 8.79 mW,
+  +21.4 ps, +6.4 ps). The spine carries 315.5 mm of wire
   against 420.4 mm and 3,891 flow repeaters against 5,857, the framer bus
   251.1 mm against 206.1 mm, and the detailed router took 3,701 s against
   4,964 s from 8,621 violations (run 028 against run 021).
@@ -192,30 +190,35 @@ Closed, by runs 027 and 028 unless another run is named:
   from the H-tree's first level (150.7 ps of port skew) and 94.1 ps of clock
   slew on two lone gated registers.
 - The outline at the specification's 52%: the routed tile stands at 51.8%.
-- `make signoff` from a clean clone (run 027, 3 h 34 min) and again for
-  the ECO margins (run 028, 38 min), with `make handoff` on that build: both
+- `make signoff` from a clean clone (run 027, 3 h 34 min), again for the
+  ECO margins (run 028, 38 min) and for release 1.3 (run 030, 41 min on
+  stages that its clone had built), with `make handoff` on each build: both
   hand-off sets built, read back and listed in their manifests.
-- The project's scripts on run 028's layouts: scan shift through all 72
+- The project's scripts on run 030's layouts: scan shift through all 72
   chains, four-state reset simulation, SLVT share, register files,
   utilization, channels, flat timing and the crossing reset sweep pass,
   each failing on its bad case.
 - The ECO route step (runs 018 and 019) and the threshold-swap ECO, which
-  took the top's hold from -2.8 to +6.2 ps in its own view by 131 swaps
-  (run 028).
+  took the top's hold from -2.8 to +6.2 ps in its own view by 131 swaps in
+  run 028 and from +0.9 to +4.0 ps by 132 swaps, 99 of them for hold, in
+  run 030.
 - Supply pins in the Liberty views of both levels, checked by the hand-off
   read-back.
-- The top's clock tree step (run 029): scan chain ends chosen near the
-  mean arrival before the port leaves are balanced, gated leaves split by
-  position, late port leaves fed where no port register ends further out,
-  60 ps of hold margin on the memories until routing, and a clock report at
-  the tree stage and at the global route that stops the run before the
-  detailed route (`make top-clock-tree`, `make top-clock-grt`; `make
-  top-clock-report-bad` shows it failing on limits of 1 ps).
+- The top's port skew and clock slew (runs 029 and 030): scan chain ends
+  chosen near the mean arrival before the port leaves are balanced, gated
+  leaves split by position, late port leaves fed where the port registers'
+  offsets fall, 60 ps of hold margin on the memories until routing, and a
+  clock report at the tree stage and at the global route that stops the
+  run before the detailed route (`make top-clock-tree`, `make
+  top-clock-grt`; `make top-clock-report-bad` shows it failing on limits of
+  1 ps). Sign-off reads 38.2 ps of port skew at SS and 44.3 ps of clock
+  slew at TT (release 1.2: 69.6 and 61.1 ps).
 - CI in lanes sized from the machine's cores: 25 passed, 15 min 31 s on a
   clean clone of commit d9e96b7 (the later commits change documents and
   run records only).
 
-Open (each stands in signoff/pending with its figure):
+Open (the tile's mutants stand in signoff/pending with their figure, and
+the other items are the flow's own figures and weaknesses):
 
 - Tile mutants: 23 of 30 against a bar of 26 after four attempts, three
   with the bench and one with SBY miters (run 022). Under the interface's
@@ -225,36 +228,27 @@ Open (each stands in signoff/pending with its figure):
   With free inputs four of them give traces (scan_en at 1, messages of
   -8, in_first in consecutive cycles). The top's `levels` check stays open
   while the tile is OPEN.
-- Port skew at the top: 69.6 ps at SS against 50 ps on the feeder's two
-  read-select flip-flops and `u_syndrome_check.request_variable[3]` (run
-  028), the ends of scan chains that were cut after the port leaves had
-  been balanced. Run 029 chooses the chain ends near the mean before the
-  balancing and brought every port register within 29.3 ps at SS on the
-  tree stage, but the global route reads the long clock wires of the
-  re-fed port leaves far slower than the placement: its best attempt stood
-  at 43.4 ps at SS on the output streamer's upper-half leaf, fed over
-  71 um, against the 40 ps that the flow asks before routing.
-- Clock slew at the top: 61.1 ps at TT against 60 ps on the schedule's
-  gated entry clock (run 028), whose leaf buffer stood at one end of a
-  58 um leaf. Run 029 splits such leaves into groups by position, and its
-  last global route reads 50.1 ps at TT at worst and 26.8 ps on the entry
-  leaf (run 027: 75.8 ps), inside the flow's 55 ps. The row leaves
-  signoff/pending only when a routed run passes sign-off.
+- The flow's port-skew gate on the global route: release 1.3's global
+  route read 44.9 ps at SS on `u_output_streamer.upper_half` against the
+  flow's 40 ps (sign-off: 38.2 ps against 50 ps), and its detailed route
+  was started with `TOP_PORT_SKEW=45`. Five attempts at that register's
+  feed are in run 029. The last two fed far leaves through a tap buffer at
+  the feed net's driver, which met the tree stage with room, but the extra
+  wires through the schedule's entry decoder, where every global route of
+  this top overflows first, sent the router into detours there (setup
+  -822 ps before repair) or stopped it with GRT-0183. A next attempt would
+  give the clock nets guides or a routing rule of their own there.
 - The global route's design repair resizes the weak delay cells that hold
   repair put on the memories' input paths, and its hold repair then cannot
   close them (the decision store's write data, run 029). The memories'
-  clock pins now get 60 ps of hold margin until routing, and run 029's
-  last global route closed its hold.
-- Release 1.3 is not made: `make signoff` at the current commit stops at
-  the global route's clock report, 44.9 ps at SS on the output streamer's
-  upper-half register against the flow's 40 ps (sign-off allows 50 ps).
-  The integration notes are restated from release 1.2's run (run 028).
+  clock pins get 60 ps of hold margin until routing, and the global routes
+  of runs 029 and 030 closed their hold.
 - The ECO's resizer round stays off in the top's flow: in its trial (run
   018) sign-off found three M3 corner-spacing errors between new and kept
   wires, which the route step does not see, and one tile-capture hold path
   stood at +2.6 ps with no buffer on it, where the resizer had reported
   +8.0 ps.
 
-The figures above come from run 028 (commit 02fc9e6, routed at commit
-fc072cc in run 027) and, for the tile, from run 013 (commit 8c49d43), whose
-tile every later run rebuilt byte for byte.
+The figures above come from run 030 (commit c9a7ccd, routed at commit
+95bf2b1) and, for the tile, from run 013 (commit 8c49d43), whose tile every
+later run rebuilt byte for byte (GDS and SPEF but for their date records).
