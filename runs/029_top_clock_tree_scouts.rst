@@ -95,6 +95,10 @@ Scout  Change                                      Result
 12     One tap a feed net, shared by the leaves    Tree: 24.2 / 18.7 / 16.3 ps, slew 34.8 ps at TT. Global
        moved to it                                 route: setup repaired to +80.9 ps, 181 hold endpoints,
                                                    then the router stopped with GRT-0183 (section 5)
+13     Attempt 10's tree, clock nets given M5 to   Tree as attempt 10. Global route: 23 congestion iterations,
+       M7 at the global route                      469.2 mm of wire (attempt 10: 441.1 mm), setup -204.8 ps
+                                                   before repair, 940 hold endpoints, worst -146.5 ps on an
+                                                   LLR memory's write data; stopped (section 5)
 =====  ==========================================  ==========================================================
 
 Scout 6's global route, read again without its repairs, showed how far the
@@ -200,8 +204,8 @@ not inside the flow's 40 ps. Neither the clock-tree figures nor the hold
 repair's share against the ECO's swaps could be judged on a routed layout
 in this run.
 
-5 Taps at the feed net's driver
-===============================
+5 Taps at the Feed Net's Driver and Clock Layers
+================================================
 
 Attempts 11 and 12 came after attempt 10's global route and aim at the
 upper-half leaf's cause. On attempt 10's global route the third-level net
@@ -255,14 +259,24 @@ congested area. The router is deterministic at a fixed thread count, so a
 rerun would stop the same way, and the flow was left at attempt 10, whose
 route followed in run 030. Both attempts point at the same cause: the
 entry decoder's area is at the edge of the router's capacity, and any wire
-added through it can turn into detours on the clock and decoder nets. A
-next attempt would keep the clock nets out of the router's congestion
-repair, with guides or a routing rule of their own, before feed wires are
-added there.
+added through it can turn into detours on the clock and decoder nets.
+
+Attempt 13 kept attempt 10's tree and gave the clock nets M5 to M7 at the
+global route (``set_routing_layers -clock M5-M7`` before it), so that no
+clock wire would read slower than the tree stage's M5 estimate. The router
+then needed 23 congestion iterations and 469.2 mm of wire, setup began its
+repair at -204.8 ps on the entry decoder (repaired to +80.0 ps), and 940
+hold endpoints were negative, the worst at -146.5 ps on
+``u_llr_ram_2.u_macro/wd_in[8]``, so the run was stopped in its hold
+repair. A likely cause, not isolated, is that each of the 2,451 clock
+pins then needs a via stack from M5 through the same crowded rows. A next
+attempt would give the clock
+nets fixed guides of their own before the signal route, or move logic out
+of the entry decoder's area at placement.
 
 Not checked: scouts 3 and 5 were stopped before their global routes wrote a
 database, so their global-route clock reports were not read. The cause of
 attempt 9's hold endpoints was not isolated beyond the leaf moves that it
 made. Attempt 11's clock report was read on its global route without the
-repairs, and attempt 12's global route wrote no database. Attempts 11 and
-12 are not on main: the flow stays at attempt 10.
+repairs, and attempt 12's global route wrote no database. Attempts 11 to 13
+are not on main: the flow stays at attempt 10.

@@ -39,8 +39,8 @@ The flow asks the global route to place every port register within 40 ps
 of the mean before the detailed route starts. Release 1.3's global route
 read 44.9 ps at SS on one register (39.4 ps at TT), so its route was
 started with that gate at 45 ps (`TOP_PORT_SKEW=45`), and sign-off read
-38.2 ps there. Five attempts at that register's feed are recorded in run
-029. The gate stays at 40 ps, so `make signoff` without the setting stops
+38.2 ps there. Five attempts at that register's feed and one at the clock
+nets' layers are recorded in run 029. The gate stays at 40 ps, so `make signoff` without the setting stops
 at the global route's clock report.
 
 Release 1.2 (runs 027 and 028) is built from a checkout of commit 02fc9e6
@@ -213,8 +213,8 @@ another run is named:
   top-clock-grt`; `make top-clock-report-bad` shows it failing on limits of
   1 ps). Sign-off reads 38.2 ps of port skew at SS and 44.3 ps of clock
   slew at TT (release 1.2: 69.6 and 61.1 ps).
-- CI in lanes sized from the machine's cores: 25 passed, 15 min 31 s on a
-  clean clone of commit d9e96b7 (the later commits change documents and
+- CI in lanes sized from the machine's cores: 25 passed, 14 min 30 s on a
+  clean clone of commit 4489516 (the later commits change documents and
   run records only).
 
 Open (the tile's mutants stand in signoff/pending with their figure, and
@@ -236,8 +236,10 @@ the other items are the flow's own figures and weaknesses):
   the feed net's driver, which met the tree stage with room, but the extra
   wires through the schedule's entry decoder, where every global route of
   this top overflows first, sent the router into detours there (setup
-  -822 ps before repair) or stopped it with GRT-0183. A next attempt would
-  give the clock nets guides or a routing rule of their own there.
+  -822 ps before repair) or stopped it with GRT-0183, and clock nets held
+  to M5 to M7 at the global route gave 940 hold endpoints (attempt 13). A
+  next attempt would give the clock nets fixed guides of their own before
+  the signal route, or move logic out of the entry decoder's area.
 - The global route's design repair resizes the weak delay cells that hold
   repair put on the memories' input paths, and its hold repair then cannot
   close them (the decision store's write data, run 029). The memories'
