@@ -26,22 +26,22 @@ runs/030_release_1_3.rst).
 
 The design is **not signed off**, because SIGNOFF PASS is the only verdict
 that signs a level off. The check tile prints SIGNOFF OPEN with 26 checks
-passed and only `mutants` open (23 of 30 against a bar of 26; the seven
-survivors change nothing that a legal input reaches, and four attempts,
-the last with SBY miters, caught none). The top prints SIGNOFF OPEN with 28
-checks passed, among them the clock check (port skew 38.2 ps at SS against
-50 ps, clock slew 44.3 ps at TT against 60 ps), setup (+22.9 ps), hold
-(+7.3 ps), slew, routing, DRC, LVS, IR drop and the revision's goals, and
-only `levels` open, which waits for the tile. `make signoff` counted 19 of
-its 19 targets passed.
+passed and only `mutants` open (23 of 30 against a bar of 26; by reasoning,
+the seven survivors change nothing that a legal input reaches, but four
+attempts, the last with SBY miters, neither caught nor cleared any of
+them). The top prints SIGNOFF OPEN with 28 checks passed, among them the
+clock check (port skew 38.2 ps at SS against 50 ps, clock slew 44.3 ps at
+TT against 60 ps), setup (+22.9 ps), hold (+7.3 ps), slew, routing, DRC,
+LVS, IR drop and the revision's goals, and only `levels` open, which waits
+for the tile. `make signoff` counted 19 of its 19 targets passed.
 
 The flow asks the global route to place every port register within 40 ps
 of the mean before the detailed route starts. Release 1.3's global route
 read 44.9 ps at SS on one register (39.4 ps at TT), so its route was
 started with that gate at 45 ps (`TOP_PORT_SKEW=45`), and sign-off read
 38.2 ps there. Five attempts at that register's feed and one at the clock
-nets' layers are recorded in run 029. The gate stays at 40 ps, so `make signoff` without the setting stops
-at the global route's clock report.
+nets' layers are recorded in run 029. The gate stays at 40 ps, so `make
+signoff` without the setting stops at the global route's clock report.
 
 Release 1.2 (runs 027 and 028) is built from a checkout of commit 02fc9e6
 with `make signoff SIGNOFF_ARGS=--record` and `make handoff`. It missed
