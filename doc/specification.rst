@@ -585,17 +585,46 @@ repair.
 The tree stage and the global route each report, at SS, TT and FF, how far
 the port registers stand from the mean and the worst clock-pin slew of the
 registers, by net (``make top-clock-tree`` and ``make top-clock-grt``). On
-the global route's estimate the port registers must stand within 40 ps of
+the global route's estimate the port registers must stand within 48 ps of
 the mean at every corner and the clock pins within 55 ps of slew at TT,
-10 ps and 5 ps inside the limits, or the stage fails and the detailed route
-does not start. The tree stage's report is read only, because the
-placement estimate reads long clock wires far faster than the global route
-does: in run 027 the global route read 75.8 ps of slew on the schedule's
-entry clock, where the placement estimate read 31.4 ps and sign-off
-61.1 ps. The global route of release 1.3 read the upper-half leaf 44.9 ps
-from the mean at SS (39.4 ps at TT), so its detailed route was started
-with this gate at 45 ps (``TOP_PORT_SKEW=45``), and sign-off read
-38.2 ps at SS and 33.3 ps at TT there (run 030).
+or the stage fails and the detailed route does not start. The tree
+stage's report is read only, because the placement estimate reads long
+clock wires far faster than the global route does: in run 027 the global
+route read 75.8 ps of slew on the schedule's entry clock, where the
+placement estimate read 31.4 ps and sign-off 61.1 ps.
+
+The port-skew gate comes from the two routed trees whose global route and
+sign-off were both measured, each on its latest port register at SS, which
+was the same register at both stages:
+
+=======================  =================================  ==========  =========  =====  =====
+Tree                     Latest port register               Global      Sign-off   Ratio  Gap
+                                                            route (ps)  (ps)              (ps)
+=======================  =================================  ==========  =========  =====  =====
+Runs 027/028 (rel. 1.2)  ``u_feeder.read_memory[0]``        78.3        69.6       1.125  8.7
+Run 030 (rel. 1.3)       ``u_output_streamer.upper_half``   44.9        38.2       1.175  6.7
+=======================  =================================  ==========  =========  =====  =====
+
+The global route reads the latest register 12.5% to 17.5% further from the
+mean than sign-off does. A gate of 48 ps at the global route foretells at
+most 48 / 1.125 = 42.7 ps at sign-off, which leaves 7.3 ps (15%) under
+sign-off's 50 ps for what two trees cannot show; by the gap it foretells
+39.3 to 41.3 ps. Release 1.3's tree passes it with 3.1 ps to spare, and
+release 1.2's (78.3 ps) would have stopped before the detailed route. The
+gate that the flow first asked for, 40 ps, read as 10 ps inside sign-off's
+limit as if the global route read the same as sign-off; release 1.3 missed
+it at 44.9 ps on the upper-half leaf (39.4 ps at TT). The cause is the
+third-level net that feeds that leaf: it carries 14 leaf buffers and a
+71 um wire, whose far sinks read 208 ps of slew at SS on the global route
+against 108 ps on the placement. Five attempts at the leaf's feed and one
+at the clock nets' layers gave no tree that passed 40 ps (run 029): each
+change that shortened the leaf's wire also changed the global route's
+congestion round the schedule's entry decoder
+(x of about 105 to 135 um, y of about 78 to 118 um), which sits at the edge
+of the router's capacity, and the detours there added up to 1,198 hold
+endpoints or stopped the router (GRT-0183). Release 1.3 was first routed
+with the gate at 45 ps (``TOP_PORT_SKEW=45``, run 030), and sign-off read
+38.2 ps at SS and 33.3 ps at TT there.
 
 The top's register sinks are clustered by six within 30 um, which gives the
 register tree 70 leaves under an H-tree of three levels. With the builder's

@@ -146,14 +146,17 @@ top-route: top-clock-grt
 # Port-register arrivals against the mean and the registers' clock-pin slew
 # at each corner, one session a corner, on the tree stage's placement
 # estimate and on the global route's. On the global route's estimate the
-# port registers must stand within 40 ps of the mean at every corner and the
-# clock pins within 55 ps of slew at TT, 10 ps and 5 ps inside sign-off's
-# limits, or the stage fails and the detailed route does not start. The
-# tree stage's report is read only, since the placement estimate reads long
-# clock wires far faster than the global route does (run 029).
+# port registers must stand within 48 ps of the mean at every corner and the
+# clock pins within 55 ps of slew at TT, or the stage fails and the detailed
+# route does not start. The global route read the latest port register 12.5%
+# and 17.5% later than sign-off did (78.3 against 69.6 ps in runs 027/028,
+# 44.9 against 38.2 ps in run 030), so 48 ps there foretells at most 42.7 ps
+# at sign-off, 7.3 ps inside its 50 ps (specification, section 6). The tree
+# stage's report is read only, since the placement estimate reads long clock
+# wires far faster than the global route does (run 029).
 TOP_REPORTS      := $(TOP_WORK)/reports/asap7/cranefly_fec/base
 TOP_CLOCK_REPORT := flow/cranefly_fec/clock_report.tcl
-TOP_PORT_SKEW    := 40
+TOP_PORT_SKEW    := 48
 TOP_CLOCK_SLEW   := 55
 
 .PHONY: top-grt top-clock-tree top-clock-grt top-clock-report top-clock-report-bad

@@ -35,13 +35,16 @@ TT against 60 ps), setup (+22.9 ps), hold (+7.3 ps), slew, routing, DRC,
 LVS, IR drop and the revision's goals, and only `levels` open, which waits
 for the tile. `make signoff` counted 19 of its 19 targets passed.
 
-The flow asks the global route to place every port register within 40 ps
-of the mean before the detailed route starts. Release 1.3's global route
-read 44.9 ps at SS on one register (39.4 ps at TT), so its route was
-started with that gate at 45 ps (`TOP_PORT_SKEW=45`), and sign-off read
-38.2 ps there. Five attempts at that register's feed and one at the clock
-nets' layers are recorded in run 029. The gate stays at 40 ps, so `make
-signoff` without the setting stops at the global route's clock report.
+The flow asks the global route to place every port register within 48 ps
+of the mean before the detailed route starts. The global route reads the
+latest port register 12.5% to 17.5% later than sign-off (runs 027/028 and
+030), so 48 ps foretells at most 42.7 ps against sign-off's 50 ps
+(specification, section 6). The flow first asked for 40 ps, which release
+1.3 missed: its global route read 44.9 ps at SS on one register (39.4 ps at
+TT), on a third-level clock net whose 71 um wire read 208 ps of slew, so
+run 030's route was started with the gate at 45 ps (`TOP_PORT_SKEW=45`),
+and sign-off read 38.2 ps there. Five attempts at that register's feed and
+one at the clock nets' layers are recorded in run 029.
 
 Release 1.2 (runs 027 and 028) is built from a checkout of commit 02fc9e6
 with `make signoff SIGNOFF_ARGS=--record` and `make handoff`. It missed
