@@ -178,6 +178,51 @@ power-groups-bad: | $(POWER_GROUPS_WORK)
 	grep -q "^FAIL power_groups power_groups_bad: groups sum to 0.0019 mW, the table to 0.0025 mW" $(POWER_GROUPS_WORK)/bad.log
 
 # -----------------------------------------------------------------------------
+# Tile power by unit and clock part
+# -----------------------------------------------------------------------------
+
+# The tile's sign-off power table by unit and kind, its clock tree by part
+# and its clock gates, with the flip-flop clock pins measured in a timer
+# session of its own on the run's layout, parasitics and activity. Another
+# run, for example:
+#   make tile-power TILE_POWER_RUN=/var/tmp/build/signoff/check_tile
+TILE_POWER_RUN     ?= $(BUILD)/signoff/check_tile
+TILE_POWER_LIBS    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TILE_POWER_LIBERTY ?= $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                        $(wildcard $(TILE_POWER_LIBS)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*)))
+TILE_POWER_WORK    := $(SCRIPTS_WORK)/tile_power
+TILE_POWER          = $(OPENROAD) -threads 2 -python -no_splash -exit scripts/tile_power.py --liberty $(TILE_POWER_LIBERTY)
+
+.PHONY: tile-power tile-power-bad
+
+$(TILE_POWER_WORK):
+	mkdir -p $@
+
+# The old report goes first, since the script leaves none when a check fails
+tile-power: | $(TILE_POWER_WORK)
+	rm -f $(TILE_POWER_WORK)/check_tile.txt
+	$(TILE_POWER) --database $(TILE_POWER_RUN)/layout/final.odb --spef $(TILE_POWER_RUN)/parasitics/TT.spef \
+	  --sdc $(TILE_POWER_RUN)/power/ports.sdc --clocks $(TILE_POWER_RUN)/power/mode.sdc \
+	  --activity $(TILE_POWER_RUN)/activity/activity.tcl --table $(TILE_POWER_RUN)/power/instances.tsv \
+	  --report $(TILE_POWER_RUN)/report.json --out $(TILE_POWER_WORK)/check_tile.txt | tee $(TILE_POWER_WORK)/check_tile.log
+	test -s $(TILE_POWER_WORK)/check_tile.txt
+
+# A clock gate whose enable has no activity entry, a table that misses the
+# report's total and a register clocked from a data port. The case has no
+# parasitics, and its constraints serve as both port and clock constraints.
+tile-power-bad: | $(TILE_POWER_WORK)
+	rm -f $(TILE_POWER_WORK)/bad.txt
+	! $(TILE_POWER) --database tests/cases/tile_power_bad.def --lef $(addprefix $(SCRIPTS_LEF)/,asap7_tech_1x_201209.lef \
+	  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) \
+	  --sdc tests/cases/tile_power_bad.sdc --clocks tests/cases/tile_power_bad.sdc \
+	  --activity tests/cases/tile_power_bad.tcl --table tests/cases/tile_power_bad.tsv \
+	  --report tests/cases/tile_power_bad.json --out $(TILE_POWER_WORK)/bad.txt | tee $(TILE_POWER_WORK)/bad.log
+	grep -q "^FAIL tile_power tile_power_bad: u_metric_file/g_row\[1\].u_forward_gate/u_icg ENA has no activity entry" $(TILE_POWER_WORK)/bad.log
+	grep -q "^FAIL tile_power tile_power_bad: units sum to 0.0108 mW, the report's power_mw is 0.0150 mW" $(TILE_POWER_WORK)/bad.log
+	grep -q "^FAIL tile_power tile_power_bad: u_control/phase_reg/CLK reaches no clock (port in_valid, which is no clock)" $(TILE_POWER_WORK)/bad.log
+	test ! -e $(TILE_POWER_WORK)/bad.txt
+
+# -----------------------------------------------------------------------------
 # Scan shift and flat timing
 # -----------------------------------------------------------------------------
 
