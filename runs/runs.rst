@@ -31,7 +31,9 @@ at TT, both in ps. Runs 027 and 028 share one tree, reported afterwards
 with the same script. Run 029 is the last of its attempts at the global
 route, with the flow's estimates; the clock report stopped it there. Run
 030 routes that tree with the global route's port-skew gate at 45 ps, and
-its tile is the same clone's build of run 013's tile.
+its tile is the same clone's build of run 013's tile. Run 032 builds
+nothing: it splits run 030's tile sign-off power by unit, kind and clock
+part.
 
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  =========  =========  ==========================================
 Run    Level         Stage reached               Commit      WNS     TNS     Hold   Overflow  DRC    Area      Tree skew  Tree slew  Record
@@ -73,4 +75,5 @@ Run    Level         Stage reached               Commit      WNS     TNS     Hol
 029    cranefly_fec  global route, clock gate    d9e96b7     +68.5   0       +5.1   0         --     2,888     28.0       34.8       029_top_clock_tree_scouts.rst
 030    check_tile    GDS and sign-off            c9a7ccd     +78.7   0       +12.5  0         0      2,171     --         --         030_release_1_3.rst
 030    cranefly_fec  GDS and sign-off            c9a7ccd     +22.9   0       +7.3   0         0      2,646     28.0       34.8       030_release_1_3.rst
+032    check_tile    power table of run 030      288f9b7     --      --      --     --        --     --        --         --         032_tile_power_table.rst
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  =========  =========  ==========================================
