@@ -223,11 +223,13 @@ traffic. ``make tile-power`` is outside ``make signoff`` and CI, and it has
 run on run 030's build only. ``make tile-power-bad`` runs in CI on a layout
 of seven cells (``tests/cases/tile_power_bad.def``) with a gate whose
 enable has no activity entry, a table whose rows miss the report's total
-and a register clocked from a data port. Each prints its own line:
+and that lists one instance twice, and a register clocked from a data
+port. Each prints its own line:
 
 .. code-block:: text
 
+   FAIL tile_power tests/cases/tile_power_bad.tsv line 9: output1 listed twice
    FAIL tile_power tile_power_bad: u_control/phase_reg/CLK reaches no clock (port in_valid, which is no clock)
    FAIL tile_power tile_power_bad: units sum to 0.0108 mW, the report's power_mw is 0.0150 mW
    FAIL tile_power tile_power_bad: u_metric_file/g_row[1].u_forward_gate/u_icg ENA has no activity entry
-   FAIL tile_power tile_power_bad: 3 checks failed
+   FAIL tile_power tile_power_bad: 4 checks failed

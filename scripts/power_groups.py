@@ -7,7 +7,6 @@
 #   openroad -python -no_splash -exit scripts/power_groups.py --database X.odb --table instances.tsv
 
 import argparse
-import json
 import re
 import sys
 import tomllib
@@ -16,7 +15,9 @@ from pathlib import Path
 
 import odb
 
-HEADER    = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from power_table import Checks, plain  # noqa: E402
+
 REPEATER  = re.compile(r"(BUF|INV|HB\d|CKINV)")
 GATE      = re.compile(r"ICG")
 UNIT      = re.compile(r"(u_\w+)[./]")
@@ -40,16 +41,9 @@ LEVELS = {
 }
 OTHER_LEVEL = {"ports": {}, "reset": None, "groups": None}
 
-faults = []
-
-
-def fail(text):
-    faults.append(text)
-    print(f"FAIL power_groups {text}")
-
-
-def plain(name):
-    return name.replace("\\", "")
+checks = Checks("power_groups")
+fail   = checks.fail
+faults = checks.faults
 
 
 def bus(name):
@@ -126,36 +120,6 @@ def read_design(path, lefs):
         fail(f"no block in '{path}'")
         return None
     return Design(db.getChip().getBlock())
-
-
-# -----------------------------------------------------------------------------
-# Power table
-# -----------------------------------------------------------------------------
-
-def read_table(path):
-    rows = {}
-    if not Path(path).is_file():
-        fail(f"no power table '{path}'")
-        return rows
-    with open(path) as table:
-        header = table.readline().rstrip("\n").split("\t")
-        if header != HEADER:
-            fail(f"{path}: header {header}, expected {HEADER}")
-            return rows
-        for number, line in enumerate(table, 2):
-            fields = line.rstrip("\n").split("\t")
-            try:
-                if len(fields) != len(HEADER):
-                    raise ValueError
-                internal, switching, leakage, total = (float(field) for field in fields[2:])
-            except ValueError:
-                fail(f"{path} line {number}: unparsed '{line.strip()}'")
-                continue
-            if fields[0] in rows:
-                fail(f"{path} line {number}: {fields[0]} listed twice")
-                continue
-            rows[fields[0]] = (fields[1], total)
-    return rows
 
 
 # -----------------------------------------------------------------------------
@@ -397,19 +361,11 @@ def chain(design, cell, places):
 # Sign-off total
 # -----------------------------------------------------------------------------
 
-def figure(path, name):
-    try:
-        return float(json.loads(Path(path).read_text())["figures"][name])
-    except (OSError, TypeError, ValueError, KeyError):
-        fail(f"no figure {name} in '{path}'")
-        return None
-
-
 # The sign-off counts each tile with its own run's power and adds what its
 # limits state for each memory to the table
 def signoff_total(design, table_mw, arguments):
-    total_mw = figure(arguments.report, "power_mw")
-    tile_mw = figure(arguments.tile_report, "power_mw")
+    total_mw = checks.figure(arguments.report, "power_mw")
+    tile_mw = checks.figure(arguments.tile_report, "power_mw")
     try:
         stated = tomllib.loads(Path(arguments.limits).read_text())["power"]["macro_mw"]
     except (OSError, TypeError, KeyError, tomllib.TOMLDecodeError):
@@ -468,30 +424,23 @@ def main():
     arguments = parser.parse_args()
 
     design = read_design(arguments.database, arguments.lef)
-    rows = read_table(arguments.table)
+    rows = checks.read_table(arguments.table)
+    if design is None:
+        fail("nothing to classify")
     if design is None or not rows:
-        fail(f"{arguments.table}: no rows" if design else "nothing to classify")
         return 1
     level = LEVELS.get(design.name, OTHER_LEVEL)
-    table_w = sum(total for cell, total in rows.values())
+    table_w = sum(figures[3] for _, figures in rows.values())
     print(f"power_groups {design.name}: {len(design.cells)} instances, {len(rows)} table rows, {table_w * 1e3:.4f} mW")
 
-    ghosts = sorted(set(rows) - set(design.cells))
-    if ghosts:
-        fail(f"{design.name}: table rows naming no instance of the database: {len(ghosts)}, first {', '.join(ghosts[:3])}")
-    absent = sorted(set(design.cells) - set(rows))
-    if absent:
-        fail(f"{design.name}: instances without a table row: {len(absent)}, first {', '.join(absent[:3])}")
-    other = sorted(cell for cell in set(rows) & set(design.cells) if rows[cell][0] != design.cells[cell])
-    if other:
-        fail(f"{design.name}: table rows giving another cell than the database: {len(other)}, first {other[0]}")
+    checks.match_cells(design.name, rows, design.cells, "database")
 
     places = classify(design, level)
 
     tallies = [Counter() for _ in range(4)]
     counts = [Counter() for _ in range(4)]
     for cell, (group, unit, rule) in places.items():
-        watts = rows[cell][1] if cell in rows else 0.0
+        watts = rows[cell][1][3] if cell in rows else 0.0
         keys = [rule, group, (group, unit, kind(design, cell, rule)), None]
         if design.repeater(cell) and rule != "clock tree":
             keys[3] = (group, chain(design, cell, places), kind(design, cell, rule))
@@ -512,7 +461,7 @@ def main():
             out.write("instance\tcell\tgroup\tunit\trule\ttotal_w\n")
             for cell in sorted(places):
                 group, unit, rule = places[cell]
-                watts = rows[cell][1] if cell in rows else 0.0
+                watts = rows[cell][1][3] if cell in rows else 0.0
                 out.write(f"{cell}\t{design.cells[cell]}\t{group}\t{unit}\t{rule}\t{watts!r}\n")
 
     groups_w = sum(tallies[1].values())

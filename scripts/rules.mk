@@ -166,8 +166,9 @@ power-groups: | $(POWER_GROUPS_WORK)
 	$(POWER_GROUPS) --database $(POWER_GROUPS_TILE)/layout/final.odb --table $(POWER_GROUPS_TILE)/power/instances.tsv \
 	  --out $(POWER_GROUPS_WORK)/check_tile.tsv | tee $(POWER_GROUPS_WORK)/check_tile.log
 
-# A table row for an instance that the layout lacks, a tap without a row and
-# a buffer from one port to another, which no rule places
+# A table row for an instance that the layout lacks, a tap without a row, a
+# buffer from one port to another, which no rule places, and a row whose
+# kinds miss its total
 power-groups-bad: | $(POWER_GROUPS_WORK)
 	! $(POWER_GROUPS) --database tests/cases/power_groups_bad.def --table tests/cases/power_groups_bad.tsv \
 	  --lef $(addprefix $(SCRIPTS_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef) \
@@ -176,6 +177,7 @@ power-groups-bad: | $(POWER_GROUPS_WORK)
 	grep -q "^FAIL power_groups power_groups_bad: instances without a table row: 1, first u_tap_0" $(POWER_GROUPS_WORK)/bad.log
 	grep -q "^FAIL power_groups power_groups_bad: cells placed by no rule: 1" $(POWER_GROUPS_WORK)/bad.log
 	grep -q "^FAIL power_groups power_groups_bad: groups sum to 0.0019 mW, the table to 0.0025 mW" $(POWER_GROUPS_WORK)/bad.log
+	grep -q "^FAIL power_groups tests/cases/power_groups_bad.tsv line 4: kinds of lost do not add to its total" $(POWER_GROUPS_WORK)/bad.log
 
 # -----------------------------------------------------------------------------
 # Tile power by unit and clock part
@@ -208,8 +210,9 @@ tile-power: | $(TILE_POWER_WORK)
 	test -s $(TILE_POWER_WORK)/check_tile.txt
 
 # A clock gate whose enable has no activity entry, a table that misses the
-# report's total and a register clocked from a data port. The case has no
-# parasitics, and its constraints serve as both port and clock constraints.
+# report's total and lists one instance twice, and a register clocked from a
+# data port. The case has no parasitics, and its constraints serve as both
+# port and clock constraints.
 tile-power-bad: | $(TILE_POWER_WORK)
 	rm -f $(TILE_POWER_WORK)/bad.txt
 	! $(TILE_POWER) --database tests/cases/tile_power_bad.def --lef $(addprefix $(SCRIPTS_LEF)/,asap7_tech_1x_201209.lef \
@@ -220,6 +223,7 @@ tile-power-bad: | $(TILE_POWER_WORK)
 	grep -q "^FAIL tile_power tile_power_bad: u_metric_file/g_row\[1\].u_forward_gate/u_icg ENA has no activity entry" $(TILE_POWER_WORK)/bad.log
 	grep -q "^FAIL tile_power tile_power_bad: units sum to 0.0108 mW, the report's power_mw is 0.0150 mW" $(TILE_POWER_WORK)/bad.log
 	grep -q "^FAIL tile_power tile_power_bad: u_control/phase_reg/CLK reaches no clock (port in_valid, which is no clock)" $(TILE_POWER_WORK)/bad.log
+	grep -q "^FAIL tile_power tests/cases/tile_power_bad.tsv line 9: output1 listed twice" $(TILE_POWER_WORK)/bad.log
 	test ! -e $(TILE_POWER_WORK)/bad.txt
 
 # -----------------------------------------------------------------------------

@@ -7,7 +7,6 @@
 #   openroad -python -no_splash -exit scripts/tile_power.py --database final.odb --table instances.tsv ...
 
 import argparse
-import json
 import re
 import sys
 import textwrap
@@ -17,7 +16,9 @@ from pathlib import Path
 import openroad
 from openroad import Design, Tech
 
-HEADER      = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from power_table import Checks, plain  # noqa: E402
+
 KINDS       = ["internal", "switching", "leakage"]
 UNITS       = ["u_forward", "u_backward", "u_extrinsic_a", "u_extrinsic_b", "u_message_file", "u_metric_file"]
 ROWS        = UNITS + ["control", "clock tree"]
@@ -50,16 +51,9 @@ ACTIVITIES = r'''join [lmap {key value} [array get ::so::activity] {join [list $
 
 CLOCKS = r'''join [lmap clock [all_clocks] {join [lmap source [$clock sources] {get_full_name $source}] " "}] " "'''
 
-faults = []
-
-
-def fail(text):
-    faults.append(text)
-    print(f"FAIL tile_power {text}")
-
-
-def plain(name):
-    return name.replace("\\", "")
+checks = Checks("tile_power")
+fail   = checks.fail
+faults = checks.faults
 
 
 def mw(watts):
@@ -341,48 +335,6 @@ def trace(layout, sources):
 
 
 # -----------------------------------------------------------------------------
-# Sign-off tables
-# -----------------------------------------------------------------------------
-
-def read_table(path):
-    rows = {}
-    if not Path(path).is_file():
-        fail(f"no power table '{path}'")
-        return rows
-    with open(path) as table:
-        header = table.readline().rstrip("\n").split("\t")
-        if header != HEADER:
-            fail(f"{path}: header {header}, expected {HEADER}")
-            return rows
-        for number, line in enumerate(table, 2):
-            fields = line.rstrip("\n").split("\t")
-            try:
-                if len(fields) != len(HEADER):
-                    raise ValueError
-                figures = [float(field) for field in fields[2:]]
-            except ValueError:
-                fail(f"{path} line {number}: unparsed '{line.strip()}'")
-                continue
-            if fields[0] in rows:
-                fail(f"{path} line {number}: {fields[0]} listed twice")
-                continue
-            if abs(sum(figures[:3]) - figures[3]) > 1e-6 * max(abs(figures[3]), 1e-12):
-                fail(f"{path} line {number}: kinds of {fields[0]} do not add to its total")
-            rows[fields[0]] = (fields[1], figures)
-    if not rows:
-        fail(f"{path}: no rows")
-    return rows
-
-
-def figure(path, name):
-    try:
-        return float(json.loads(Path(path).read_text())["figures"][name])
-    except (OSError, TypeError, ValueError, KeyError):
-        fail(f"no figure {name} in '{path}'")
-        return None
-
-
-# -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
 
@@ -551,9 +503,9 @@ def main():
         return 1
     layout = Layout(block)
     name = layout.name
-    table = read_table(arguments.table)
-    total_mw = figure(arguments.report, "power_mw")
-    clock_mw = figure(arguments.report, "clock_power_mw")
+    table = checks.read_table(arguments.table)
+    total_mw = checks.figure(arguments.report, "power_mw")
+    clock_mw = checks.figure(arguments.report, "clock_power_mw")
     if not table:
         print(f"FAIL tile_power {name}: {len(faults)} checks failed")
         return 1
@@ -561,15 +513,7 @@ def main():
     print(f"tile_power {name}: {len(layout.cells)} instances, {len(table)} table rows, {mw(table_w)} mW")
 
     # Table against layout
-    ghosts = sorted(set(table) - set(layout.cells))
-    if ghosts:
-        fail(f"{name}: table rows naming no instance of the layout: {len(ghosts)}, first {', '.join(ghosts[:3])}")
-    absent = sorted(set(layout.cells) - set(table))
-    if absent:
-        fail(f"{name}: instances without a table row: {len(absent)}, first {', '.join(absent[:3])}")
-    other = sorted(cell for cell in set(table) & set(layout.cells) if table[cell][0] != layout.cells[cell])
-    if other:
-        fail(f"{name}: table rows giving another cell than the layout: {len(other)}, first {other[0]}")
+    checks.match_cells(name, table, layout.cells, "layout")
 
     # Own session against the table
     before = read_powers(session, "session power")
