@@ -33,7 +33,9 @@ route, with the flow's estimates; the clock report stopped it there. Run
 030 routes that tree with the global route's port-skew gate at 45 ps, and
 its tile is the same clone's build of run 013's tile. Run 032 builds
 nothing: it splits run 030's tile sign-off power by unit, kind and clock
-part.
+part. Run 033 is the tile with its clock tree of BUFx4 (variant s4), built
+from run 030's placement outside ``make`` and signed off on its own; its
+power is 5.0946 mW against 5.6496 mW.
 
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  =========  =========  ==========================================
 Run    Level         Stage reached               Commit      WNS     TNS     Hold   Overflow  DRC    Area      Tree skew  Tree slew  Record
@@ -76,4 +78,5 @@ Run    Level         Stage reached               Commit      WNS     TNS     Hol
 030    check_tile    GDS and sign-off            c9a7ccd     +78.7   0       +12.5  0         0      2,171     --         --         030_release_1_3.rst
 030    cranefly_fec  GDS and sign-off            c9a7ccd     +22.9   0       +7.3   0         0      2,646     28.0       34.8       030_release_1_3.rst
 032    check_tile    power table of run 030      288f9b7     --      --      --     --        --     --        --         --         032_tile_power_table.rst
+033    check_tile    GDS and sign-off, s4 tree   69e4b38     +67.8   0       +9.9   0         0      2,110     --         --         033_tile_tree_for_power.rst
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  =========  =========  ==========================================
