@@ -56,7 +56,7 @@ include formal/rules.mk
 MUTANT_CORES ?= 8
 
 BENCH_TARGETS += top-bench
-CI_TARGETS    += top-bench top-early-synth top-early-floorplan tile-mutants top-mutants tile-power-bad
+CI_TARGETS    += top-bench top-early-synth top-early-floorplan tile-mutants top-mutants tile-power-bad tile-power-scout-bad
 
 # CI never routes the tile, so the top is synthesized against the placed
 # tile's views and judged early on its netlist.

@@ -22,14 +22,20 @@ clock pin to a register.
 
 Each variant was built from release 1.3's placement (run 030's build of
 run 013's tile) with the flow's tree step at its pinned 6 threads, and the
-base variant reproduced run 030's 4_cts.odb byte for byte. Power was read
-by a session of its own at TT on sign-off's activity of run 030 (the tile
-bench's ``workload`` test), with the placement or global-route estimate of
-the parasitics, the clock buffers that the activity does not name taking
-that of the gate or clock port above them. On run 030's final layout and
-SPEF this session read 5.6519 mW, 0.04% above sign-off. Latency is the
-mean late arrival at the 2,146 registers' clock pins at SS on the same
-estimate.
+base variant reproduced run 030's 4_cts.odb byte for byte. Every figure
+before routing comes from ``make tile-power-scout``: power at TT on
+sign-off's activity of run 030 (the tile bench's ``workload`` test), with
+the propagated clock's placement or global-route estimate of the
+parasitics, each clock buffer taking the activity of the gate or clock
+port above it, and the mean, least and greatest late arrival at the 2,146
+registers' clock pins at SS. A first session, written for these scouts,
+estimated the parasitics while the clock was still ideal, which gives the
+clock nets no wire, and at the global route read ``route.guide`` back,
+which left 2,025 of the base's 14,032 nets of two or more pins without wire
+(GRT-0008). It read 0.19 to 0.55 mW less than the target, and the same
+saving for s4 (0.56 mW at both stages). The target's tree-stage figures lie
+within 0.3% of sign-off's routed ones for the base (5.6347 against
+5.6496 mW) and for s4 (5.0790 against 5.0946 mW).
 
 2 Tree Stage
 ============
@@ -43,31 +49,40 @@ capacitance.
 Variant  Tree and leaf buffer   Clusters   Clock   Clock mW   Total mW  Latency mean, min, max  Hold
                                            cells                        at SS (ps)              bufs
 =======  =====================  =========  ======  =========  ========  ======================  =====
-base     BUFx12f                --         517     1.1617     5.4440    237, 213, 266           256
-s1       BUFx4                  --         592     0.6769     4.9562    324, 293, 374           315
-s2       BUFx4, x8, x12f list   --         523     0.8867     5.1601    267, 241, 288           260
-s3       BUFx4, BUFx2 leaves    --         593     0.6232     4.9046    329, 283, 374           331
-s4       BUFx4                  16, 20     494     0.6013     4.8813    325, 290, 377           318
-s5       BUFx4, BUFx2 leaves    16, 20     496     0.5763     4.8554    335, 296, 389           322
-s9       BUFx4f                 16, 20     503     0.6594     4.9432    289, 254, 356           326
-s10      BUFx6f                 16, 20     510     0.7778     5.0569    252, 224, 290           258
-s13      BUFx6f                 30, 40     485     0.7316     5.0094    245, 212, 282           259
-s14      BUFx4f                 30, 40     476     0.6193     4.8990    284, 255, 330           279
-s18      BUFx4                  30, 40     472     0.5748     4.8575    323, 280, 374           311
+base     BUFx12f                --         517     1.3689     5.6347    237, 213, 266           256
+s1       BUFx4                  --         592     0.8870     5.1553    324, 293, 374           315
+s2       BUFx4, x8, x12f list   --         523     1.0819     5.3378    267, 241, 288           260
+s3       BUFx4, BUFx2 leaves    --         593     0.8363     5.1072    329, 283, 374           331
+s4       BUFx4                  16, 20     494     0.8076     5.0790    325, 290, 377           318
+s5       BUFx4, BUFx2 leaves    16, 20     496     0.7885     5.0665    335, 296, 389           322
+s9       BUFx4f                 16, 20     503     0.8695     5.1423    289, 254, 356           326
+s10      BUFx6f                 16, 20     510     0.9813     5.2436    252, 224, 290           258
+s13      BUFx6f                 30, 40     485     0.9288     5.1938    245, 212, 282           259
+s14      BUFx4f                 30, 40     476     0.8217     5.0980    284, 255, 330           279
+s18      BUFx4                  30, 40     472     0.7772     5.0595    323, 280, 374           311
 =======  =====================  =========  ======  =========  ========  ======================  =====
 
-Saving and latency move together: each 0.1 mW saved in the tree costs
-about 20 ps of latency, because the builder balances every register to
-the latest gated branch and pads the rest with delay buffers of the same
-cell. The latest branch at SS was the second extrinsic unit's first stage
+Most of the saving comes at little latency, and the rest is dear. The
+BUFx6f tree in clusters of 30 registers within 40 um (s13) saves 0.44 mW
+of the tree's 1.37 mW at 8 ps more mean latency, while the BUFx4f and BUFx4
+trees save 0.55 to 0.59 mW at 47 to 98 ps more. The builder balances every
+register to the latest gated branch and pads the rest with delay buffers
+of the same cell, so a slower cell lengthens every branch. The latest branch at SS was the second extrinsic unit's first stage
 (202 registers) in both base and s4: its gate is reached at 98 and 134 ps
-and its registers 138 and 187 ps later. Three more variants gave no
-tree worth keeping. A root buffer of BUFx12f over BUFx4 leaves (s6 and
-s7, identical) used the root cell at every level above the leaves and
-drew 1.04 mW. Building no tree below the 48 message-file gates, or below
-every gate of 10 registers or fewer (``-clk_nets`` without their nets, s8,
-s11, s12), saved 0.04 to 0.08 mW more but left those registers
-unbalanced, up to 163 ps before the mean. ``-delay_buffer_derate 0.5`` changed nothing.
+and its registers 138 and 187 ps later. Three more kinds of variant gave
+no tree worth keeping, judged with the first session only. A root buffer
+of BUFx12f over BUFx4 leaves (s6 and s7, identical) used the root cell at
+every level above the leaves and drew 0.44 mW more than s4. Building no
+tree below the 48 message-file gates, or below every gate of 10 registers
+or fewer (``-clk_nets`` without their nets, s8, s11, s12), saved 0.04 to
+0.08 mW more but left those registers unbalanced, up to 163 ps before the
+mean. Cloning each gate by clusters of its registers, so that each clone
+drives its cluster directly (c1, 168 clones) or through a small tree (c2,
+71 clones of the gates above 40 registers), drew 0.18 and 0.11 mW more
+than s4, since every clone's clock pin toggles at the full rate. The
+activity names no pin of a clone, so the target stops on c2 and gives c1's
+clones the timer's default activity, and neither is listed.
+``-delay_buffer_derate 0.5`` changed nothing.
 
 3 Global Route and Layout
 =========================
@@ -75,8 +90,8 @@ unbalanced, up to 163 ps before the mean. ``-delay_buffer_derate 0.5`` changed n
 Variant s4 is the flow of commit 69e4b38 with ``CTS_BUF_LIST =
 BUFx4_ASAP7_75t_L``, ``CTS_CLUSTER_SIZE = 16`` and ``CTS_CLUSTER_DIAMETER =
 20`` in flow/check_tile/config.mk. It was taken on to the global route,
-where the estimate read
-4.7071 mW against the base's 5.2693 mW (-10.7%), with 0 overflow, 9 hold
+where the target read 5.2623 mW against the base's 5.8200 mW (-9.6%) and
+a mean arrival of 337.4 ps against 245.4 ps, with 0 overflow, 9 hold
 buffers and setup at +50.4 ps (base: +67.3 ps), and then routed and
 finished with the tile's flow (detailed route 1 h 4 min on 6 threads beside
 run 031, 0 violations). Its views were written as the flow writes them, and
@@ -168,14 +183,17 @@ power should therefore keep its insertion delay near release 1.3's (163 to
 6 Next Attempt
 ==============
 
-The 331 buffers below the gates are the largest part left (0.47 mW), and
-they also set the latency. A next attempt would give each gate's
-registers gates of their own by clusters, a clone of the gate with the
-same enable at each cluster's centroid driving its registers directly,
-so that no tree is built below a gate, and would hang the ungated port
-registers at the mean. The tile's insertion delay would then fall as well.
+Cloning the gates (section 2) saves nothing, so the 331 buffers below the
+gates stay. Two ways are left that keep the tile's insertion delay. The
+BUFx6f tree in clusters of 30 (s13) keeps the latency within 8 ps and
+reads 5.19 mW at the tree stage, so it needs about 0.13 mW more from
+elsewhere, for example by hanging the 44 ungated registers at the mean
+arrival rather than at the latest branch, which shortens the ungated
+tree's delay chain (ten BUFx4 in s4). Or the tile keeps s4's BUFx4 tree and the top feeds the
+tiles' clock pins earlier from its own trunk, about 80 ps, in place of
+delaying its registers, so that the slice's registers stay at release
+1.3's arrival.
 
 Not checked: the top against this tile was stopped in its global route's
 repair, so neither its timing nor its power was read, and no variant but s4
-was routed. The power session of section 1 is the run's own, and only
-s4's routed figure is sign-off's.
+was routed. Only s4's routed figures are sign-off's.

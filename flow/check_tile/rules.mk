@@ -191,6 +191,61 @@ tile-picture-routed: tile-final
 	  -rd lef_files="$(TILE_LEFS)" -rd image=$(TILE_WORK)/check_tile_routed.png
 
 # -----------------------------------------------------------------------------
+# Power scout before routing
+# -----------------------------------------------------------------------------
+
+# Power at TT on a sign-off run's activity, split by clock part, and the
+# registers' clock arrival at SS, on a tree-stage or global-route database
+# that is already built. Another run or stage, for example:
+#   make tile-power-scout TILE_SCOUT_DB=/var/tmp/build/check_tile/results/asap7/check_tile/base/5_1_grt.odb
+TILE_SCOUT_RUN        ?= $(BUILD)/signoff/check_tile
+TILE_SCOUT_DB         ?= $(TILE_RESULTS)/4_cts.odb
+TILE_SCOUT_STEM        = $(basename $(notdir $(TILE_SCOUT_DB)))
+TILE_SCOUT_PARASITICS ?= $(if $(filter 5_%,$(TILE_SCOUT_STEM)),global_routing,placement)
+TILE_SCOUT_REPORT     ?= $(TILE_WORK)/power_scout_$(TILE_SCOUT_STEM).txt
+TILE_SCOUT             = $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_tile/power_scout.tcl CORNERS="typical slow"
+TILE_SCOUT_BAD         = $(TILE_SCOUT) SCOUT_SDC=$(CURDIR)/tests/cases/tile_power_scout_bad.sdc \
+                         SCOUT_REPORT=$(TILE_WORK)/power_scout_bad.txt
+
+.PHONY: tile-power-scout tile-power-scout-bad
+
+# The old report goes first, since the script leaves none when a check fails
+tile-power-scout:
+	rm -f $(TILE_SCOUT_REPORT)
+	$(TILE_SCOUT) RUN_LOG_NAME_STEM=power_scout_$(TILE_SCOUT_STEM) SCOUT_DB=$(abspath $(TILE_SCOUT_DB)) \
+	  SCOUT_ACTIVITY=$(abspath $(TILE_SCOUT_RUN))/activity/activity.tcl \
+	  SCOUT_SDC=$(CURDIR)/constraints/check_tile/func.sdc SCOUT_PARASITICS=$(TILE_SCOUT_PARASITICS) \
+	  SCOUT_REPORT=$(abspath $(TILE_SCOUT_REPORT))
+	test -s $(TILE_SCOUT_REPORT)
+
+# Four sessions that fail: a buffer below a gate whose output has no
+# activity entry (with a global route asked of a layout that has none), an
+# activity of another block, the layout before its tree, and a file that is
+# no database
+tile-power-scout-bad:
+	rm -f $(TILE_LOGS)/power_scout_bad_*.log $(TILE_WORK)/power_scout_bad.txt
+	! $(TILE_SCOUT_BAD) RUN_LOG_NAME_STEM=power_scout_bad_tree SCOUT_DB=$(CURDIR)/tests/cases/tile_power_scout_bad.def \
+	  SCOUT_ACTIVITY=$(CURDIR)/tests/cases/tile_power_scout_bad.tcl SCOUT_PARASITICS=global_routing
+	! $(TILE_SCOUT_BAD) RUN_LOG_NAME_STEM=power_scout_bad_other SCOUT_DB=$(CURDIR)/tests/cases/tile_power_scout_bad.def \
+	  SCOUT_ACTIVITY=$(CURDIR)/tests/cases/tile_power_scout_bad.other.tcl SCOUT_PARASITICS=placement
+	! $(TILE_SCOUT_BAD) RUN_LOG_NAME_STEM=power_scout_bad_placed SCOUT_DB=$(CURDIR)/tests/cases/tile_power_scout_bad.placed.def \
+	  SCOUT_ACTIVITY=$(CURDIR)/tests/cases/tile_power_scout_bad.tcl SCOUT_PARASITICS=placement
+	! $(TILE_SCOUT_BAD) RUN_LOG_NAME_STEM=power_scout_bad_unread SCOUT_DB=$(CURDIR)/tests/cases/tile_power_scout_bad.sdc \
+	  SCOUT_ACTIVITY=$(CURDIR)/tests/cases/tile_power_scout_bad.tcl SCOUT_PARASITICS=placement
+	grep -qxF "FAIL power_scout tile_power_scout_bad: no activity entry for u_metric_file.g_row[1].u_forward_gate.u_icg.GCLK, the root of 1 clock buffer" \
+	  $(TILE_LOGS)/power_scout_bad_tree.log
+	grep -qxF "FAIL power_scout tile_power_scout_bad: $(CURDIR)/tests/cases/tile_power_scout_bad.def carries no global route for global_routing parasitics" \
+	  $(TILE_LOGS)/power_scout_bad_tree.log
+	grep -qxF "FAIL power_scout tile_power_scout_bad: activity $(CURDIR)/tests/cases/tile_power_scout_bad.other.tcl names no pin or port of the design (5 entries)" \
+	  $(TILE_LOGS)/power_scout_bad_other.log
+	grep -qxF "FAIL power_scout tile_power_scout_bad.placed: no clock buffer below clk or its 2 clock gates: the database has no clock tree" \
+	  $(TILE_LOGS)/power_scout_bad_placed.log
+	grep -qxF "FAIL power_scout tile_power_scout_bad: database $(CURDIR)/tests/cases/tile_power_scout_bad.sdc not read: database file is not an OpenDB Database" \
+	  $(TILE_LOGS)/power_scout_bad_unread.log
+	test ! -e $(TILE_WORK)/power_scout_bad.txt
+	@echo "power_scout: the bad case fails on every check"
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
