@@ -19,8 +19,12 @@ specification, section 8.
 Every figure below names the run that made it. Run 013 built the tile at
 52% utilization (runs/013_tile_at_52_percent.rst), and every later run
 rebuilt that tile byte for byte (its GDS and SPEF but for their date
-records), so the tile's figures keep run 013's name. Run 030 is release
-1.3 (runs/030_release_1_3.rst, doc/release.rst). It has the RTL, floorplan, pins, placement and tile
+records), so the tile's figures keep run 013's name. Release 1.3 is
+commit 8a44463, built in one pass from an empty build folder by run 031
+(runs/031_release_1_3_one_pass.rst, doc/release.rst), which reproduced
+run 030's layouts of both levels byte for byte (runs/030_release_1_3.rst;
+GDS and SPEF but for their date records), so its figures name run 030. It
+has the RTL, floorplan, pins, placement and tile
 of release 1.2 (run 028, runs/028_release_1_2.rst) and changes only the
 top's clock tree step (runs/029_top_clock_tree_scouts.rst, specification,
 section 6). Each scan chain's end flip-flops are now taken near the clock's
@@ -337,8 +341,8 @@ The hand-off views are built by ``make handoff`` into
 ``build/handoff/<level>/``, one folder for ``check_tile`` and one for
 ``cranefly_fec``. It reads each set back as a new user would, and writes a
 manifest only when the set passes, so a set without a manifest has failed.
-For release 1.3 it ran on run 030's build, and its manifests name commit
-c9a7ccd. Each set holds 11 files: the views that ``make tile-views`` and
+For release 1.3 it ran on run 031's build, and its manifests name commit
+8a44463 with a clean tree. Each set holds 11 files: the views that ``make tile-views`` and
 ``make top-views`` write into ``build/<level>/views/`` (the tile's are run
 013's), listed below, with the SDC of each mode in place of the single SDC.
 
@@ -477,5 +481,5 @@ Tile mutants                   Open, 23 of 30 caught against a bar of 26 (runs 0
 =============================  ==============================================================
 
 DRC ran on a sample of the slice's windows in each run (133 of 665 in run
-030). ``make handoff`` built and checked both sets from run 030's build,
+030). ``make handoff`` built and checked both sets from run 031's build,
 and the slice has not been checked with real memories.

@@ -6,7 +6,7 @@
 Cranefly-FEC Release Notes
 ==========================
 
-Release 1.3 is the design of commit c9a7ccd, built on main. Release 1.2
+Release 1.3 is the design of commit 8a44463, built on main. Release 1.2
 is rebuilt from a checkout of commit 02fc9e6 with ``make signoff
 SIGNOFF_ARGS=--record`` and ``make handoff``. Releases 1.0 and 1.1 are
 built from commit 362c394, the last commit before revision 1.2 changed the
@@ -28,13 +28,19 @@ balanced, a gated leaf whose registers reach further than 30 um from its
 buffer, or span more than 50 um, is split into groups by position with a
 buffer each, and a clock report at the tree stage and at the global route
 stops the run before the detailed route. The RTL, floorplan, pins,
-placement and tile are release 1.2's. It was built by run 030: ``make
-signoff SIGNOFF_ARGS=--record TOP_PORT_SKEW=45`` in a clean clone whose
-stages that clone had built itself, then ``make power-groups`` and ``make
-handoff`` on that build. The setting ``TOP_PORT_SKEW=45`` lets the
-detailed route start although the global route read one port register
-44.9 ps from the mean at SS, against the flow's 40 ps. Without it, ``make
-signoff`` stops at that report. The verdicts are listed below.
+placement and tile are release 1.2's. It is built from a fresh clone of
+commit 8a44463 with build/ linked to an empty folder, by ``make signoff
+SIGNOFF_ARGS=--record``, then ``make power-groups`` and ``make handoff`` on
+that build, with no variable set (run 031). That run reproduced run 030's
+layouts of both levels byte for byte, every database, netlist and DEF, and
+the GDS and SPEF but for their date records, so run 030's figures are
+release 1.3's. Run 030 had built them stage by stage in one clone of
+commits c4b0e8b to c9a7ccd, with the global route's port-skew gate set to
+45 ps on the command line, because the flow then asked for 40 ps, which
+the global route missed at 44.9 ps on one register. Commit 8a44463 sets
+the gate to 48 ps from the measured ratio of the global route's reading
+to sign-off's (specification, section 6), and changes nothing else. The
+verdicts are listed below.
 
 ============  ============  =============  ==========================================
 Level         Verdict       Checks passed  Not passed
@@ -51,8 +57,9 @@ area, power at TT (117.4 mW against 117.7 mW), the framer group's power
 at FF (+7.3 ps against +5 ps), flat timing and the framer pairs (513 of
 513). The tile's database, netlist, DEF, LEF and Liberty are run 013's
 byte for byte, and its GDS and SPEF differ only in their date records.
-``make handoff`` wrote both sets, read back and listed in manifests that
-name commit c9a7ccd. The slice is not signed off while the tile is OPEN
+``make handoff`` on run 031's build wrote both sets, read back and listed
+in manifests that name commit 8a44463 with a clean tree. The slice is not
+signed off while the tile is OPEN
 on its mutant bar.
 
 2 Release 1.2
@@ -188,8 +195,8 @@ integrator's datasheet.
 ==================
 
 The main figures of runs 017 (release 1.0), 028 (release 1.2) and 030
-(release 1.3) are listed below, from the sign-off command. The tile's are
-the same in all three.
+(release 1.3, reproduced byte for byte by run 031) are listed below, from
+the sign-off command. The tile's are the same in all three.
 
 ======================================  ===================  ===================  ===================  ===================
 Figure                                  check_tile           cranefly_fec 1.0     cranefly_fec 1.2     cranefly_fec 1.3
@@ -221,11 +228,18 @@ other items below are not sign-off checks.
   interface's input rules, so all seven are undecided. The top's
   ``levels`` check waits for the tile, so no release is signed off while
   the tile is short of its bar.
-* The flow's port-skew gate at the global route: release 1.3's global
-  route read 44.9 ps at SS on one port register against the flow's 40 ps,
-  so its detailed route was started with ``TOP_PORT_SKEW=45``, and sign-off
-  read 38.2 ps there (runs/029_top_clock_tree_scouts.rst,
-  runs/030_release_1_3.rst).
+* The flow's first port-skew gate at the global route, 40 ps: release
+  1.3's global route read 44.9 ps at SS on one port register, and six
+  attempts gave no tree that passed it (runs/029_top_clock_tree_scouts.rst).
+  The gate now stands at 48 ps, derived from the measured ratio of the
+  global route's reading to sign-off's, which foretells at most 42.7 ps
+  against sign-off's 50 ps (sign-off read 38.2 ps), so run 031 passed it
+  with no variable set.
+* Tile power: the first attempt at 5.08 mW at TT, a tree of BUFx4 in
+  place of BUFx12f, read 5.0946 mW (release 1.3: 5.6496 mW) and missed the
+  tile's port skew (54.4 ps) and its hold margin (+9.9 ps), and its
+  insertion delay moved the top's tree 114 ps later
+  (runs/033_tile_tree_for_power.rst). Release 1.3 keeps the BUFx12f tree.
 * Clock crossings after a receiver reset: ``make check-crossing-reset``
   fails in 497 of 8,760 cases on the frozen RTL of release 1.0. Release 1.1
   carries the fix (eco/crossing_reset.patch passes every case on the

@@ -31,7 +31,9 @@ at TT, both in ps. Runs 027 and 028 share one tree, reported afterwards
 with the same script. Run 029 is the last of its attempts at the global
 route, with the flow's estimates; the clock report stopped it there. Run
 030 routes that tree with the global route's port-skew gate at 45 ps, and
-its tile is the same clone's build of run 013's tile. Run 032 builds
+its tile is the same clone's build of run 013's tile. Run 031 builds
+release 1.3 in one pass from an empty build folder and reproduces run
+030's layouts byte for byte. Run 032 builds
 nothing: it splits run 030's tile sign-off power by unit, kind and clock
 part. Run 033 is the tile with its clock tree of BUFx4 (variant s4), built
 from run 030's placement outside ``make`` and signed off on its own; its
@@ -77,6 +79,8 @@ Run    Level         Stage reached               Commit      WNS     TNS     Hol
 029    cranefly_fec  global route, clock gate    d9e96b7     +68.5   0       +5.1   0         --     2,888     28.0       34.8       029_top_clock_tree_scouts.rst
 030    check_tile    GDS and sign-off            c9a7ccd     +78.7   0       +12.5  0         0      2,171     --         --         030_release_1_3.rst
 030    cranefly_fec  GDS and sign-off            c9a7ccd     +22.9   0       +7.3   0         0      2,646     28.0       34.8       030_release_1_3.rst
+031    check_tile    GDS and sign-off, 1 pass    8a44463     +78.7   0       +12.5  0         0      2,171     --         --         031_release_1_3_one_pass.rst
+031    cranefly_fec  GDS and sign-off, 1 pass    8a44463     +22.9   0       +7.3   0         0      2,646     28.0       34.8       031_release_1_3_one_pass.rst
 032    check_tile    power table of run 030      288f9b7     --      --      --     --        --     --        --         --         032_tile_power_table.rst
 033    check_tile    GDS and sign-off, s4 tree   69e4b38     +67.8   0       +9.9   0         0      2,110     --         --         033_tile_tree_for_power.rst
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  =========  =========  ==========================================

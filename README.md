@@ -10,19 +10,30 @@ hardened once and placed eight times.
 
 ![Routed top of release 1.3 (run 030), each tile's cells drawn in from its own layout](runs/images/030_cranefly_fec_routed.png)
 
-Release 1.3 is the design of commit c9a7ccd, built by run 030: `make
-signoff SIGNOFF_ARGS=--record TOP_PORT_SKEW=45` in a clean clone whose
-stages that clone had built itself (from an empty build folder at commit
-c4b0e8b, brought forward before the top's clock tree to commit d9e96b7 and
-routed at commit 95bf2b1, which differ from c9a7ccd in records only), and
-`make power-groups` and `make handoff` on that build. It keeps release
-1.2's RTL, floorplan, placement and tile, and changes the top's clock tree
-step only: each scan chain's ends are chosen near the mean arrival before
-the port leaves are balanced, gated leaves that reach too far are split
-into groups by position, and a clock report at the tree stage and at the
-global route stops the run before the detailed route (specification,
-section 6; runs/029_top_clock_tree_scouts.rst and
-runs/030_release_1_3.rst).
+Release 1.3 is the design of commit 8a44463, built by run 031 in one pass
+from an empty build folder with no variable set:
+
+```
+git clone /work/main /work/rel13 && cd /work/rel13      # commit 8a44463
+ln -s /var/cache/cranefly/build_rel13 build              # new, empty folder
+make signoff SIGNOFF_ARGS=--record
+make power-groups
+make handoff
+```
+
+Run 031 reproduced run 030's layouts of both levels byte for byte: every
+database, netlist and DEF, and the GDS and SPEF but for their date
+records. Run 030 (commit c9a7ccd) had built the same layouts stage by
+stage in one clone, with the global route's port-skew gate set on the
+command line (`TOP_PORT_SKEW=45`); commit 8a44463 sets the gate's default
+from measured correlation and changes nothing else in the flow. Release
+1.3 keeps release 1.2's RTL, floorplan, placement and tile, and changes
+the top's clock tree step only: each scan chain's ends are chosen near
+the mean arrival before the port leaves are balanced, gated leaves that
+reach too far are split into groups by position, and a clock report at
+the tree stage and at the global route stops the run before the detailed
+route (specification, section 6; runs/029_top_clock_tree_scouts.rst,
+runs/030_release_1_3.rst and runs/031_release_1_3_one_pass.rst).
 
 The design is **not signed off**, because SIGNOFF PASS is the only verdict
 that signs a level off. The check tile prints SIGNOFF OPEN with 26 checks
@@ -60,7 +71,8 @@ rebuilt every layout of both releases byte for byte (run 021).
 
 ## Targets and results
 
-The figures below come from run 030 (release 1.3, commit c9a7ccd) unless
+The figures below come from run 030 (commit c9a7ccd), which run 031
+(release 1.3, commit 8a44463) reproduced byte for byte, unless
 another run is named. Its tile is run 013's (commit 8c49d43): database,
 netlist, DEF, LEF and Liberty byte for byte, GDS and SPEF but for their
 date records, so tile figures name run 013 too. Figures are the sign-off command's unless another source
@@ -73,7 +85,7 @@ and hold at the fast corner. runs/runs.rst lists every run.
 | Hold, tile | met at FF | +12.5 ps | 013, 030 |
 | Core clock, top | 1.0 GHz at SS | WNS +22.9 ps in the functional mode (goal +15 ps), +810.2 ps in the shift mode | 030 |
 | Hold, top | met at FF | +7.3 ps at FF (goal +5 ps) | 030 |
-| Port skew, top | at most 50 ps | 38.2 ps at SS, 33.3 ps at TT, 30.4 ps at FF (release 1.2: 69.6 ps at SS); the flow's 40 ps on the global route missed at SS (44.9 ps) | 030 |
+| Port skew, top | at most 50 ps | 38.2 ps at SS, 33.3 ps at TT, 30.4 ps at FF (release 1.2: 69.6 ps at SS); on the global route 44.9 ps at SS against the flow's 48 ps (its first 40 ps missed) | 030, 031 |
 | Clock slew, top | at most 60 ps at TT | 44.3 ps (release 1.2: 61.1 ps) | 030 |
 | Slew and capacitance | within Liberty limits | met at both levels | 013, 030 |
 | Tile latency | at most 20 cycles | 20 | tile bench, FIGURE tile_latency |
@@ -109,6 +121,8 @@ from a memory, and the IR and power figures, are estimates.
 | `make regfile-report` | Writes the register files' area share and slack per port of a final tile (build/reports/regfile.rst) |
 | `make mutant-miters` | Runs each surviving tile mutant beside the frozen tile in SBY, with free inputs and with the interface's input rules, and a caught mutant as its bad case (outside CI, about four hours on eight cores) |
 | `make power-groups` | Sums the sign-off run's power table of the top by unit and group on its own database (outside CI) |
+| `make tile-power` | Splits the tile's sign-off power by unit, kind and clock part, with each clock gate's registers and enable duty (outside CI) |
+| `make tile-power-scout` | Reads the tile's power at TT on a sign-off run's activity and its clock arrival at SS on a tree-stage or global-route database (outside CI) |
 | `make top-picture` | Draws the routed top with each tile's cells (build/cranefly_fec/cranefly_fec_routed.png) |
 | `make check-crossing-reset` | Sweeps each receiver reset of both clock crossings over their traffic in a unit bench at three hclk periods and ten phases |
 | `make spine-report` | Measures a routed top's framer wire length and repair buffers in the spine and the detailed router's first-iteration violations and time (outside CI) |
@@ -194,9 +208,12 @@ another run is named:
   slew on two lone gated registers.
 - The outline at the specification's 52%: the routed tile stands at 51.8%.
 - `make signoff` from a clean clone (run 027, 3 h 34 min), again for the
-  ECO margins (run 028, 38 min) and for release 1.3 (run 030, 41 min on
-  stages that its clone had built), with `make handoff` on each build: both
-  hand-off sets built, read back and listed in their manifests.
+  ECO margins (run 028, 38 min), for release 1.3 on stages that its clone
+  had built (run 030, 41 min), and for release 1.3 in one pass from an empty
+  build with no variable set (run 031, 4 h 1 min), with `make handoff` on
+  each build: both hand-off sets built, read back and listed in their
+  manifests. Run 031 reproduced run 030's layouts byte for byte (GDS and
+  SPEF but for their date records).
 - The project's scripts on run 030's layouts: scan shift through all 72
   chains, four-state reset simulation, SLVT share, register files,
   utilization, channels, flat timing and the crossing reset sweep pass,
@@ -231,18 +248,30 @@ the other items are the flow's own figures and weaknesses):
   With free inputs four of them give traces (scan_en at 1, messages of
   -8, in_first in consecutive cycles). The top's `levels` check stays open
   while the tile is OPEN.
-- The flow's port-skew gate on the global route: release 1.3's global
-  route read 44.9 ps at SS on `u_output_streamer.upper_half` against the
-  flow's 40 ps (sign-off: 38.2 ps against 50 ps), and its detailed route
-  was started with `TOP_PORT_SKEW=45`. Five attempts at that register's
-  feed are in run 029. The last two fed far leaves through a tap buffer at
-  the feed net's driver, which met the tree stage with room, but the extra
+- The flow's first port-skew gate on the global route, 40 ps: release
+  1.3's global route read 44.9 ps at SS on `u_output_streamer.upper_half`
+  (sign-off: 38.2 ps against 50 ps). Five attempts at that register's feed
+  are in run 029. The last two fed far leaves through a tap buffer at the
+  feed net's driver, which met the tree stage with room, but the extra
   wires through the schedule's entry decoder, where every global route of
   this top overflows first, sent the router into detours there (setup
   -822 ps before repair) or stopped it with GRT-0183, and clock nets held
-  to M5 to M7 at the global route gave 940 hold endpoints (attempt 13). A
-  next attempt would give the clock nets fixed guides of their own before
-  the signal route, or move logic out of the entry decoder's area.
+  to M5 to M7 at the global route gave 940 hold endpoints (attempt 13). The
+  gate now stands at 48 ps, derived from the measured ratio of the global
+  route's reading to sign-off's (specification, section 6), which
+  foretells at most 42.7 ps at sign-off. A tree that passed 40 ps would
+  need fixed guides for the clock nets before the signal route, or logic
+  moved out of the entry decoder's area.
+- Tile power (release 1.4's goal of at most 5.08 mW at TT, 10% below
+  release 1.3's 5.6496 mW): the power table by unit and clock part is in
+  run 032 (`make tile-power`). The first attempt, a tree of BUFx4 in
+  clusters of 16 in place of BUFx12f, read 5.0946 mW at sign-off and
+  missed the tile's port skew (54.4 ps against 50 ps) and its hold margin
+  (+9.9 ps against +10 ps). Its insertion delay rose by 80 ps, which moved
+  the top's tree 114 ps later with 58 more delay buffers (run 033). A BUFx6f
+  tree in clusters of 30 keeps the latency within 8 ps and reads 5.19 mW at
+  the tree stage (`make tile-power-scout`). The flow keeps the BUFx12f
+  tree, and release 1.4 is not built.
 - The global route's design repair resizes the weak delay cells that hold
   repair put on the memories' input paths, and its hold repair then cannot
   close them (the decision store's write data, run 029). The memories'
@@ -255,5 +284,7 @@ the other items are the flow's own figures and weaknesses):
   +8.0 ps.
 
 The figures above come from run 030 (commit c9a7ccd, routed at commit
-95bf2b1) and, for the tile, from run 013 (commit 8c49d43), whose tile every
-later run rebuilt byte for byte (GDS and SPEF but for their date records).
+95bf2b1), which run 031 (commit 8a44463) reproduced byte for byte, and, for
+the tile, from run 013 (commit 8c49d43), whose tile every later run rebuilt
+byte for byte (GDS and SPEF but for their date records). Runs 032 and 033
+(tile power) come from commits 288f9b7 and da10de2.
