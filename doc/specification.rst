@@ -624,7 +624,8 @@ congestion round the schedule's entry decoder
 of the router's capacity, and the detours there added up to 1,198 hold
 endpoints or stopped the router (GRT-0183). Release 1.3 was first routed
 with the gate at 45 ps (``TOP_PORT_SKEW=45``, run 030), and sign-off read
-38.2 ps at SS and 33.3 ps at TT there.
+38.2 ps at SS and 33.3 ps at TT there. Run 031 built it again in one pass
+with the gate at its default of 48 ps and reached the same layout.
 
 The top's register sinks are clustered by six within 30 um, which gives the
 register tree 70 leaves under an H-tree of three levels. With the builder's
