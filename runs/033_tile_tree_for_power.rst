@@ -147,7 +147,7 @@ Clock tree                             1.3953 mW   0.8285 mW
 
 The tree saved 0.567 mW, the tile 0.555 mW (9.8%), 0.015 mW short of the
 goal. The 35 port registers of ``u_control`` are on the ungated tree,
-which the builder delays with ten BUFx4 to the latest gated branch rather
+which the builder delays with nine BUFx4 to the latest gated branch rather
 than to the mean, so three of them stand 54.4 ps after the mean at SS. The
 tree is not on main: the flow stays at release 1.3's BUFx12f tree.
 
@@ -187,12 +187,14 @@ Cloning the gates (section 2) saves nothing, so the 331 buffers below the
 gates stay. Two ways are left that keep the tile's insertion delay. The
 BUFx6f tree in clusters of 30 (s13) keeps the latency within 8 ps and
 reads 5.19 mW at the tree stage, so it needs about 0.13 mW more from
-elsewhere, for example by hanging the 44 ungated registers at the mean
-arrival rather than at the latest branch, which shortens the ungated
-tree's delay chain (ten BUFx4 in s4). Or the tile keeps s4's BUFx4 tree and the top feeds the
-tiles' clock pins earlier from its own trunk, about 80 ps, in place of
-delaying its registers, so that the slice's registers stay at release
-1.3's arrival.
+elsewhere. Hanging the 44 ungated registers at the mean arrival rather
+than at the latest branch shortens the ungated tree's delay chain (nine
+BUFx4 in s4), and RVT in place of LVT on paths with room draws 3 to 6%
+less internal energy and presents 4% less input capacitance (TT Liberty
+of NAND2xp5, NOR2xp33, XOR2xp5 and AND2x2) for 19 to 26% more delay. Or
+the tile keeps a tree of BUFx4 and the top feeds the tiles' clock pins
+about 80 ps earlier from its own trunk, in place of delaying its
+registers, so that the slice's registers stay at release 1.3's arrival.
 
 Not checked: the top against this tile was stopped in its global route's
 repair, so neither its timing nor its power was read, and no variant but s4
