@@ -233,8 +233,8 @@ another run is named:
   top-clock-grt`; `make top-clock-report-bad` shows it failing on limits of
   1 ps). Sign-off reads 38.2 ps of port skew at SS and 44.3 ps of clock
   slew at TT (release 1.2: 69.6 and 61.1 ps).
-- CI in lanes sized from the machine's cores: 25 passed, 14 min 30 s on a
-  clean clone of commit 4489516 (the later commits change documents and
+- CI in lanes sized from the machine's cores: 27 passed, 17 min 23 s on a
+  clean clone of commit f7ef41e (the later commits change documents and
   run records only).
 
 Open (the tile's mutants stand in signoff/pending with their figure, and
