@@ -186,8 +186,11 @@ power should therefore keep its insertion delay near release 1.3's (163 to
 Cloning the gates (section 2) saves nothing, so the 331 buffers below the
 gates stay. Two ways are left that keep the tile's insertion delay. The
 BUFx6f tree in clusters of 30 (s13) keeps the latency within 8 ps and
-reads 5.19 mW at the tree stage, so it needs about 0.13 mW more from
-elsewhere. Hanging the 44 ungated registers at the mean arrival rather
+reads 5.19 mW at the tree stage. At the global route it reads 5.3762 mW
+against the base's 5.8200 mW (-7.6%) with a mean arrival of 253.9 ps
+against 245.4 ps, setup at +56.3 ps and 6 hold buffers; scaled to the
+base's sign-off figure that is about 5.22 mW, so it needs about 0.14 mW
+more from elsewhere. Hanging the 44 ungated registers at the mean arrival rather
 than at the latest branch shortens the ungated tree's delay chain (nine
 BUFx4 in s4), and RVT in place of LVT on paths with room draws 3 to 6%
 less internal energy and presents 4% less input capacitance (TT Liberty
@@ -198,4 +201,5 @@ registers, so that the slice's registers stay at release 1.3's arrival.
 
 Not checked: the top against this tile was stopped in its global route's
 repair, so neither its timing nor its power was read, and no variant but s4
-was routed. Only s4's routed figures are sign-off's.
+was routed to sign-off (s13's detailed route was started after its global
+route and is not recorded here). Only s4's routed figures are sign-off's.
