@@ -270,7 +270,8 @@ the other items are the flow's own figures and weaknesses):
   (+9.9 ps against +10 ps). Its insertion delay rose by 80 ps, which moved
   the top's tree 114 ps later with 58 more delay buffers (run 033). A BUFx6f
   tree in clusters of 30 keeps the latency within 8 ps and reads 5.19 mW at
-  the tree stage (`make tile-power-scout`). The flow keeps the BUFx12f
+  the tree stage and 5.38 mW against 5.82 mW at the global route (`make
+  tile-power-scout`), about 5.22 mW at sign-off by that ratio. The flow keeps the BUFx12f
   tree, and release 1.4 is not built.
 - The global route's design repair resizes the weak delay cells that hold
   repair put on the memories' input paths, and its hold repair then cannot
