@@ -190,7 +190,25 @@ reads 5.19 mW at the tree stage. At the global route it reads 5.3762 mW
 against the base's 5.8200 mW (-7.6%) with a mean arrival of 253.9 ps
 against 245.4 ps, setup at +56.3 ps and 6 hold buffers; scaled to the
 base's sign-off figure that is about 5.22 mW, so it needs about 0.14 mW
-more from elsewhere. Hanging the 44 ungated registers at the mean arrival rather
+more from elsewhere. A scout session outside the repository swapped every
+LVT logic cell of s13's global route (not registers, gates or buffers)
+whose pins all had more setup slack at SS than a floor for its RVT twin,
+and the target then read the database so changed:
+
+======  ===========  ================  =========  ==============  ============
+Floor   Cells to     Setup at SS       Total mW   Other cells mW  By the base's
+        RVT          after the swap                               ratio
+======  ===========  ================  =========  ==============  ============
+none    0 of 9,062   +56.3 ps          5.3762     2.7873          5.22 mW
+300 ps  4,133        +56.3 ps          5.2758     2.6894          5.12 mW
+200 ps  6,580        +25.1 ps          5.2061     2.6210          5.05 mW
+======  ===========  ================  =========  ==============  ============
+
+The swap keeps the latency (253.9 ps) and should only help hold, but the
+200 ps floor leaves setup at +25.1 ps on the global route, against the
+tile's +30 ps at sign-off (the base gained 11.4 ps from its global route
+to sign-off). The flow bars RVT from mapping and repair today, so such a
+swap would be a step of its own after the global route's repair. Hanging the 44 ungated registers at the mean arrival rather
 than at the latest branch shortens the ungated tree's delay chain (nine
 BUFx4 in s4), and RVT in place of LVT on paths with room draws 3 to 6%
 less internal energy and presents 4% less input capacitance (TT Liberty
