@@ -2,9 +2,9 @@
 .. 033_tile_tree_for_power.rst : check tile clock tree of BUFx4, attempt 1
 .. ============================================================================
 
-=============================================
+==============================================
 Run 033: check_tile, Clock Tree Built of BUFx4
-=============================================
+==============================================
 
 1 Cause and Aim
 ===============
@@ -195,14 +195,14 @@ LVT logic cell of s13's global route (not registers, gates or buffers)
 whose pins all had more setup slack at SS than a floor for its RVT twin,
 and the target then read the database so changed:
 
-======  ===========  ================  =========  ==============  ============
+======  ===========  ================  =========  ==============  =============
 Floor   Cells to     Setup at SS       Total mW   Other cells mW  By the base's
         RVT          after the swap                               ratio
-======  ===========  ================  =========  ==============  ============
+======  ===========  ================  =========  ==============  =============
 none    0 of 9,062   +56.3 ps          5.3762     2.7873          5.22 mW
 300 ps  4,133        +56.3 ps          5.2758     2.6894          5.12 mW
 200 ps  6,580        +25.1 ps          5.2061     2.6210          5.05 mW
-======  ===========  ================  =========  ==============  ============
+======  ===========  ================  =========  ==============  =============
 
 The swap keeps the latency (253.9 ps) and should only help hold, but the
 200 ps floor leaves setup at +25.1 ps on the global route, against the
