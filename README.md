@@ -271,8 +271,11 @@ the other items are the flow's own figures and weaknesses):
   the top's tree 114 ps later with 58 more delay buffers (run 033). A BUFx6f
   tree in clusters of 30 keeps the latency within 8 ps and reads 5.19 mW at
   the tree stage and 5.38 mW against 5.82 mW at the global route (`make
-  tile-power-scout`), about 5.22 mW at sign-off by that ratio. The flow keeps the BUFx12f
-  tree, and release 1.4 is not built.
+  tile-power-scout`), about 5.22 mW at sign-off by that ratio. With its
+  LVT logic of more than 200 ps of setup slack swapped to RVT, a scout read
+  5.2061 mW at the global route (about 5.05 mW at sign-off by that ratio)
+  with setup at +25.1 ps there. The flow keeps the BUFx12f tree, and
+  release 1.4 is not built.
 - The global route's design repair resizes the weak delay cells that hold
   repair put on the memories' input paths, and its hold repair then cannot
   close them (the decision store's write data, run 029). The memories'
