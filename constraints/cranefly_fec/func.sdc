@@ -109,7 +109,7 @@ set_input_delay  {*}$fabric -max 450 [get_ports {scan_in[71]}]
 set_input_delay  {*}$fabric -min 0   [get_ports {scan_in[71]}]
 
 # scan_en stays low in functional operation, so the flow times its tree from
-# the pin on clk alone; the shift mode gives it its budget on both clocks.
+# the pin. The shift mode gives it its budget, on clk alone as here.
 set_input_delay  {*}$core   -max 0   [get_ports scan_en]
 set_input_delay  {*}$core   -min 0   [get_ports scan_en]
 
