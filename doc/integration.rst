@@ -242,7 +242,7 @@ are listed below (interface document, section 2).
 =========================  ================================================================
 Step                       Requirement
 =========================  ================================================================
-Clocks                     ``clk`` and ``hclk`` toggle before and during every reset
+Clocks                     ``clk`` and ``hclk`` toggle before and during every reset, ``hclk`` at a period within the range of the interface document, section 2
 ``rst_n``                  Low for at least 3 ``clk`` cycles, asynchronous at the pin
 ``hresetn``                Low for at least 1 ``hclk`` cycle, asserted and released on ``hclk`` with the 1.6 ns AHB-Lite budget
 Order                      Either reset may be released first, or alone
@@ -254,9 +254,9 @@ Framer                     No reset. ``fbus_out_valid`` is known two cycles afte
 
 ``rst_n`` meets only a two-flop synchronizer, which the constraints bound
 to 1 ns from the pin with no hold check, so the chip may drive it from any
-domain. The top-level logic enters reset two ``clk`` edges after the pin is
-sampled low and the tiles one edge later. The memories keep their contents
-through a reset.
+domain. The edges at which the top level and the tiles enter reset, and the
+LLR beats that are then discarded, are given in the interface document,
+section 2.1. The memories keep their contents through a reset.
 
 6 Scan
 ======

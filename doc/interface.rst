@@ -30,7 +30,7 @@ Signal        Dir    Function
 ============  =====  ==================================================================
 clk           in     Core clock, 1.0 GHz
 rst_n         in     Core reset, active low, asynchronous to clk at the pin
-hclk          in     Fabric clock, 250 MHz, asynchronous to clk
+hclk          in     Fabric clock, 250 MHz, any period from 4.0 to 5.3 ns, asynchronous to clk
 hresetn       in     Fabric reset, active low, asserted and deasserted synchronously to hclk
 ============  =====  ==================================================================
 
@@ -38,11 +38,14 @@ hresetn       in     Fabric reset, active low, asserted and deasserted synchrono
 --------------
 
 ``rst_n`` passes a two-flop synchronizer and then acts as a synchronous reset
-of the core domain. The top-level logic enters reset two clk edges after
-``rst_n`` is sampled low, and the tiles one edge later, through a register
-stage of their own. ``rst_n`` must be held low for at least 3 clk cycles,
-so that the synchronizer samples it low at least twice and every core
-flip-flop sees at least one reset edge.
+of the core domain. The synchronized reset asserts after the second clk edge
+that samples ``rst_n`` low and acts at the next edge. From then on
+``llr_ready`` and ``dec_valid`` are 0 and the top-level flip-flops are reset,
+and the tiles one edge later, through a register stage of their own. An LLR
+beat taken at the first or second edge that samples ``rst_n`` low is
+discarded. ``rst_n`` must be held low for at least 3 clk cycles, so that the
+synchronizer samples it low at least twice and every core flip-flop sees at
+least one reset edge.
 
 A core reset clears the following, and leaves the fabric domain running:
 
@@ -67,9 +70,9 @@ It is timed as an AHB-Lite input (1.6 ns before the hclk edge). One hclk
 cycle low is enough, because the crossings of section 5.3 recover on their
 own from a reset of either side. A fabric reset returns CONTROL.ITERATIONS to
 4, which is then sent to the core, and clears the fabric copies of the status
-registers until the next snapshot arrives. It leaves the core decoding. The
-AHB-Lite port answers OKAY with ``hreadyout`` high while ``hresetn`` is low,
-and takes no transfer.
+registers. They read 0 until the next snapshot arrives, at most three hclk
+cycles plus 64 clk cycles after ``hresetn`` rises, outside a core reset. A
+fabric reset leaves the core decoding.
 
 2.3 Ports in reset
 ------------------
@@ -79,15 +82,20 @@ No port accepts a transfer while the logic behind it is in reset.
 ==================  ==================================================================
 Port                Behaviour in reset
 ==================  ==================================================================
-LLR stream          ``llr_ready`` is low from the cycle in which the synchronized core reset asserts until the writer is ready again. A beat accepted between ``rst_n`` falling at the pin and the synchronized reset asserting is discarded.
-Decision stream     ``dec_valid`` is low while the synchronized core reset is asserted.
-AHB-Lite            No transfer is taken while ``hresetn`` is low. ``hreadyout`` is 1 and ``hresp`` is OKAY.
+LLR stream          ``llr_ready`` is 0 while the synchronized core reset is asserted (section 2.1) and until the writer is ready again.
+Decision stream     ``dec_valid`` is 0 while the synchronized core reset is asserted (section 2.1).
+AHB-Lite            No transfer is taken while ``hresetn`` is low. ``hreadyout`` is 1, ``hresp`` is OKAY and ``hrdata`` is 0. A write whose data phase ends with ``hresetn`` low is lost.
 Framer bus          Not reset. Every beat passes during a core reset as at any other time.
 ==================  ==================================================================
 
 After ``rst_n`` has been high for 8 clk cycles, ``llr_ready`` is high again
 (both buffers are free). An AHB transfer in the first hclk cycle after
 ``hresetn`` rises is served normally.
+
+After power-up, the core's ITERATIONS is undefined (1 to 16 iterations a
+frame) until ``hresetn`` has been low once, and the status registers are
+undefined until the first snapshot after the core's first reset
+(section 5.2).
 
 3 LLR input stream
 ==================
@@ -120,10 +128,13 @@ Case                                                  Outcome
 ====================================================  =====================================================
 ``llr_last`` on the 384th beat                        The frame is complete and is queued for decoding
 ``llr_last`` on beat 1 to 383 (short frame)           The frame is discarded and LLR_ERRORS counts one
-384 beats without ``llr_last`` (overlong frame)       Beats are discarded up to and including the next ``llr_last``, and LLR_ERRORS counts one
+384 beats without ``llr_last`` (overlong frame)       The frame is discarded with every beat up to and including the next ``llr_last``, and LLR_ERRORS counts one
 ====================================================  =====================================================
 
-Every beat with ``llr_last`` returns the count to 0, so the writer finds the
+LLR_ERRORS counts a discarded frame at the clk edge after the one that takes
+the beat that decides it: the beat with ``llr_last`` of a short frame, or the
+384th beat of an overlong one. Every beat with ``llr_last`` returns the count
+to 0, so the writer finds the
 next frame boundary by itself after a core reset in the middle of a frame.
 ``llr_ready`` stays high while beats are being discarded.
 
@@ -170,11 +181,15 @@ the LLR stream through ``llr_ready``. No data is lost.
 4.2 Rate
 --------
 
-With ``llr_valid`` and ``dec_ready`` held high, frames at four iterations
-leave at one frame every 3,072 clk cycles, within the specification's limit
-of 3,200. A frame of N iterations takes 768 N cycles of decoding. The first
-beat of a frame leaves after the decisions of its final iteration are all
-written.
+With ``llr_valid`` and ``dec_ready`` held high, frames of N iterations leave
+every 768 N clk cycles for N of 2 to 8, so at four iterations one frame
+leaves every 3,072 cycles, within the specification's limit of 3,200. At one
+iteration a frame waits for a decision slot, and frames leave in pairs, one
+pair every 2,571 cycles. The first beat of a frame leaves after the
+decisions of its final iteration are all written. The 96 beats of a frame
+are not back to back, because the output streamer is served last at the
+decision store. With ``dec_ready`` held high, the last beat leaves at most
+1,773 cycles after the first (specification, section 5.3).
 
 4.3 Framer bus
 --------------
@@ -280,13 +295,17 @@ a frame that starts later than that uses it. A read of CONTROL returns the
 value written, at once.
 
 The status registers are a snapshot of the core's counters, copied to the
-fabric domain as one set, so they always agree with each other.
+fabric domain as one set, so they always agree with each other. A frame's
+check ends, and the core's counters take the frame, at most 819 clk cycles
+after the frame's first decision beat is first offered.
 Outside a core reset, a snapshot is at most 64 clk cycles old when it is
 read. During a core reset the status registers keep the last snapshot taken
 before it. The first snapshot after the reset arrives within 34 clk cycles
-plus three hclk cycles after ``rst_n`` rises, which is 50 clk cycles for an
-hclk period of up to 5.3 ns. Until then, a snapshot that is read is at most
-62 clk cycles older than the reset is long.
+plus three hclk cycles after ``rst_n`` rises, which is at most 50 clk
+cycles. Until then, a snapshot that is read is at most 66 clk cycles older
+than the reset is long. A core reset that begins before the first snapshot
+after the previous one has arrived counts, for these figures, as part of
+that reset.
 
 5.3 Clock-domain crossings
 --------------------------
@@ -371,7 +390,8 @@ pair j is at the output pins in cycle 26 + j with ``out_valid`` at 1 and
 ``out_first`` at 1 for pair 0. The last extrinsic therefore leaves 20 cycles
 after section 11 arrives. The next constraint may start in cycle 12 or in any
 later cycle. ``in_valid`` never falls inside a constraint, and ``in_first``
-never rises less than 12 cycles after the previous one. While ``out_valid``
+never rises less than 12 cycles after the previous one. Outside a
+constraint, ``in_valid`` without ``in_first`` is ignored. While ``out_valid``
 is 0, ``out_first`` is 0 and the other outputs hold their last values.
 
 7.2 Reset
@@ -383,5 +403,5 @@ tile ignores its inputs, and a constraint that is in flight is dropped. If
 from cycle u + 2 (a pair already in the output register is still shown in
 cycle u + 1). If ``rst_n`` is high at the pin for the first time in cycle u, a
 constraint that starts in cycle u is dropped and one that starts in cycle
-u + 1 or later is taken. The data outputs change only when ``out_valid``
-rises.
+u + 1 or later is taken. The data outputs hold their values through a
+reset.

@@ -414,8 +414,8 @@ ITERATIONS 0.05 to 1.95 ns after the fabric reloaded it, and a fabric reset
 of one hclk cycle just after an acknowledge left the core reloading its
 snapshot in every hclk cycle just before the fabric copied it
 (``make check-crossing-reset``, 497 of 8,760 cases at hclk periods of 3.7,
-4.0 and 4.3 ns). The sweep passes in all 8,760 cases on the RTL of
-revision 1.2. Release 1.1 carries the same change as an ECO on release 1.0's
+4.0 and 4.3 ns). The sweep, with 5.3 ns added, passes in all 11,680 cases
+on the RTL of revision 1.2. Release 1.1 carries the same change as an ECO on release 1.0's
 routed database (run 019).
 
 4.6 Framer pipeline
@@ -457,6 +457,28 @@ simulation.
 The store's single port serves, in this order, a packer write, a check read
 and a streamer read. Each requester waits while a higher one is served, and
 none can starve, because the packer writes at most one word in 12 cycles.
+
+A check reads in every cycle that the packer leaves free. It starts no later
+than its frame's streamer, so the streamer reads at most one word of a frame
+before that frame's check and the rest after it. A slot is freed only when
+its check and its last beat are both done, so no frame after the next one
+can start meanwhile. Between a frame's first and last streamer read, the port
+therefore serves at most two checks of 768 reads and the next frame's 48
+writes. With ``dec_ready`` high the streamer reads a word every 4 cycles at
+most, and sends its two beats in the third and fourth. The timing that
+follows is listed below in clk cycles, for both streams held open.
+
+==================================================  ======  ====================================================================
+Interval                                            Cycles  Made of
+==================================================  ======  ====================================================================
+Frame start to its last decision word               795     start cycle 1, 767 sections, then FEED_CYCLES 4, tile 20, WRITE_CYCLES 2, packer 1
+First beat offered to the frame's count taken       819     768 reads and 48 writes from 2 cycles before the beat, then check pipeline 5
+First beat to last beat, at most                    1,773   47 words 4 cycles apart, 2 checks of 768 reads and 48 writes, plus 1
+Frame k start to frame k + 2 start, one iteration   2,571   795, 818 to check k's last read, 775 to check k + 1's, 181 for frame k's last 45 words, 2 to free the slot
+==================================================  ======  ====================================================================
+
+At two or more iterations the slot is free before the next frame but one
+needs it, so frames start every 768 N cycles.
 
 6 Clocks, resets, modes and test
 ================================
@@ -501,8 +523,9 @@ than it launches. Scan hops between leaves had carried 1,838 of the tile's
 leaf 257 times in place of 1,561.
 
 At the top, the first and last flip-flop of each chain are port registers,
-because the functional mode times the scan ports like the streams, so they
-are chosen before the port registers are balanced (below). Each end is
+because the functional mode times ``scan_in`` like the streams and the shift
+mode times ``scan_out``, so they are chosen before the port registers are
+balanced (below). Each end is
 taken from the chain's own flip-flops within 10 ps of the clock's mean
 arrival at SS and FF, an ungated one first and the one nearest the chain's
 port among those, and moved to its end of the chain. Only the two hops at

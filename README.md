@@ -184,9 +184,9 @@ another run is named:
   first cycle after each reset, and each reset swept over the ITERATIONS and
   status transfers at hclk periods of 4.0, 4.3 and 3.7 ns.
 - The crossing change in the top's RTL: the crossing reset sweep passes all
-  8,760 cases, the four-state reset simulation passes with both resets
-  together at minimum length, and the top bench, gate simulations,
-  coverage, mutants and crossings pass.
+  11,680 cases (hclk periods of 3.7, 4.0, 4.3 and 5.3 ns), the four-state
+  reset simulation passes with both resets together at minimum length, and
+  the top bench, gate simulations, coverage, mutants and crossings pass.
 - Revision 1.2's plan in the specification (section 7) with its review
   (findings P12-1 to P12-9, each with its fix and covering test or run), the
   framer pins, repeaters and fences placed by query
