@@ -106,7 +106,8 @@ CI_PLACED  := tile-early
 CI_READERS := check-vt-tile check-regfile check-utilization
 CI_BENCH   := tile-bench top-bench tile-mutants check-reset-x check-reset-x-bad \
               check-vt-bad check-regfile-bad check-utilization-bad check-channels-bad \
-              check-crossing-reset check-crossing-reset-bad $(CI_READERS)
+              check-crossing-reset check-crossing-reset-bad check-crossing-reset-slow \
+              check-crossing-reset-slow-bad $(CI_READERS)
 CI_MUTANTS := top-mutants
 CI_LAST     = $(filter-out $(CI_FIRST) $(CI_FLOW) $(CI_PLACED) $(CI_BENCH) $(CI_MUTANTS),$(CI_TARGETS))
 

@@ -414,8 +414,10 @@ ITERATIONS 0.05 to 1.95 ns after the fabric reloaded it, and a fabric reset
 of one hclk cycle just after an acknowledge left the core reloading its
 snapshot in every hclk cycle just before the fabric copied it
 (``make check-crossing-reset``, 497 of 8,760 cases at hclk periods of 3.7,
-4.0 and 4.3 ns). The sweep, with 5.3 ns added, passes in all 11,680 cases
-on the RTL of revision 1.2. Release 1.1 carries the same change as an ECO on release 1.0's
+4.0 and 4.3 ns). The sweep passes in all 8,760 cases on the RTL of
+revision 1.2, and so does its copy at 4.6, 5.0 and 5.3 ns, which holds the
+interface's bounds for the slow end of the hclk range
+(``make check-crossing-reset-slow``). Release 1.1 carries the same change as an ECO on release 1.0's
 routed database (run 019).
 
 4.6 Framer pipeline

@@ -23,7 +23,8 @@ RESET_X = $(PYTHON) scripts/reset_xsim/run.py --work $(SCRIPTS_WORK)/reset_xsim
 
 CI_TARGETS += check-reset-x check-reset-x-bad check-vt-tile check-vt-bad \
               check-regfile check-regfile-bad check-utilization check-utilization-bad \
-              check-channels-bad check-crossing-reset check-crossing-reset-bad
+              check-channels-bad check-crossing-reset check-crossing-reset-bad \
+              check-crossing-reset-slow check-crossing-reset-slow-bad
 
 .PHONY: check-reset-x check-reset-x-netlist check-reset-x-bad
 .PHONY: check-vt check-vt-tile check-vt-top check-vt-bad
@@ -246,7 +247,8 @@ SIGNOFF_SCRIPTS := check-reset-x check-reset-x-final check-vt-final check-regfil
                    check-utilization-final check-channels-final \
                    check-scan-shift-tile check-scan-shift-top check-scan-shift-bad \
                    check-flat-timing check-flat-timing-bad \
-                   check-crossing-reset check-crossing-reset-bad top-clock-report-bad
+                   check-crossing-reset check-crossing-reset-bad check-crossing-reset-slow \
+                   check-crossing-reset-slow-bad top-clock-report-bad
 
 .PHONY: check-reset-x-final check-vt-final check-regfile-final check-utilization-final check-channels-final
 

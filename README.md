@@ -125,6 +125,7 @@ from a memory, and the IR and power figures, are estimates.
 | `make tile-power-scout` | Reads the tile's power at TT on a sign-off run's activity and its clock arrival at SS on a tree-stage or global-route database (outside CI) |
 | `make top-picture` | Draws the routed top with each tile's cells (build/cranefly_fec/cranefly_fec_routed.png) |
 | `make check-crossing-reset` | Sweeps each receiver reset of both clock crossings over their traffic in a unit bench at three hclk periods and ten phases |
+| `make check-crossing-reset-slow` | The same sweep on a copy of the bench at hclk periods of 4.6, 5.0 and 5.3 ns, against the snapshot bounds of the hclk range's slow end |
 | `make spine-report` | Measures a routed top's framer wire length and repair buffers in the spine and the detailed router's first-iteration violations and time (outside CI) |
 | `make top-check-floorplan` | Holds the top's floorplan to the framer pin, slot, repeater, spine, outline, fence and supply-rail rules (in CI on the floorplan built from CI's synthesis, with a damaged copy as its bad case) |
 | `make signoff` | Rebuilds every level from its sources, runs the sign-off command on the tile (beside the top's flow) and then on the top (beside the top's views and the project's scripts on the final layouts), and counts the verdicts |
@@ -184,8 +185,8 @@ another run is named:
   first cycle after each reset, and each reset swept over the ITERATIONS and
   status transfers at hclk periods of 4.0, 4.3 and 3.7 ns.
 - The crossing change in the top's RTL: the crossing reset sweep passes all
-  11,680 cases (hclk periods of 3.7, 4.0, 4.3 and 5.3 ns), the four-state
-  reset simulation passes with both resets together at minimum length, and
+  8,760 cases at hclk periods of 3.7, 4.0 and 4.3 ns, and all 8,760 at 4.6,
+  5.0 and 5.3 ns (run 034), the four-state reset simulation passes with both resets together at minimum length, and
   the top bench, gate simulations, coverage, mutants and crossings pass.
 - Revision 1.2's plan in the specification (section 7) with its review
   (findings P12-1 to P12-9, each with its fix and covering test or run), the
