@@ -17,11 +17,12 @@ of release 1.3). Nothing is built or laid out.
 2 Crossing sweep at slow hclk periods
 =====================================
 
-``make check-crossing-reset`` swept only 3.7, 4.0 and 4.3 ns. A copy of its
-bench with the periods set to 4.6, 5.0 and 5.3 ns, built and run as the
-make target does (Icarus, 11 s), failed in 105 of 8,760 cases, every one on
-the interface's bound for a snapshot read before the first snapshot after a
-core reset (at most 62 clk cycles older than the reset is long):
+``make check-crossing-reset`` sweeps hclk at 3.7, 4.0 and 4.3 ns, and its
+bench is locked. A copy of the bench with the periods set to 4.6, 5.0 and
+5.3 ns, built and run as the make target does (Icarus, 11 s), failed in 105
+of 8,760 cases, every one on the interface's bound for a snapshot read
+before the first snapshot after a core reset (at most 62 clk cycles older
+than the reset is long):
 
 .. code-block:: text
 
@@ -30,8 +31,7 @@ core reset (at most 62 clk cycles older than the reset is long):
    CROSSING FAIL 105 of 8760 cases, 187042 captures checked
 
 No capture failed. The largest figures by period are listed below, in clk
-cycles (3.7 to 4.3 ns from the committed sweep, 4.6 and 5.0 ns from the
-copy).
+cycles (3.7 to 4.3 ns from the locked bench, 4.6 to 5.3 ns from the copy).
 
 =========  ==================  ======================  ========================  ============
 hclk (ns)  Age outside reset   First snapshot after    Age beyond reset length   Cases over 62
@@ -47,11 +47,15 @@ hclk (ns)  Age outside reset   First snapshot after    Age beyond reset length  
 The bound grows with the hclk period, so the interface now gives 66 cycles
 for the whole range. The other figures hold at 5.3 ns: 64 cycles of age
 outside a reset, and 34 clk plus three hclk cycles (49.9 at 5.3 ns) to the
-first snapshot. The committed bench now sweeps 3.7, 4.0, 4.3 and 5.3 ns with
-the limit at 66 (commit 3e9a4d1). ``make check-crossing-reset`` passed
-11,680 cases with 281,972 captures in 17 s, and ``make
-check-crossing-reset-bad`` still failed as it should (10,240 of 10,240
-cases, and the 40-cycle bound on the first snapshot).
+first snapshot. ``make check-crossing-reset-slow`` (commit 2365727) makes
+the copy from the locked bench by two substitutions, with the limit at 66,
+and passed 8,760 cases with 187,042 captures in 12 s. Its bad case,
+``make check-crossing-reset-slow-bad``, keeps the limit at 62 and failed
+as it should (105 of 7,680 core-reset cases, the first at 5.0 ns). The
+locked bench and ``make check-crossing-reset`` are unchanged and pass.
+A first version of this change edited the locked bench itself (commit
+3e9a4d1), which failed the lock check in CI. It was set back in commit
+2365727.
 
 3 Decision store port and frame rate
 ====================================

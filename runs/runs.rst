@@ -85,5 +85,5 @@ Run    Level         Stage reached               Commit      WNS     TNS     Hol
 031    cranefly_fec  GDS and sign-off, 1 pass    8a44463     +22.9   0       +7.3   0         0      2,646     28.0       34.8       031_release_1_3_one_pass.rst
 032    check_tile    power table of run 030      288f9b7     --      --      --     --        --     --        --         --         032_tile_power_table.rst
 033    check_tile    GDS and sign-off, s4 tree   69e4b38     +67.8   0       +9.9   0         0      2,110     --         --         033_tile_tree_for_power.rst
-034    cranefly_fec  RTL simulation              3e9a4d1     --      --      --     --        --     --        --         --         034_port_timing_figures.rst
+034    cranefly_fec  RTL simulation              2365727     --      --      --     --        --     --        --         --         034_port_timing_figures.rst
 =====  ============  ==========================  ==========  ======  ======  =====  ========  =====  ========  =========  =========  ==========================================
