@@ -234,9 +234,9 @@ another run is named:
   top-clock-grt`; `make top-clock-report-bad` shows it failing on limits of
   1 ps). Sign-off reads 38.2 ps of port skew at SS and 44.3 ps of clock
   slew at TT (release 1.2: 69.6 and 61.1 ps).
-- CI in lanes sized from the machine's cores: 27 passed, 17 min 23 s on a
-  clean clone of commit f7ef41e (the later commits change documents and
-  run records only).
+- CI in lanes sized from the machine's cores: 29 passed, 10 min 45 s on a
+  clean clone of commit b7a3c52 (the later commits change the README
+  only).
 
 Open (the tile's mutants stand in signoff/pending with their figure, and
 the other items are the flow's own figures and weaknesses):
